@@ -126,7 +126,8 @@ So a level rises as soon as the depth reaches a threshold, and falls only when
 the depth is below the lower threshold of the level by more than the
 hysteresis. The thresholds need not be ascending, since the count is taken
 over all seven. After a reset every threshold is 262,143 and every hysteresis
-is 0, so every level is 0 until software loads the profiles.
+is 0, so a level stays 0 until software loads the profiles, unless the counter
+is saturated at 262,143.
 
 The level is computed again for a queue at every event, at every ring write or
 read of its profile, and at every step of a requantize sweep. A new level that
