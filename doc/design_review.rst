@@ -1,0 +1,146 @@
+Mallet-CSB design review
+========================
+
+The plan was reviewed before design work by people who had no part in it. They
+had only the requirements and the plan, worked concrete cases through it step
+by step, and reported only the faults that they could show with a failing case.
+A second reading added five cases (S1 to S5). Each finding led to the fix
+shown, which *Mallet-CSB design plan* now states as a rule of the design, and
+the testbench run or check named with it covers it. Smaller findings went into
+the plan directly: the threshold select moved to the add stage, the first
+utilization estimates were corrected to 52% and 54%, and the round-robin pick
+spans the 64 groups of one mirror macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 32 8 24 14
+
+   * -
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A word is read on the edge at which its other half is written
+     - An event to queue 0 is issued in lane 0 and an event to queue 4, the
+       other half of the word, four cycles later. Its read meets the first
+       write, and the undefined data corrupts the depth, profile and level of
+       queue 4.
+     - high
+     - A lane holds a candidate for one cycle when its word address equals
+       the address written on that edge. The mirror avoids the hazard by its
+       slot rule (S1).
+     - ``word_pairs``, ``scanner``
+   * - R2
+     - Clamping the depth at zero makes the count depend on event order
+     - Queue 0x805 holds 0, and pipe 2's dequeue of 4 is applied before pipe
+       0's enqueue of 4, which waits behind a blocked head. The clamp leaves 4
+       where the true depth is 0.
+     - high
+     - The depth is 19 bits signed and deltas are added without clamping. The
+       quantizer reads a negative depth as 0.
+     - ``ordering``
+   * - R3
+     - Head-of-line blocking caps the event rate below eight per cycle
+     - Under uniform load the single dequeue head of a bank loses the lane
+       arbitration in about 11% of cycles, and the link settles near 0.89
+       events per cycle, about 7.5 in all.
+     - high
+     - Each bank input holds one queue per lane with lane credits, and each
+       enqueue link buffer holds one queue per destination bank.
+     - ``workload`` (``events_per_cycle``)
+   * - R4
+     - The change path has a rate ceiling and a wait that the staleness budget
+       left out
+     - With tight thresholds each event changes a level, 2 changes per cycle
+       per bank against one mirror write per cycle that the flag clears share.
+       Changes wait 30 to 60 cycles and staleness reaches 304 to 335 cycles.
+     - medium
+     - Each mirror macro has a fixed slot every fourth cycle, so changes
+       sustain 0.75 per cycle per bank. The bank has 16 change queue entries
+       and the budget is 301 cycles.
+     - ``workload`` (``staleness_max_cycles``), ``ceiling``
+   * - R5
+     - Credits cannot be withdrawn after a core reset alone
+     - A pipe holds all 8 credits when the core reset is asserted. The block
+       grants 8 more after the sweep, and the surplus events of the pipe are
+       dropped at the next back-pressure.
+     - high
+     - Each link has a ``ready`` output, low until the sweeps have finished.
+       The sender holds its credits at 0 while it is low and receives 8 after
+       it rises.
+     - ``core_reset``
+   * - R6
+     - A ring write during the reset sweep is lost or revives old data
+     - A profile write to queue 40 reads its word before the sweep clears it,
+       and the lane then writes the old depth back with the new profile.
+     - high
+     - The core side takes no ring request until its sweep has finished, and
+       earlier accesses complete with status error.
+     - ``core_reset``
+   * - R7
+     - A stage on the long paths alone breaks equal latency
+     - A stage added only from pipe 0 to bank 2 makes that path 8 cycles while
+       a dequeue to bank 0 stays at 7. The longest path is in fact the
+       diagonal from pipe 1 to bank 2, about 400 um.
+     - medium
+     - A stage added for wire length goes on all 20 event paths.
+     - ``latency`` (both latency figures)
+   * - R8
+     - The IR-drop split gives the top too little
+     - At 1.7 to 2.0 W/mm2 over the banks and bumps 50 um apart, the top's
+       drop is 1.4 to 1.6% with pad-sized feeds and near 3% with single feed
+       points, against a share of 1.75%.
+     - medium
+     - The top gets 2.0% and each partition 0.5%, with each bump given as a
+       pad-sized group of feed points.
+     - the IR check at each level in sign-off, the summed-drop script
+   * - S1
+     - A scanner read can meet a change write, and holding it moves its slot
+     - A scanner read of group 9 in macro 1 meets a change write to group 9.
+       Held for a cycle, the read leaves its slot for a change-write cycle,
+       and neither the 0.75 ceiling nor the 64-slot wait holds.
+     - high
+     - The slot edge carries only the clear of the previous read, and that
+       group is excluded from the pick or refresh of the slot.
+     - ``scanner``
+   * - S2
+     - Idle queues keep a wrong level after threshold changes
+     - Queue 7 sits idle at 5,000 cells while software lowers its profile's
+       thresholds below that depth, and no event recomputes its level.
+       Thresholds that reset to 0 would likewise leave every queue that saw
+       traffic at level 7.
+     - medium
+     - A threshold or hysteresis write makes the bank requantize all 1,024
+       queues, restarted by another such write. Thresholds reset to 262,143.
+     - ``requantize``
+   * - S3
+     - A core reset leaves the counters offset unless the senders flush
+     - Queue 0x123 holds 500 cells when the core reset is asserted, and its
+       counter restarts at 0. When the pipe dequeues those cells the counter
+       stays 500 below the true depth.
+     - high
+     - At a core reset the pipes empty their queues and the senders discard
+       unsent deltas, as a duty tied to ``ready``.
+     - ``core_reset``
+   * - S4
+     - Consecutive ring accesses to one station collide
+     - Two writes to station 2 arrive in consecutive ring cycles while the
+       first is still in the crossing. The second is lost or overwrites the
+       first, and the ring reports neither.
+     - medium
+     - A station holding an access returns further requests to it with
+       status busy, and the master repeats them. Completed words go into the
+       first empty slot.
+     - ``registers``
+   * - S5
+     - A stale acknowledge completes a new access after a ring reset
+     - A ring reset arrives while a profile write waits for a stalled lane.
+       The station takes a new threshold write, and the late acknowledge of
+       the old write completes it with the old result.
+     - high
+     - After a ring reset each station confirms with its core side, by a
+       flush handshake of its own, that no access is left, and answers status
+       error until then.
+     - ``ring_reset``

@@ -1,0 +1,649 @@
+Mallet-CSB design plan
+======================
+
+Mallet-CSB keeps a signed depth counter for each of the 4,096 egress queues of
+a four-pipe switch, turns each depth into a 3-bit congestion level and
+broadcasts the level changes to the four ingress pipes. It is built in ASAP7
+for a core clock of 1.0625 GHz (941 ps). The ports, formats, registers and
+resets are specified in *Mallet-CSB interface*, and this plan does not repeat
+them.
+
+Levels
+------
+
+The block is one top level with five partitions. The bank partition is hardened
+once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 48 10 10
+
+   * - Level
+     - Instances
+     - Contents
+     - Planned cells
+     - Macros
+   * - ``mallet_csb``
+     - top
+     - port registers, link buffers and crossbar channels, change and flit
+       pipelines, ring station 0
+     - 11,000
+     - none
+   * - ``csb_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - input queues, lane arbiters, four lanes, threshold profiles, change
+       queues, ring station
+     - 21,000 each
+     - 4 ``csb_sram_128x64``
+   * - ``csb_bcast``
+     - ``u_bcast``
+     - change buffers, level mirror, scanner, packer, framer, ring station
+     - 19,000
+     - 4 ``csb_sram_64x64``
+
+The total is 114,000 cells and 20 macros. The number of threshold profiles
+(``PROFILES``, 8 planned, 4 to 16 accepted) moves the size of the bank most and
+has no effect on throughput. It is set at the first synthesis to bring the bank
+nearest its planned size. Memories, clock gates and synchronizers are reached
+only through the wrappers ``csb_sram_128x64``, ``csb_sram_64x64``,
+``csb_clock_gate`` and ``csb_sync``.
+
+Event path
+----------
+
+Each pipe has an enqueue link and a dequeue link. Its port registers sit in the
+port strip on the edge of that pipe. An enqueue link buffer holds four queues,
+one for each destination bank, with 8 entries each. The four share the 8
+credits of the link, so together they hold at most 8 events. A dequeue link has
+a single 8-entry queue toward the bank of its pipe. A queue, the crossbar
+channel register behind it and the lane credit counters of that channel form
+one ``csb_top_channel``. Its 20 instances (16 for enqueues, 4 for dequeues) are
+placed beside the pins of their banks. A channel register is loaded from the
+head of its queue, or from the port register when the queue is empty, and only
+while the top holds a credit for the event's lane in that bank.
+
+In the bank, each of the five sources (the four enqueue pipes and the dequeue
+pipe of the bank) has an input register and one 4-entry queue for each lane.
+The lane of a queue is ``queue[1:0]``. Lane m owns counter macro m, addresses
+it with ``queue[9:3]`` and uses the low half of the word for ``queue[2]`` = 0
+and the high half for 1. The half word has the layout of a ``QUEUE[q]`` read
+(depth, last level and profile). Because a link queue serves one bank and an
+input queue serves one lane, a blocked head cannot hold back an event for
+another bank or lane.
+
+Each lane has a round-robin arbiter over seven candidates: the five source
+heads, the requantize step of the lane and a ring access to a queue of the
+lane. A candidate is issued only when two conditions hold:
+
+* its word address differs from the address of the write that lands on the same
+  edge (see `Forwarding and word hazards`_), and
+* the 4-entry change queue of the lane has a free entry for it and for each
+  event of the lane that is issued but has not yet pushed its change.
+
+The second condition keeps level changes from being dropped. When the change
+queues fill, the lanes stop issuing and credits stall the links.
+
+Pipeline and latency
+^^^^^^^^^^^^^^^^^^^^
+
+Latency is counted from the edge at which the port register samples an event to
+the edge at which the counter macro samples its write.
+
+===== ======================================================== =======================================
+Edge  Register or action                                       Placed
+===== ======================================================== =======================================
+0     port register                                            north or south port strip
+1     crossbar channel register                                beside the destination bank's pins
+2     bank input register                                      bank, band-facing edge
+3     lane issue, macro samples the read address               bank
+4     read data register                                       bank
+5     add and forward, threshold select                        bank
+6     quantize, write data, address and mask registered        bank
+7     macro samples the write                                  bank
+===== ======================================================== =======================================
+
+The uncontended latency is 7 cycles against a limit of 9. Each of the 20 event
+paths (four enqueue links to four banks, four dequeue links to one bank each)
+has the same eight edges, so the latency is the same for all banks and both
+event types.
+
+The long wires lie between edges 0 and 1, from the port strips to the channel
+registers in the band. The longest runs diagonally from the north-east strip
+(pipe 1) to the channels of bank 2, about 400 um, and is expected to fit in one
+period when buffered on the upper layers. If the routed top shows otherwise, a
+register stage is added between the port register and the channel on all 20
+paths, which gives 8 cycles everywhere. A stage on the long paths alone would
+make the latency differ between banks.
+
+Forwarding and word hazards
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane writes only the half word of its queue, with the write mask, so two
+queues of one word cannot overwrite each other. A read of a word that is
+written on the same edge returns undefined data. The arbiter therefore holds a
+candidate for one cycle when its word address equals the address written on
+that edge. Forwarding only matches the same queue.
+
+An event issued at edge t reads at t and writes at t + 4. An older event to the
+same queue issued k cycles earlier writes at t + 4 - k:
+
+===== ============== ================== ===============================
+k     Older write    Seen by the read   Younger operand taken from
+===== ============== ================== ===============================
+1     t + 3          no                 add register (edge 5)
+2     t + 2          no                 write register (edge 6)
+3     t + 1          no                 write history register
+4     t              cannot occur       the hold delays the younger
+5+    t - 1 or less  yes                read data register
+===== ============== ================== ===============================
+
+Results from one, two and three cycles earlier are forwarded in the add stage.
+The write history register keeps the last write for one cycle after it lands.
+The case k = 4 cannot occur because its read would meet the older write, and
+the hold moves the younger event by a cycle. For k = 1 the older level is not
+yet known when the younger event adds, so the quantize stage takes the last
+level from the write register when it holds the same queue. The add loop and
+the level loop each close in one cycle. The hold costs a cycle only for two
+events on one word spaced by 4 cycles.
+
+Counters and levels
+-------------------
+
+Depth counter
+^^^^^^^^^^^^^
+
+A counter is 19 bits signed. The 18-bit range of 0 to 262,143 cells covers 64
+MiB (256-byte cells) for one queue, and the sign bit lets the count go below
+zero.
+
+Deltas are added without clamping. Events of different links to one queue are
+applied in a free order, and a dequeue can be counted before the enqueue that
+it drains. With a clamp at zero the result would depend on that order. For
+example, a queue at 0 that takes a dequeue of 4 before the matching enqueue of
+4 would end at 4 instead of 0, and the offset would stay. Without a clamp the
+sum does not depend on order, and an early dequeue leaves only a short negative
+value, which the quantizer reads as 0.
+
+A dequeue can only drain cells that were enqueued, so a counter never falls
+below minus the enqueued cells that it has not yet counted. Those cells are in
+the queue, and the range that bounds the depth of a queue bounds them too. The
+sign bit therefore gives the same 262,144 cells below zero as the 18 bits give
+above it. Saturation at either end of the range reaches only a sender that
+breaks the event rules, and the bank counts it in ``SATURATIONS``.
+
+Quantizer
+^^^^^^^^^
+
+The level rule is given in *Mallet-CSB interface*, section "Counters and
+levels". Each profile's seven thresholds and hysteresis (18 bits each) are held
+in flip-flops, ``PROFILES`` x 8 x 18 bits in a bank (1,152 at 8 profiles). Each
+profile is written through a separate clock gate, enabled by a ring write to
+that profile. The add stage selects the eight values of the event's profile and
+registers them with the sum, so the quantize stage holds only the two sets of
+seven comparisons, their counts and the level rule. The thresholds need not be
+ascending because both counts are taken over all seven.
+
+Thresholds reset to 262,143, the top of the range, and hysteresis to 0, so all
+queues below that depth are at level 0 until software loads the profiles.
+
+Requantize sweep
+^^^^^^^^^^^^^^^^
+
+Levels are computed only when a queue passes through a lane. After a ring write
+of any threshold or hysteresis, a bank therefore requantizes all 1,024 of its
+queues, so that idle queues also take the level of the new profile. Each lane
+walks its 256 queues as zero-delta steps, one arbitration candidate among
+seven. Another threshold or hysteresis write restarts the sweep from queue 0.
+The sweep gets at least one issue in seven cycles while the lane is not stalled
+by its change queue, so it ends within 7 x 256 = 1,792 cycles even when all
+other candidates of the lane are busy.
+
+Change path and broadcaster
+---------------------------
+
+A lane pushes a change (queue, level) into its change queue at edge 6. The four
+change queues of a bank drain round-robin into the ``chg_*`` output register,
+one change per cycle and only with a change credit. The top registers the
+change once on its way to the broadcaster and registers the credit once on its
+way back. The broadcaster has an input register and an 8-entry change buffer
+for each bank.
+
+Mirror macro b holds the levels of bank b. Its address is ``queue[9:4]``, so a
+word is one group of 16 queues, with the level of queue i in bits [3i+2:3i] and
+its changed flag in bit 48 + i. The group number in a record is {b, address}.
+
+Slots
+^^^^^
+
+A 2-bit slot counter runs from the end of the reset sweep. The slot of macro b
+is the cycle in which the counter equals b. The write and read ports of each
+macro follow these rules:
+
+* In the three cycles outside its slot, the macro's write port takes the head
+  change of its bank (mask on the three level bits and the flag, flag set) and
+  the group's pending bit is set.
+* The slot edge carries only the clear of the group that was read in the
+  previous slot of the macro. The mask covers the flags that were set in that
+  read and have not been written by a change since, and the data is 0. The
+  group stays pending only if a change was written to it since the read.
+* In its slot the macro reads the next pending group in round-robin order (one
+  pointer for each macro over its 64 groups). The group being cleared on that
+  edge is excluded. With no pending group, the slot reads the next refresh
+  group (a second pointer, which also skips the excluded group), or nothing
+  when refresh is disabled.
+
+No change write lands on a slot edge and the cleared group is not read in that
+slot, so a scanner read cannot meet a write of its word. The reads need no hold
+and the slots stay fixed.
+
+Change-rate ceiling
+^^^^^^^^^^^^^^^^^^^
+
+Each mirror macro takes change writes in three cycles out of four, which is a
+ceiling of 0.75 changes per cycle for each bank and 3 per cycle for the block.
+Under uniform full load a bank applies 2 events per cycle, so the ceiling is
+reached only when more than three events in eight change a level. Above it the
+change buffers fill and hold back change credits, the change queues of the bank
+fill, the lanes stop issuing, the lane credits stop the channels and the link
+credits stall the pipes. Nothing is dropped.
+
+Records and flits
+^^^^^^^^^^^^^^^^^
+
+A read in a slot becomes one record. A pending group gives an update record
+(its flags as the mask, and their levels), a refresh read gives a refresh
+record (mask 0xFFFF and all 16 levels) and a slot without a read gives an empty
+flit. The packer compacts the levels of the set mask bits in ascending order
+and the framer adds the sequence number, the kind and the CRC. The path from
+the read data register to the ``flit_data`` register is at most 6 cycles. In
+the top the flit passes stage A beside the broadcaster, stage B with one copy
+toward each long edge, and stage C, the four update port registers.
+
+Staleness budget
+^^^^^^^^^^^^^^^^
+
+A group waits at most 64 slots of its macro after a change sets its pending
+bit. Each pick takes one slot because a record always fits in one flit, so the
+round-robin pointer reaches the group after at most 63 other picks. The
+exclusion delays a group only in the slot right after it was read, when the
+pointer has just passed it.
+
+=================================================================== =======
+Step                                                                Cycles
+=================================================================== =======
+change queues and change buffer, 16 + 8 entries at 0.75 per cycle   32
+change output register, top register, input register, mirror write  4
+scanner wait, 64 slots of 4 cycles                                  256
+packer and framer                                                   6
+top stages A, B and C                                               3
+**total, from the counter write to all four update outputs**        **301**
+=================================================================== =======
+
+The bound is 320 cycles, so the margin is 19 cycles. It holds while each bank's
+change rate stays within the ceiling.
+
+Credit loops
+------------
+
+A loop is counted from the edge at which a credit is spent to the edge at which
+the same credit can be spent again. One event per cycle needs at least as many
+credits as the loop has cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 8 12
+
+   * - Loop
+     - Credits
+     - Edges
+     - Cycles
+     - Margin
+   * - event link, each of 8
+     - 8
+     - port register samples the event (0), event leaves its queue for the
+       channel register (1), credit pulse register (2), sender's credit
+       register (3), sender's event register (4), port register samples the
+       next event (5)
+     - 5
+     - 3 cycles
+   * - lane queue, each source, bank and lane
+     - 4
+     - channel register loaded (1), bank input register (2), lane issue and
+       credit pulse register (3), top credit register (4), channel register
+       loaded again (5)
+     - 4
+     - none
+   * - change channel, each bank
+     - 8
+     - bank change register loaded (0), top register (1), broadcaster input
+       register (2), mirror write and credit pulse register (3), top register
+       (4), bank credit register (5), bank change register loaded again (6)
+     - 6
+     - 2 cycles
+
+The event link loop assumes a sender that registers the credit input and the
+event output. The 3 spare credits cover up to 3 more register stages in the
+chip's wiring of a link. The lane loop has no margin, which is enough because a
+source sends at most one event per cycle in all. The change buffers cannot
+overflow because the 8 change credits bound the changes held between the change
+register of the bank and the mirror write.
+
+Resets
+------
+
+Core reset
+^^^^^^^^^^
+
+A core reset clears the core domain, and the banks (128 cycles) and the
+broadcaster (64 cycles) then sweep zeros through their macros. ``ready`` falls
+at the first edge that samples ``rst_n`` low and rises only after all sweeps
+have finished. No event is issued and no ring access is executed before.
+
+The counters restart from 0, so the pipes must restart with them. At a core
+reset each pipe empties its egress queues and its sender discards all deltas
+not yet sent, from the moment ``ready`` falls. A pipe that kept counting across
+the reset would leave a permanent offset in the counters. The other duties of a
+sender around ``ready`` are given in *Mallet-CSB interface*, section "Event
+links".
+
+Register ring
+^^^^^^^^^^^^^
+
+Each station (``csb_ring_station``) has a ring side on ``ring_clk``, a core
+side on ``clk`` and a crossing between them. A request for the station is taken
+off the ring, and its slot leaves the station empty. The ring side passes it to
+the core side by a four-phase request and acknowledge, with the word held in
+ring-side registers and the result held in core-side registers until the
+request falls. The completed word goes into the first slot in which no word
+arrives at the station.
+
+A station executes one access at a time. While it holds an access, it returns
+further requests for itself with status busy, unexecuted, and the master
+repeats it. The core side captures a request only when its core is out of reset
+and its sweep has finished, and otherwise completes it with status error.
+
+Ring reset
+^^^^^^^^^^
+
+A ring reset drops the words on the ring and leaves the core domain alone. An
+access that a core side had captured still completes there, and its acknowledge
+can arrive after the reset. To keep such an acknowledge from completing a new
+access, each station first confirms with its core side that no access is left,
+by a separate request and acknowledge pair (flush). The core side answers the
+flush only when it is idle. Until the flush handshake has finished, the station
+returns requests for itself with status error. This takes a few ring cycles.
+
+Clocks and modes
+----------------
+
+============ ============ ======================== ==============
+Clock        Port         Mode ``func``            Mode ``shift``
+============ ============ ======================== ==============
+``clk``      ``clk``      941 ps                   10 ns
+``ring_clk`` ``ring_clk`` 4.0 ns, asynchronous     10 ns
+============ ============ ======================== ==============
+
+Both modes use the same clock names. In mode ``shift``, ``scan_en`` is held
+high. Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at
+the slow and fast corners. Clock uncertainty is 30 ps for setup and 8 ps for
+hold in both modes. Cells and nets are derated by 5% early and late. The macros
+are derated by 10% because only typical timing views exist for them, and timing
+figures that involve a macro are estimates.
+
+The two domains meet only in the ring stations. Each crossing is a four-phase
+handshake whose request and acknowledge pass through a ``csb_sync`` of two
+flip-flops, while the data stays stable in the sending domain. The crossing
+paths have a maximum delay of 941 ps with clock latency ignored, and no hold
+check. The data then settles before the synchronized request can be seen in the
+receiving domain. ``rst_n`` and ``ring_rst_n`` are synchronous data inputs.
+
+Clock gates are ICG cells behind ``csb_clock_gate``, with their test enable on
+``scan_en``.
+
+Port budgets
+^^^^^^^^^^^^
+
+The port budgets of the top count from the mean clock arrival at the port
+registers. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+================================================ ============= ==========
+Ports                                            Outside block Clock
+================================================ ============= ==========
+event inputs (``enq*``, ``deq*``)                470 ps        ``clk``
+credit and ready outputs                         470 ps        ``clk``
+update outputs (``upd*``)                        470 ps        ``clk``
+ring inputs and outputs                          1.6 ns        ``ring_clk``
+================================================ ============= ==========
+
+Every partition port is registered at both ends, in the partition and in the
+top or the next partition. The budget of such a path gives 25% of the period
+(235 ps) to the logic at each end and the rest, 470 ps, to the wiring of the
+top between them. Seen from a partition, the outside takes 941 ps less its own
+235 ps, so the partition constraints set input and output delays of 706 ps
+against ``clk``. The ring ports take the same share of ``ring_clk``, 3,000 ps.
+
+Floorplan
+---------
+
+Outlines
+^^^^^^^^
+
+The first estimates take 0.15 um2 per cell with scan. Utilization counts cells
+and macros over the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 32 20 10 12
+
+   * - Level
+     - Cell area
+     - Macro area
+     - Outline
+     - Aspect
+     - Utilization
+   * - ``csb_bank``
+     - 3,150 um2
+     - 4 x 8.36 x 33.6 um = 1,124 um2
+     - 128 x 64 um
+     - 2:1
+     - 52%
+   * - ``csb_bcast``
+     - 2,850 um2
+     - 4 x 8.36 x 28.0 um = 936 um2
+     - 84 x 84 um
+     - 1:1
+     - 54%
+   * - ``mallet_csb``
+     - 1,650 um2
+     - partitions 39,824 um2
+     - 310 x 240 um
+     - 1.3:1
+     - 56%
+
+The die is set by its height. Two banks and the band between them stack to 64 +
+84 + 64 = 212 um, and the two port strips and four plain channels add about 28
+um. A height of 240 um at 1.3:1 gives 310 um. Two banks side by side take 256
+um, so a spine of about 54 um remains between the bank columns for top logic.
+Plain channels between partitions are at most 12 um. The cells of the top fill
+only about 5% of the area outside the partitions, because the partitions and
+the aspect ratio fix the die. These figures are estimates, and the outlines are
+derived again from the synthesized areas.
+
+Placement
+^^^^^^^^^
+
+The floorplan follows the data flow:
+
+* Bank p sits in the quadrant next to pipe p: bank 0 north-west, 1 north-east,
+  2 south-west and 3 south-east. The bank as drawn has its event, change and
+  ``ready`` pins on its south edge and its ring and scan pins on its west edge.
+  Banks 0 and 1 are placed unmirrored and banks 2 and 3 are mirrored about the
+  x-axis, so all four face the horizontal band through the middle of the die.
+  The four counter macros sit along the bank edge away from the band, spread
+  over its width, each with its pin edge toward the logic of its lane. A macro
+  is 8.36 x 33.6 um with its pins on a long edge. Turned a quarter, four in a
+  row would need 134 um, more than the 128 um of the bank, so they stand
+  upright.
+* The broadcaster sits at the centre of the band. The change inputs of banks 0
+  and 2 are on its west edge and those of banks 1 and 3 on its east edge. Its
+  flit output is on its north edge, and its ring and scan pins on its west
+  edge.
+* The crossbar channels (``csb_top_channel``) and the change registers of each
+  bank are placed in the band beside the pins of that bank.
+* Flit stage A sits beside the broadcaster's flit pins and the two stage B
+  copies in the spine, one north and one south of the band.
+* Port register strips run along the north edge (pipes 0 and 1) and the south
+  edge (pipes 2 and 3), with the registers of each pipe over its bank.
+* The ring and scan ports and their registers are on the west edge, with
+  ``ring_clk`` and ``ring_rst_n``. ``clk`` and ``rst_n`` enter at the centre of
+  the south edge.
+
+About 240 signals run north and south in each half of the die (the event feeds
+of two pipes, their credit returns and one flit copy). The spine carries them
+on M3, M5 and M7.
+
+Layers
+^^^^^^
+
+Partitions route signals and power on M1 to M6 and have their supply pins on
+M6. The top routes signals on M1 to M7 and uses M8 and M9 for power. The chip
+keeps a third of the M7 tracks over the whole outline for its own buses. The
+top keeps them free with routing blockages in evenly spaced vertical stripes
+and uses the other two thirds, about 3,200 of 4,800 tracks at 64 nm, for its
+north-south feeds and flit buses.
+
+Power grid and IR drop
+^^^^^^^^^^^^^^^^^^^^^^
+
+The grid of the top runs on M8 and M9 and reaches the partitions' M6 pins by
+via stacks, placed between the M7 stripes so that the reserved tracks stay
+free. The grid is fed from bumps of each rail 50 um apart, about 30 for each
+rail over the die. Each bump enters the analysis as a pad-sized group of feed
+points on the M9 straps.
+
+The static drop limit of 2.5% per rail is split into 2.0% for the top and 0.5%
+inside each partition, because the drops along the path from bump to cell add
+up. The analysis assumes 1.5 mW for each 128x64 macro and 1.0 mW for each 64x64
+macro, 28 mW for the 20 macros. At a first estimate of 1.7 to 2.0 W/mm2 over
+the banks, the top's drop is about 1.4 to 1.6% with pad-sized feed groups and
+near 3% with single feed points. The drop inside a partition is near 0.2%.
+
+Scan and threshold voltages
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Scan chains are built for each clock domain, with at most 500 flip-flops in a
+chain. No chain holds the first stage of a synchronizer. The scan flip-flop of
+the library has no asynchronous reset, which is why both resets are
+synchronous. Chains are stitched by location after a first global placement.
+The chain counts follow *Mallet-CSB interface*, section "Scan chains at the
+top".
+
+============== =========== ========== ==============
+Level          Core chains Ring chain Core capacity
+============== =========== ========== ==============
+``csb_bank``   13          1          6,500
+``csb_bcast``  7           1          3,500
+``mallet_csb`` 15          1          7,500
+============== =========== ========== ==============
+
+The bank is the tightest level. Its core flip-flops are estimated at about
+5,000, mainly 1,760 in the lane input queues, 1,152 in the profiles and about
+1,450 in the four lane pipelines.
+
+Flip-flops, clock gates and clock buffers use LVT cells. SLVT cells are used
+only on paths that need them, at most 32% of the cells.
+
+Verification
+------------
+
+The reference model (``model/csb_model.py``) and its tests come before the RTL.
+The self-checking testbench (``csb_tb``) drives the top as ``dut`` through its
+ports only, and is written from *Mallet-CSB interface*. The macro models
+publish each write with its time, which gives the counter-write edge, and count
+each read that meets a write of its word.
+
+Every run checks:
+
+* the sequence number and CRC of each flit at all four update outputs, the four
+  outputs equal and valid in each cycle once ready,
+* each counter write against the counter and level rules,
+* at the end, each queue's depth against the sum of its deltas, with no event
+  lost or duplicated,
+* after at least 300 idle cycles, the level of each queue decoded from the
+  flits against its last written level,
+* no read meeting a write in any macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - all eight links offered an event every cycle, queues uniform, profiles
+       that give 0.5 to 0.75 level changes per cycle per bank, the throughput
+       and staleness figures, activity for power
+   * - ``latency``
+     - single uncontended events on each link to each bank and lane, the
+       latency of each bank and the two latency figures
+   * - ``word_pairs``
+     - events to both queues of one counter word spaced 0 to 5 cycles apart,
+       back-to-back events to one queue
+   * - ``ordering``
+     - a dequeue counted before its enqueue and both in one cycle, ending at
+       the true depth, saturation at both ends and ``SATURATIONS``
+   * - ``ceiling``
+     - level changes above the ceiling with tight thresholds, links stalling
+       and no change lost
+   * - ``incast``
+     - all enqueue links sending to one bank
+   * - ``core_reset``
+     - a core reset in mid-traffic with the senders holding credits and real
+       queue contents, an event in the first cycle after ``ready`` rises, ring
+       accesses during the reset, a profile write in the first ring cycle
+       after the reset (status error) read back after the sweep
+   * - ``ring_reset``
+     - a ring reset in mid-traffic with counting unchanged and an access in
+       the first ring cycle after it, a ring reset while a profile write waits
+       for a stalled lane followed by a threshold write to that bank
+   * - ``registers``
+     - each register of each station, unmapped addresses, a profile at or
+       above ``PROFILES``, station 6, two writes to one station in consecutive
+       ring cycles (busy, then applied when repeated), also with the bank's
+       lanes stalled
+   * - ``scanner``
+     - one group changed every cycle from one bank and from all four, scanner
+       reads against change writes and the staleness of that group, refresh
+       disabled
+   * - ``requantize``
+     - idle queues reaching level 0 after thresholds are loaded from 1,000
+       upwards following a core reset, a profile change under traffic
+
+Each figure is printed by one run only, on a line of its own.
+
+============================================ ============ ===================
+Line                                         Run          Goal
+============================================ ============ ===================
+``FIGURE events_per_cycle X``                ``workload`` at least 7.95
+``FIGURE staleness_max_cycles N``            ``workload`` at most 320
+``FIGURE event_latency_max_cycles N``        ``latency``  at most 9
+``FIGURE event_latency_min_cycles N``        ``latency``  equal to the maximum
+============================================ ============ ===================
+
+The throughput is measured over a steady window of at least 2,000 cycles.
+Staleness runs from a level change's counter write to the first flit, on all
+four outputs, that carries the queue at that level or at a later written one.
+
+Sign-off runs the testbench on the RTL and the netlists and checks equivalence,
+timing, the layout and the power grid at each level. The project scripts cover
+the rest:
+
+* the reference model's tests,
+* a scan shift simulation through all chains,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* flat timing across the hierarchy with extracted parasitics,
+* the static drop of the top and of each partition, summed against the limit,
+* a check of the placed design and the flow settings against the floorplan
+  and scan targets (utilization, aspect, macro orientation and keep-outs, pin
+  sides, routing layers and chains).
