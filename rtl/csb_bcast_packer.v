@@ -1,0 +1,208 @@
+module csb_bcast_packer (
+    input  wire         clk,
+    input  wire         reset_n,
+    input  wire         slot_valid,
+    input  wire         slot_read,
+    input  wire         slot_update,
+    input  wire [7:0]   slot_group,
+    input  wire [255:0] read_data,
+    output reg          packed_valid,
+    output reg          packed_kind,
+    output reg  [7:0]   packed_group,
+    output reg  [15:0]  packed_mask,
+    output reg  [47:0]  packed_levels
+);
+
+    integer index;
+
+    // moving by the low distance bits first keeps the levels apart and in order, so no two meet in one place
+    function [127:0] move;
+        input [47:0] levels;
+        input [15:0] present;
+        input [63:0] distance;
+        input integer step;
+        integer position;
+        integer source;
+        reg [47:0] moved_levels;
+        reg [15:0] moved_present;
+        reg [63:0] moved_distance;
+        begin
+            moved_levels = 48'd0;
+            moved_present = 16'd0;
+            moved_distance = 64'd0;
+            for (position = 0; position < 16; position = position + 1) begin
+                if (present[position] && !distance[4*position + step]) begin
+                    moved_levels[3*position +: 3] = levels[3*position +: 3];
+                    moved_present[position] = 1'b1;
+                    moved_distance[4*position +: 4] = distance[4*position +: 4];
+                end
+            end
+            for (position = 0; position + (1 << step) < 16; position = position + 1) begin
+                source = position + (1 << step);
+                if (present[source] && distance[4*source + step]) begin
+                    moved_levels[3*position +: 3] = levels[3*source +: 3];
+                    moved_present[position] = 1'b1;
+                    moved_distance[4*position +: 4] = distance[4*source +: 4];
+                end
+            end
+            move = {moved_distance, moved_present, moved_levels};
+        end
+    endfunction
+
+    // read data register
+    reg        word_valid;
+    reg        word_read;
+    reg        word_update;
+    reg [7:0]  word_group;
+    reg [63:0] word_data;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= slot_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        word_read <= slot_read;
+        word_update <= slot_update;
+        word_group <= slot_group;
+        word_data <= read_data[64*slot_group[7:6] +: 64];
+    end
+
+    // record fields and the zero count of each nibble of the mask
+    reg [15:0] word_mask;
+
+    always @(*) begin
+        if (!word_read) begin
+            word_mask = 16'h0000;
+        end else if (word_update) begin
+            word_mask = word_data[63:48];
+        end else begin
+            word_mask = 16'hFFFF;
+        end
+    end
+
+    reg        field_valid;
+    reg        field_kind;
+    reg [7:0]  field_group;
+    reg [15:0] field_mask;
+    reg [47:0] field_levels;
+    reg [8:0]  field_nibble;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            field_valid <= 1'b0;
+        end else begin
+            field_valid <= word_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        field_kind <= !word_update;
+        field_group <= word_read ? word_group : 8'd0;
+        field_mask <= word_mask;
+        for (index = 0; index < 16; index = index + 1) begin
+            field_levels[3*index +: 3] <= word_mask[index] ? word_data[3*index +: 3] : 3'd0;
+        end
+        for (index = 0; index < 3; index = index + 1) begin
+            field_nibble[3*index +: 3] <= {2'd0, !word_mask[4*index]} + {2'd0, !word_mask[4*index+1]}
+                                        + {2'd0, !word_mask[4*index+2]} + {2'd0, !word_mask[4*index+3]};
+        end
+    end
+
+    // distance of each level, the number of clear mask bits below it
+    wire [3:0]  base1 = {1'b0, field_nibble[2:0]};
+    wire [3:0]  base2 = base1 + {1'b0, field_nibble[5:3]};
+    wire [3:0]  base3 = base2 + {1'b0, field_nibble[8:6]};
+    wire [15:0] nibble_base = {base3, base2, base1, 4'd0};
+
+    reg [63:0] distance;
+    integer    element;
+    integer    below;
+
+    always @(*) begin
+        for (element = 0; element < 16; element = element + 1) begin
+            distance[4*element +: 4] = nibble_base[4*(element/4) +: 4];
+            for (below = 4*(element/4); below < element; below = below + 1) begin
+                distance[4*element +: 4] = distance[4*element +: 4] + {3'd0, !field_mask[below]};
+            end
+        end
+    end
+
+    reg        shift_valid;
+    reg        shift_kind;
+    reg [7:0]  shift_group;
+    reg [15:0] shift_mask;
+    reg [47:0] shift_levels;
+    reg [63:0] shift_distance;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            shift_valid <= 1'b0;
+        end else begin
+            shift_valid <= field_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        shift_kind <= field_kind;
+        shift_group <= field_group;
+        shift_mask <= field_mask;
+        shift_levels <= field_levels;
+        shift_distance <= distance;
+    end
+
+    // moves by 1 and 2
+    wire [127:0] move1 = move(shift_levels, shift_mask, shift_distance, 0);
+    wire [127:0] move2 = move(move1[47:0], move1[63:48], move1[127:64], 1);
+
+    reg        half_valid;
+    reg        half_kind;
+    reg [7:0]  half_group;
+    reg [15:0] half_mask;
+    reg [47:0] half_levels;
+    reg [15:0] half_present;
+    reg [63:0] half_distance;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            half_valid <= 1'b0;
+        end else begin
+            half_valid <= shift_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        half_kind <= shift_kind;
+        half_group <= shift_group;
+        half_mask <= shift_mask;
+        half_levels <= move2[47:0];
+        half_present <= move2[63:48];
+        half_distance <= move2[127:64];
+    end
+
+    // moves by 4 and 8
+    wire [127:0] move4 = move(half_levels, half_present, half_distance, 2);
+    wire [127:0] move8 = move(move4[47:0], move4[63:48], move4[127:64], 3);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            packed_valid <= 1'b0;
+        end else begin
+            packed_valid <= half_valid;
+        end
+    end
+
+    // the lowest set queue goes next to the mask, at the top of the field
+    always @(posedge clk) begin
+        packed_kind <= half_kind;
+        packed_group <= half_group;
+        packed_mask <= half_mask;
+        for (index = 0; index < 16; index = index + 1) begin
+            packed_levels[45-3*index +: 3] <= move8[3*index +: 3];
+        end
+    end
+
+endmodule

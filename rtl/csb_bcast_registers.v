@@ -1,0 +1,90 @@
+module csb_bcast_registers (
+    input  wire        clk,
+    input  wire        reset_n,
+    input  wire        running,
+    input  wire [3:0]  change_credit,
+    input  wire        flit_valid,
+    input  wire        access_valid,
+    input  wire        access_write,
+    input  wire [15:0] access_address,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0] access_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg         access_done,
+    output reg         access_error,
+    output reg  [31:0] access_rdata,
+    output reg         refresh_enable
+);
+
+    localparam [15:0] CONTROL = 16'h2000;
+    localparam [15:0] STATUS  = 16'h2001;
+    localparam [15:0] CHANGES = 16'h2002;
+    localparam [15:0] FLITS   = 16'h2003;
+
+    reg [31:0] change_count;
+    reg [31:0] flit_count;
+
+    // counters, a credit pulse for every change written to a mirror
+    wire [2:0] change_total = {2'd0, change_credit[0]} + {2'd0, change_credit[1]}
+                            + {2'd0, change_credit[2]} + {2'd0, change_credit[3]};
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            change_count <= 32'd0;
+            flit_count <= 32'd0;
+        end else begin
+            change_count <= change_count + {29'd0, change_total};
+            flit_count <= flit_count + {31'd0, flit_valid};
+        end
+    end
+
+    // ring access
+    wire start = access_valid && !access_done;
+    reg        result_error;
+    reg [31:0] result_value;
+
+    always @(*) begin
+        result_error = 1'b0;
+        result_value = 32'd0;
+        case (access_address)
+            CONTROL: begin
+                result_value = {31'd0, refresh_enable};
+            end
+            STATUS: begin
+                result_error = access_write;
+                result_value = {31'd0, running};
+            end
+            CHANGES: begin
+                result_error = access_write;
+                result_value = change_count;
+            end
+            FLITS: begin
+                result_error = access_write;
+                result_value = flit_count;
+            end
+            default: begin
+                result_error = 1'b1;
+            end
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            access_done <= 1'b0;
+            refresh_enable <= 1'b1;
+        end else begin
+            access_done <= start;
+            if (start && access_write && access_address == CONTROL) begin
+                refresh_enable <= access_wdata[0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            access_error <= result_error;
+            access_rdata <= access_write ? 32'd0 : result_value;
+        end
+    end
+
+endmodule

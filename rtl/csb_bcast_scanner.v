@@ -1,0 +1,186 @@
+module csb_bcast_scanner (
+    input  wire        clk,
+    input  wire        reset_n,
+    input  wire        refresh_enable,
+    output reg         running,
+    output wire        sweep_write,
+    output reg  [5:0]  sweep_address,
+    output wire [3:0]  decide,
+    output wire        command_read,
+    output wire [5:0]  command_address,
+    input  wire [3:0]  set_valid,
+    input  wire [23:0] set_address,
+    input  wire [3:0]  clear_due,
+    input  wire [23:0] clear_address,
+    output reg         slot_valid,
+    output reg         slot_read,
+    output reg         slot_update,
+    output reg  [7:0]  slot_group
+);
+
+    reg [1:0]   slot;
+    reg [255:0] pending;
+    reg [23:0]  pick_pointer;
+    reg [23:0]  refresh_pointer;
+
+    reg [63:0]  snapshot_all;
+    reg [63:0]  snapshot_ahead;
+    reg [7:0]   octet_all;
+    reg [7:0]   octet_ahead;
+    reg [23:0]  index_all;
+    reg [23:0]  index_ahead;
+    reg         pick_found;
+    reg [5:0]   pick_group;
+
+    reg         issue_valid;
+    reg         issue_read;
+    reg         issue_update;
+    reg [7:0]   issue_group;
+
+    function [2:0] first_of_eight;
+        input [7:0] bits;
+        integer position;
+        begin
+            first_of_eight = 3'd0;
+            for (position = 7; position >= 0; position = position - 1) begin
+                if (bits[position]) begin
+                    first_of_eight = position[2:0];
+                end
+            end
+        end
+    endfunction
+
+    // reset sweep
+    assign sweep_write = !running;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            sweep_address <= 6'd0;
+            running <= 1'b0;
+        end else if (!running) begin
+            sweep_address <= sweep_address + 6'd1;
+            running <= sweep_address == 6'd63;
+        end
+    end
+
+    // slots
+    // the read of macro target is decided at the end of each cycle, from a pick started three cycles earlier
+    wire [1:0] target = slot + 2'd1;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            slot <= 2'd0;
+        end else if (running) begin
+            slot <= target;
+        end
+    end
+
+    assign decide = running ? 4'd1 << target : 4'd0;
+
+    // pick stage 1, the macro decided one cycle ago, less the group cleared on its slot edge
+    wire [63:0] current_pending = pending[64*slot +: 64];
+    wire [5:0]  current_pointer = pick_pointer[6*slot +: 6];
+    wire [63:0] excluded = clear_due[slot] ? 64'd1 << clear_address[6*slot +: 6] : 64'd0;
+    wire [63:0] candidates = current_pending & ~excluded;
+    wire [63:0] at_or_after = ~64'd0 << current_pointer;
+
+    always @(posedge clk) begin
+        snapshot_all <= candidates;
+        snapshot_ahead <= candidates & at_or_after;
+    end
+
+    // pick stage 2, first set bit of each octet
+    integer octet;
+
+    always @(posedge clk) begin
+        for (octet = 0; octet < 8; octet = octet + 1) begin
+            octet_all[octet] <= |snapshot_all[8*octet +: 8];
+            octet_ahead[octet] <= |snapshot_ahead[8*octet +: 8];
+            index_all[3*octet +: 3] <= first_of_eight(snapshot_all[8*octet +: 8]);
+            index_ahead[3*octet +: 3] <= first_of_eight(snapshot_ahead[8*octet +: 8]);
+        end
+    end
+
+    // pick stage 3, round-robin result
+    wire [2:0] first_all = first_of_eight(octet_all);
+    wire [2:0] first_ahead = first_of_eight(octet_ahead);
+    wire [5:0] group_all = {first_all, index_all[3*first_all +: 3]};
+    wire [5:0] group_ahead = {first_ahead, index_ahead[3*first_ahead +: 3]};
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            pick_found <= 1'b0;
+        end else begin
+            pick_found <= |octet_all;
+        end
+    end
+
+    always @(posedge clk) begin
+        pick_group <= |octet_ahead ? group_ahead : group_all;
+    end
+
+    // decision
+    wire [5:0] refresh_next = refresh_pointer[6*target +: 6];
+    wire       refresh_skip = clear_due[target] && clear_address[6*target +: 6] == refresh_next;
+    wire [5:0] refresh_group = refresh_next + {5'd0, refresh_skip};
+    wire       refresh_read = !pick_found && refresh_enable;
+
+    assign command_read = pick_found || refresh_enable;
+    assign command_address = pick_found ? pick_group : refresh_group;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            pick_pointer <= 24'd0;
+            refresh_pointer <= 24'd0;
+        end else if (running) begin
+            if (pick_found) begin
+                pick_pointer[6*target +: 6] <= pick_group + 6'd1;
+            end
+            if (refresh_read) begin
+                refresh_pointer[6*target +: 6] <= refresh_group + 6'd1;
+            end
+        end
+    end
+
+    // pending groups
+    // every read, refresh included, sends the flags it finds and takes its group off the vector until a later change
+    integer macro;
+    integer group;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            pending <= 256'd0;
+        end else begin
+            for (macro = 0; macro < 4; macro = macro + 1) begin
+                for (group = 0; group < 64; group = group + 1) begin
+                    if (set_valid[macro] && set_address[6*macro +: 6] == group[5:0]) begin
+                        pending[64*macro + group] <= 1'b1;
+                    end else if (decide[macro] && command_read && command_address == group[5:0]) begin
+                        pending[64*macro + group] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // slot descriptor, aligned with the macro read data
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            issue_valid <= 1'b0;
+            slot_valid <= 1'b0;
+        end else begin
+            issue_valid <= running;
+            slot_valid <= issue_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        issue_read <= command_read;
+        issue_update <= pick_found;
+        issue_group <= {target, command_address};
+        slot_read <= issue_read;
+        slot_update <= issue_update;
+        slot_group <= issue_group;
+    end
+
+endmodule
