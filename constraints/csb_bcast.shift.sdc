@@ -1,0 +1,42 @@
+set clk_period 10000
+set ring_period 10000
+source constraints/csb_clocks.tcl
+
+# Shift mode holds every scan multiplexer on its chain input.
+set_case_analysis 1 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Ports get half the shift period outside, far more than a registered port needs.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# core ports
+set inputs [get_ports {chg*_valid chg*_queue[*] chg*_level[*] rst_n}]
+set_input_delay {*}$core -max 5000 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set outputs [get_ports {chg*_credit flit_valid flit_data[*] ready}]
+set_output_delay {*}$core -max 5000 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# register ring
+set inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -max 5000 $inputs
+set_input_delay {*}$ring -min 0 $inputs
+set outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring -max 5000 $outputs
+set_output_delay {*}$ring -min 0 $outputs
+
+# scan, chains 0 to 6 on clk and chain 7 on ring_clk
+for {set chain 0} {$chain < 7} {incr chain} {
+    set_input_delay {*}$core -max 5000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$core -max 5000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
