@@ -1,0 +1,72 @@
+include = "signoff/csb_bcast.limits.toml"
+design = "designs/csb_bcast.json"
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/csb_bcast/synth.v"
+def = "build/csb_bcast/$stage.def"
+gds = "build/csb_bcast/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csb_bcast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csb_bcast.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*[7]"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["tb/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station.request*", "u_station.flush_request*", "u_station.acknowledge*", "u_station.flush_acknowledge*"]
+reason = "four-phase request and acknowledge of the ring station, and its flush after a ring reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.held_header*", "u_station.held_body*", "u_station.result_error*", "u_station.result_rdata*"]
+reason = "the ring word and the result are held by their sender until the synchronized request or acknowledge has been seen"
