@@ -1,0 +1,2304 @@
+`timescale 1ns/1ps
+
+module csb_tb;
+
+    import csb_tb_pkg::*;
+
+    localparam int FLIT_OFF = 0;
+    localparam int FLIT_DRAIN = 1;
+    localparam int FLIT_WAIT = 2;
+    localparam int FLIT_RUN = 3;
+
+    // a change needs at least this many cycles from its counter write to the update outputs
+    localparam int FLIT_PATH_MIN = 8;
+
+    localparam int GEN_OFF = 0;
+    localparam int GEN_RANDOM = 1;
+
+    typedef struct {
+        int     queue;
+        int     delta;
+        longint not_before;
+        bit     uncredited;
+    } directed_t;
+
+    // clocks
+    int   half_period_ps = 471;
+    logic clk = 1'b0;
+    logic ring_clk = 1'b0;
+
+    initial begin
+        real period_ns;
+        period_ns = 0.941;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        half_period_ps = int'(period_ns * 500.0);
+        forever #(half_period_ps / 1000.0) clk = ~clk;
+    end
+
+    initial forever #2.0 ring_clk = ~ring_clk;
+
+    // design ports
+    logic        rst_n = 1'b0;
+    logic        ring_rst_n = 1'b0;
+    logic [3:0]  enq_valid = '0;
+    logic [11:0] enq_queue [4] = '{default: '0};
+    logic [11:0] enq_delta [4] = '{default: '0};
+    logic [3:0]  deq_valid = '0;
+    logic [9:0]  deq_queue [4] = '{default: '0};
+    logic [11:0] deq_delta [4] = '{default: '0};
+    wire  [3:0]  enq_credit;
+    wire  [3:0]  enq_ready;
+    wire  [3:0]  deq_credit;
+    wire  [3:0]  deq_ready;
+    wire  [3:0]  upd_valid;
+    wire  [127:0] upd_flit [4];
+    logic        ring_in_valid = 1'b0;
+    logic [63:0] ring_in_data = '0;
+    wire         ring_out_valid;
+    wire  [63:0] ring_out_data;
+    logic        scan_en = 1'b0;
+    logic [79:0] scan_in = '0;
+    wire  [79:0] scan_out;
+
+    mallet_csb dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .enq0_valid     (enq_valid[0]),
+        .enq0_queue     (enq_queue[0]),
+        .enq0_delta     (enq_delta[0]),
+        .enq0_credit    (enq_credit[0]),
+        .enq0_ready     (enq_ready[0]),
+        .enq1_valid     (enq_valid[1]),
+        .enq1_queue     (enq_queue[1]),
+        .enq1_delta     (enq_delta[1]),
+        .enq1_credit    (enq_credit[1]),
+        .enq1_ready     (enq_ready[1]),
+        .enq2_valid     (enq_valid[2]),
+        .enq2_queue     (enq_queue[2]),
+        .enq2_delta     (enq_delta[2]),
+        .enq2_credit    (enq_credit[2]),
+        .enq2_ready     (enq_ready[2]),
+        .enq3_valid     (enq_valid[3]),
+        .enq3_queue     (enq_queue[3]),
+        .enq3_delta     (enq_delta[3]),
+        .enq3_credit    (enq_credit[3]),
+        .enq3_ready     (enq_ready[3]),
+        .deq0_valid     (deq_valid[0]),
+        .deq0_queue     (deq_queue[0]),
+        .deq0_delta     (deq_delta[0]),
+        .deq0_credit    (deq_credit[0]),
+        .deq0_ready     (deq_ready[0]),
+        .deq1_valid     (deq_valid[1]),
+        .deq1_queue     (deq_queue[1]),
+        .deq1_delta     (deq_delta[1]),
+        .deq1_credit    (deq_credit[1]),
+        .deq1_ready     (deq_ready[1]),
+        .deq2_valid     (deq_valid[2]),
+        .deq2_queue     (deq_queue[2]),
+        .deq2_delta     (deq_delta[2]),
+        .deq2_credit    (deq_credit[2]),
+        .deq2_ready     (deq_ready[2]),
+        .deq3_valid     (deq_valid[3]),
+        .deq3_queue     (deq_queue[3]),
+        .deq3_delta     (deq_delta[3]),
+        .deq3_credit    (deq_credit[3]),
+        .deq3_ready     (deq_ready[3]),
+        .upd0_valid     (upd_valid[0]),
+        .upd0_flit      (upd_flit[0]),
+        .upd1_valid     (upd_valid[1]),
+        .upd1_flit      (upd_flit[1]),
+        .upd2_valid     (upd_valid[2]),
+        .upd2_flit      (upd_flit[2]),
+        .upd3_valid     (upd_valid[3]),
+        .upd3_flit      (upd_flit[3]),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // run state
+    string  test_name = "";
+    int     errors = 0;
+    longint cycle = 0;
+    longint ring_cycle = 0;
+    event   tick;
+    event   ring_tick;
+
+    // core reset control and tracking
+    longint reset_from = 1;
+    longint reset_until = 9;
+    bit     started = 1'b0;
+    bit     in_reset = 1'b0;
+    longint reset_edge = 0;
+    longint release_edge = 0;
+    int     core_generation = 0;
+    real    core_release_ns = 0.0;
+    bit     sweep_window = 1'b0;
+    int     collision_base = 0;
+    bit     collision_armed = 1'b0;
+
+    // sender state, links 0 to 3 enqueue and 4 to 7 dequeue
+    int        credits [LINKS] = '{default: 0};
+    bit        ready_seen [LINKS] = '{default: 1'b0};
+    longint    ready_rise [LINKS] = '{default: 0};
+    longint    credit_pulses [LINKS] = '{default: 0};
+    longint    credited_sends [LINKS] = '{default: 0};
+    longint    starved [LINKS] = '{default: 0};
+    longint    unoffered [LINKS] = '{default: 0};
+    longint    window_starved [LINKS] = '{default: 0};
+    bit        relaxed_credit [LINKS] = '{default: 1'b0};
+    longint    first_accept [LINKS] = '{default: 0};
+    directed_t directed [LINKS][$];
+    bit        driven_optional [LINKS] = '{default: 1'b0};
+    bit        noise_while_not_ready = 1'b0;
+    int        gen_mode [LINKS] = '{default: GEN_OFF};
+    int        gen_banks [LINKS] = '{default: 15};
+    int        gen_offset [LINKS] = '{default: 0};
+    int        gen_span [LINKS] = '{default: 1024};
+    int        gen_delta [LINKS] = '{default: 24};
+    int        gen_cap [LINKS] = '{default: 0};
+    int        view [QUEUES] = '{default: 0};
+
+    // scoreboard
+    event_t  pending [LINKS][QUEUES][$];
+    int      pending_required = 0;
+    int      pending_optional = 0;
+    longint  dropped_optional [LINKS] = '{default: 0};
+    longint  accepted_optional [LINKS] = '{default: 0};
+    int      depth_model [QUEUES] = '{default: 0};
+    int      level_model [QUEUES] = '{default: 0};
+    int      profile_model [QUEUES] = '{default: 0};
+    int      sent_sum [QUEUES] = '{default: 0};
+    bit      saturated [QUEUES] = '{default: 1'b0};
+    int      min_depth [QUEUES] = '{default: 0};
+    int      pending_profile [QUEUES] = '{default: -1};
+    bit      profile_applied [QUEUES] = '{default: 1'b0};
+    int      queue_access [QUEUES] = '{default: 0};
+    bit      queue_access_lost [QUEUES] = '{default: 1'b0};
+    int      step_value [QUEUES][$];
+    bit      sweep_allowed [BANKS] = '{default: 1'b0};
+    bit      swept_since [QUEUES] = '{default: 1'b0};
+    profile_t threshold_sets [BANKS][16][$];
+    profile_t threshold_saved [BANKS][16][$];
+    longint  saturations [BANKS] = '{default: 0};
+    longint  changes_since_reset = 0;
+    longint  events_accepted = 0;
+    longint  last_event_edge = 0;
+    longint  last_change_edge = 0;
+    longint  writes_seen = 0;
+    bit      latency_exact = 1'b0;
+    int      latency_min [BANKS] = '{default: 1000000};
+    int      latency_max [BANKS] = '{default: 0};
+
+    // macro identification
+    int  macro_bank [64] = '{default: -1};
+    int  macro_lane [64] = '{default: -1};
+    int  macro_words [64] = '{default: 0};
+    int  mapped = 0;
+    bit  mapping_done = 1'b0;
+    csb_mem_pkg::mem_write_t backlog [$];
+    longint backlog_edge [$];
+    bit  swept [64][128];
+
+    // measurement window
+    bit     window_open = 1'b0;
+    longint window_events = 0;
+    longint window_changes [BANKS] = '{default: 0};
+
+    // flits and the ingress view
+    int     flit_state = FLIT_OFF;
+    int     expected_seq = 0;
+    longint flits_since_reset = 0;
+    int     table_level [QUEUES] = '{default: 0};
+    int     history_level [QUEUES][$];
+    longint history_edge [QUEUES][$];
+    int     stale_index [QUEUES] = '{default: 0};
+    int     update_count [QUEUES] = '{default: 0};
+    int     valid_index [QUEUES] = '{default: 0};
+    int     staleness_max = 0;
+    bit     staleness_check = 1'b1;
+    int     refresh_mode = 1;
+    int     refresh_saved = 1;
+    longint refresh_settle = 0;
+    longint empty_flits = 0;
+    longint refresh_flits = 0;
+    longint update_flits = 0;
+
+    // ring master
+    ring_request_t requests [$];
+    int     tag_index [1024] = '{default: -1};
+    int     next_tag = 0;
+    int     station_sent [8] = '{default: 0};
+    longint last_send_ring_cycle = -10;
+    longint ring_reset_from = 1;
+    longint ring_reset_until = 4;
+    bit     ring_tracking = 1'b0;
+    int     ring_generation = 0;
+    int     ring_outstanding [$];
+
+    // reporting
+    int trace_queue = -1;
+
+    function automatic void fail(input string message);
+        errors++;
+        if (errors <= 40)
+            $display("ERROR cycle %0d: %s", cycle, message);
+        if (errors == 200) begin
+            $display("BENCH FAIL: too many errors");
+            $finish;
+        end
+    endfunction
+
+    function automatic int bank_of(input int queue);
+        return queue / 1024;
+    endfunction
+
+    function automatic string link_name(input int link);
+        return link < 4 ? $sformatf("enq%0d", link) : $sformatf("deq%0d", link - 4);
+    endfunction
+
+    // crc self check
+    initial begin
+        logic [127:0] check;
+        check = '0;
+        check[71:0] = "123456789";
+        assert (crc16(check, 72) == 16'h29B1)
+        else $error("crc16 of 123456789 is %h", crc16(check, 72));
+    end
+
+    // core reset edge
+    function automatic void clear_core_state();
+        for (int l = 0; l < LINKS; l++) begin
+            for (int q = 0; q < QUEUES; q++)
+                pending[l][q].delete();
+            directed[l].delete();
+        end
+        pending_required = 0;
+        pending_optional = 0;
+        for (int q = 0; q < QUEUES; q++) begin
+            depth_model[q] = 0;
+            level_model[q] = 0;
+            profile_model[q] = 0;
+            sent_sum[q] = 0;
+            saturated[q] = 1'b0;
+            min_depth[q] = 0;
+            view[q] = 0;
+            pending_profile[q] = -1;
+            profile_applied[q] = 1'b0;
+            step_value[q].delete();
+            history_level[q].delete();
+            history_edge[q].delete();
+            history_level[q].push_back(0);
+            history_edge[q].push_back(0);
+            stale_index[q] = 0;
+            valid_index[q] = 0;
+            update_count[q] = 0;
+            table_level[q] = 0;
+        end
+        for (int b = 0; b < BANKS; b++) begin
+            sweep_allowed[b] = 1'b0;
+            saturations[b] = 0;
+            for (int p = 0; p < 16; p++) begin
+                threshold_sets[b][p].delete();
+                threshold_sets[b][p].push_back(reset_profile());
+                threshold_saved[b][p].delete();
+            end
+        end
+        changes_since_reset = 0;
+        flits_since_reset = 0;
+        refresh_mode = 1;
+        refresh_settle = 0;
+        core_generation++;
+    endfunction
+
+    // input sampling
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (!rst_n) begin
+            if (!in_reset) begin
+                in_reset = 1'b1;
+                started = 1'b1;
+                reset_edge = cycle;
+                clear_core_state();
+                sweep_window = 1'b1;
+                for (int id = 0; id < 64; id++)
+                    for (int a = 0; a < 128; a++)
+                        swept[id][a] = 1'b0;
+                flit_state = FLIT_DRAIN;
+            end
+        end else begin
+            if (in_reset) begin
+                in_reset = 1'b0;
+                release_edge = cycle;
+            end
+            if (started)
+                accept_events();
+        end
+    end
+
+    function automatic void accept_events();
+        for (int l = 0; l < LINKS; l++) begin
+            bit valid;
+            int queue;
+            int delta;
+            event_t entry;
+            if (l < 4) begin
+                valid = enq_valid[l];
+                queue = int'(enq_queue[l]);
+                delta = int'($signed(enq_delta[l]));
+            end else begin
+                valid = deq_valid[l - 4];
+                queue = (l - 4) * 1024 + int'(deq_queue[l - 4]);
+                delta = int'($signed(deq_delta[l - 4]));
+            end
+            if (!valid || !ready_seen[l])
+                continue;
+            entry.delta = delta;
+            entry.accepted = cycle;
+            entry.optional = driven_optional[l];
+            pending[l][queue].push_back(entry);
+            if (queue == trace_queue)
+                $display("trace cycle %0d: queue %03h accepts delta %0d from %s", cycle, queue, delta, link_name(l));
+            if (entry.optional)
+                pending_optional++;
+            else
+                pending_required++;
+            sent_sum[queue] += delta;
+            events_accepted++;
+            last_event_edge = cycle;
+            if (first_accept[l] == 0)
+                first_accept[l] = cycle;
+            if (window_open)
+                window_events++;
+        end
+    endfunction
+
+    // counter writes
+    function automatic void note_sweep_write(input csb_mem_pkg::mem_write_t w);
+        if (w.macro < 0 || w.macro >= 64 || w.address < 0 || w.address >= 128)
+            return;
+        macro_words[w.macro] = w.words;
+        if ((w.data & w.mask) == '0 && (w.words == 64 ? w.mask == '1 : (w.mask[25:0] == '1 && w.mask[57:32] == '1)))
+            swept[w.macro][w.address] = 1'b1;
+        else if (swept[w.macro][w.address] && (w.data & w.mask) != '0)
+            fail($sformatf("macro %0d address %0d written with %h after its reset sweep",
+                           w.macro, w.address, w.data & w.mask));
+    endfunction
+
+    function automatic void close_sweep_window();
+        int missing;
+        sweep_window = 1'b0;
+        if (csb_mem_pkg::macro_count != 20)
+            fail($sformatf("%0d macros registered, 20 expected", csb_mem_pkg::macro_count));
+        for (int id = 0; id < csb_mem_pkg::macro_count; id++) begin
+            missing = 0;
+            if (macro_words[id] != 64 && macro_words[id] != 128) begin
+                fail($sformatf("macro %0d was not written by the reset sweep", id));
+                continue;
+            end
+            for (int a = 0; a < macro_words[id]; a++)
+                if (!swept[id][a])
+                    missing++;
+            if (missing != 0)
+                fail($sformatf("reset sweep left %0d words of macro %0d unwritten", missing, id));
+        end
+    endfunction
+
+    function automatic void discover();
+        for (int k = 0; k < backlog.size(); k++) begin
+            csb_mem_pkg::mem_write_t w;
+            int depth;
+            w = backlog[k];
+            if (w.address != 0 || w.mask[25:0] != '1 || w.words != 128)
+                continue;
+            depth = int'(w.data[18:0]);
+            if (depth < 1 || depth > 16 || macro_bank[w.macro] >= 0)
+                continue;
+            for (int id = 0; id < 64; id++)
+                if (macro_bank[id] == (depth - 1) / 4 && macro_lane[id] == (depth - 1) % 4)
+                    fail($sformatf("macros %0d and %0d both wrote the probe of bank %0d lane %0d",
+                                   id, w.macro, (depth - 1) / 4, (depth - 1) % 4));
+            macro_bank[w.macro] = (depth - 1) / 4;
+            macro_lane[w.macro] = (depth - 1) % 4;
+            mapped++;
+        end
+        if (mapped == 16)
+            mapping_done = 1'b1;
+    endfunction
+
+    function automatic bit level_possible(input int bank, input int profile, input int depth,
+                                          input int last, input int level);
+        for (int k = 0; k < threshold_sets[bank][profile].size(); k++)
+            if (quantize(depth, last, threshold_sets[bank][profile][k]) == level)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic bit zero_step_allowed(input int queue);
+        return sweep_allowed[bank_of(queue)] || queue_access[queue] > 0 || queue_access_lost[queue];
+    endfunction
+
+    function automatic void counter_write(input int queue, input logic [31:0] half, input longint edge_number);
+        int  bank;
+        int  depth;
+        int  level;
+        int  profile;
+        int  previous;
+        int  best_link;
+        int  best_index;
+        longint best_time;
+        event_t found;
+        bank = bank_of(queue);
+        depth = int'($signed(half[18:0]));
+        level = int'(half[21:19]);
+        profile = int'(half[25:22]);
+        previous = depth_model[queue];
+        writes_seen++;
+
+        // oldest outstanding event of each link that explains the new depth
+        best_link = -1;
+        best_index = -1;
+        best_time = 0;
+        for (int c = 0; c < 5; c++) begin
+            int l;
+            l = c < 4 ? c : 4 + bank;
+            for (int k = 0; k < pending[l][queue].size(); k++) begin
+                if (pending[l][queue][k].accepted + EVENT_LATENCY > edge_number)
+                    break;
+                if (saturate(previous + pending[l][queue][k].delta) == depth) begin
+                    if (best_link < 0 || pending[l][queue][k].accepted < best_time) begin
+                        best_link = l;
+                        best_index = k;
+                        best_time = pending[l][queue][k].accepted;
+                    end
+                    break;
+                end
+                if (!pending[l][queue][k].optional)
+                    break;
+            end
+        end
+
+        if (best_link >= 0) begin
+            int latency;
+            for (int k = 0; k < best_index; k++) begin
+                event_t dropped;
+                dropped = pending[best_link][queue].pop_front();
+                sent_sum[queue] -= dropped.delta;
+                pending_optional--;
+                dropped_optional[best_link]++;
+            end
+            found = pending[best_link][queue].pop_front();
+            if (queue == trace_queue)
+                $display("trace cycle %0d: queue %03h takes delta %0d from %s accepted at cycle %0d", edge_number,
+                         queue, found.delta, link_name(best_link), found.accepted);
+            if (found.optional) begin
+                pending_optional--;
+                accepted_optional[best_link]++;
+            end else begin
+                pending_required--;
+            end
+            if (previous + found.delta > DEPTH_MAX || previous + found.delta < DEPTH_MIN) begin
+                saturations[bank]++;
+                saturated[queue] = 1'b1;
+            end
+            latency = int'(edge_number - found.accepted);
+            if (latency < latency_min[bank])
+                latency_min[bank] = latency;
+            if (latency > latency_max[bank])
+                latency_max[bank] = latency;
+            if (latency_exact && latency != EVENT_LATENCY)
+                fail($sformatf("queue %03h event from %s took %0d cycles, %0d expected",
+                               queue, link_name(best_link), latency, EVENT_LATENCY));
+        end else if (depth == previous && zero_step_allowed(queue)) begin
+            swept_since[queue] = 1'b1;
+            if (queue_access[queue] > 0 || queue_access_lost[queue])
+                step_value[queue].push_back(int'(half[25:0]));
+        end else begin
+            string heads;
+            heads = "";
+            for (int c = 0; c < 5; c++) begin
+                int l;
+                l = c < 4 ? c : 4 + bank;
+                if (pending[l][queue].size() != 0) begin
+                    heads = {heads, " ", link_name(l)};
+                    for (int k = 0; k < pending[l][queue].size() && k < 4; k++)
+                        heads = {heads, $sformatf("%s%0d@%0d", k == 0 ? ":" : ",", pending[l][queue][k].delta,
+                                                  pending[l][queue][k].accepted)};
+                end
+            end
+            fail($sformatf("queue %03h written with depth %0d after %0d, outstanding deltas:%s",
+                           queue, depth, previous, heads == "" ? " none" : heads));
+        end
+
+        // profile kept unless a ring write of it is outstanding
+        if (profile != profile_model[queue]) begin
+            if (pending_profile[queue] == profile) begin
+                profile_model[queue] = profile;
+                profile_applied[queue] = 1'b1;
+            end else begin
+                fail($sformatf("queue %03h written with profile %0d, %0d expected",
+                               queue, profile, profile_model[queue]));
+            end
+        end
+
+        if (profile >= PROFILES) begin
+            fail($sformatf("queue %03h written with profile %0d", queue, profile));
+        end else if (!level_possible(bank, profile, depth, level_model[queue], level)) begin
+            fail($sformatf("queue %03h depth %0d profile %0d: level %0d written after %0d, %0d expected",
+                           queue, depth, profile, level, level_model[queue],
+                           quantize(depth, level_model[queue], threshold_sets[bank][profile][$])));
+        end
+
+        if (queue == trace_queue)
+            $display("trace cycle %0d: queue %03h written depth %0d level %0d profile %0d", edge_number,
+                     queue, depth, level, profile);
+        if (level != level_model[queue]) begin
+            history_level[queue].push_back(level);
+            history_edge[queue].push_back(edge_number);
+            changes_since_reset++;
+            last_change_edge = edge_number;
+            if (window_open)
+                window_changes[bank]++;
+        end
+        depth_model[queue] = depth;
+        level_model[queue] = level;
+        if (depth < min_depth[queue])
+            min_depth[queue] = depth;
+    endfunction
+
+    function automatic void bank_write(input csb_mem_pkg::mem_write_t w, input longint edge_number);
+        int bank;
+        int lane;
+        bank = macro_bank[w.macro];
+        lane = macro_lane[w.macro];
+        if (w.words != 128)
+            return;
+        if (bank < 0) begin
+            fail($sformatf("write to macro %0d, which took no probe event", w.macro));
+            return;
+        end
+        for (int half = 0; half < 2; half++) begin
+            logic [31:0] mask;
+            mask = w.mask[32 * half +: 32];
+            if (mask == '0)
+                continue;
+            if (mask[25:0] != '1) begin
+                fail($sformatf("bank %0d lane %0d address %0d written with partial mask %h",
+                               bank, lane, w.address, mask));
+                continue;
+            end
+            counter_write(bank * 1024 + w.address * 8 + half * 4 + lane, w.data[32 * half +: 32], edge_number);
+        end
+    endfunction
+
+    function automatic void process_writes();
+        while (csb_mem_pkg::writes.size() != 0) begin
+            csb_mem_pkg::mem_write_t w;
+            w = csb_mem_pkg::writes.pop_front();
+            if (!started)
+                continue;
+            if (sweep_window) begin
+                note_sweep_write(w);
+            end else if (w.words == 128) begin
+                backlog.push_back(w);
+                backlog_edge.push_back(cycle);
+            end
+        end
+        if (!mapping_done && backlog.size() != 0)
+            discover();
+        if (mapping_done) begin
+            while (backlog.size() != 0) begin
+                bank_write(backlog.pop_front(), backlog_edge.pop_front());
+            end
+        end
+    endfunction
+
+    // credits and ready
+    function automatic void observe_links();
+        for (int l = 0; l < LINKS; l++) begin
+            bit ready;
+            bit credit;
+            ready = l < 4 ? enq_ready[l] : deq_ready[l - 4];
+            credit = l < 4 ? enq_credit[l] : deq_credit[l - 4];
+            if (!started || cycle < reset_edge)
+                continue;
+            if (cycle > reset_edge && $isunknown(l < 4 ? {enq_ready[l], enq_credit[l]} : {deq_ready[l - 4], deq_credit[l - 4]}))
+                fail($sformatf("%s ready or credit unknown", link_name(l)));
+            if (cycle == reset_edge && ready)
+                fail($sformatf("%s ready still high at the first edge of a core reset", link_name(l)));
+            if (!ready) begin
+                if (ready_seen[l] && cycle != reset_edge)
+                    fail($sformatf("%s ready fell without a core reset", link_name(l)));
+                if (credit && !(core_generation == 1 && cycle == reset_edge))
+                    fail($sformatf("%s credit pulse while ready is low", link_name(l)));
+                credits[l] = 0;
+                ready_seen[l] = 1'b0;
+                continue;
+            end
+            if (!ready_seen[l]) begin
+                if (in_reset)
+                    fail($sformatf("%s ready rose during a core reset", link_name(l)));
+                else if (cycle < release_edge + 128)
+                    fail($sformatf("%s ready rose %0d cycles after the reset ended, before the sweeps",
+                                   link_name(l), cycle - release_edge));
+                ready_rise[l] = cycle;
+                first_accept[l] = 0;
+                ready_seen[l] = 1'b1;
+                if (credit)
+                    fail($sformatf("%s credit pulse in the cycle ready rose", link_name(l)));
+                if (sweep_window)
+                    close_sweep_window();
+                continue;
+            end
+            if (cycle <= ready_rise[l] + LINK_CREDITS && !credit)
+                fail($sformatf("%s credit grant %0d missing after ready rose",
+                               link_name(l), cycle - ready_rise[l]));
+            if (credit) begin
+                credits[l]++;
+                credit_pulses[l]++;
+                if (credits[l] > LINK_CREDITS && !relaxed_credit[l])
+                    fail($sformatf("%s holds %0d credits", link_name(l), credits[l]));
+            end
+        end
+    endfunction
+
+    // update flits
+    function automatic void flit_level(input int queue, input int level);
+        int found;
+        int latest;
+        table_level[queue] = level;
+        if (queue == trace_queue)
+            $display("trace cycle %0d: queue %03h at level %0d in flit %h", cycle, queue, level, upd_flit[0]);
+
+        // a level seen must follow the one seen before, allowing for repeated levels
+        found = -1;
+        for (int k = valid_index[queue]; k < history_level[queue].size(); k++) begin
+            if (history_edge[queue][k] > cycle - FLIT_PATH_MIN)
+                break;
+            if (history_level[queue][k] == level) begin
+                found = k;
+                break;
+            end
+        end
+        if (found < 0)
+            fail($sformatf("flit carries level %0d for queue %03h, not written after the level seen last",
+                           level, queue));
+        else
+            valid_index[queue] = found;
+
+        // staleness ends at the first flit with this level or a later written one
+        latest = -1;
+        for (int k = history_level[queue].size() - 1; k > stale_index[queue]; k--) begin
+            if (history_level[queue][k] == level) begin
+                latest = k;
+                break;
+            end
+        end
+        for (int k = stale_index[queue] + 1; k <= latest; k++) begin
+            int age;
+            age = int'(cycle - history_edge[queue][k]);
+            if (age > staleness_max)
+                staleness_max = age;
+            if (staleness_check && age > STALENESS_LIMIT)
+                fail($sformatf("level %0d of queue %03h reached the update outputs after %0d cycles",
+                               history_level[queue][k], queue, age));
+        end
+        if (latest > stale_index[queue])
+            stale_index[queue] = latest;
+    endfunction
+
+    function automatic void decode_flit(input logic [127:0] flit);
+        int position;
+        int records;
+        bit kind;
+        logic [15:0] first_mask;
+        kind = flit[119];
+        position = 118;
+        records = 0;
+        first_mask = '0;
+        if (flit[15:0] != crc16(flit >> 16, 112))
+            fail($sformatf("flit %h has CRC %h, %h expected", flit, flit[15:0], crc16(flit >> 16, 112)));
+        while (position - 15 >= 27) begin
+            logic [7:0]  group;
+            logic [15:0] mask;
+            int length;
+            group = flit[position -: 8];
+            mask = flit[position - 8 -: 16];
+            if (mask == '0)
+                break;
+            length = 24 + 3 * popcount16(mask);
+            if (length > position - 15) begin
+                fail($sformatf("record of group %0d overruns flit %h", group, flit));
+                return;
+            end
+            if (records == 0)
+                first_mask = mask;
+            position = position - 24;
+            for (int i = 0; i < 16; i++) begin
+                if (mask[i]) begin
+                    int queue;
+                    queue = int'(group) * 16 + i;
+                    flit_level(queue, int'(flit[position -: 3]));
+                    position = position - 3;
+                    if (!kind) begin
+                        update_count[queue]++;
+                        if (update_count[queue] > history_level[queue].size() - 1)
+                            fail($sformatf("queue %03h sent in %0d update records after %0d level changes",
+                                           queue, update_count[queue], history_level[queue].size() - 1));
+                    end
+                end
+            end
+            records++;
+        end
+        for (int i = position; i >= 16; i--) begin
+            if (flit[i]) begin
+                fail($sformatf("flit %h is not zero below its records", flit));
+                break;
+            end
+        end
+        if (records > 1)
+            fail($sformatf("flit %h holds %0d records", flit, records));
+        if (!kind && records == 0)
+            fail($sformatf("update flit %h holds no record", flit));
+        if (kind && records != 0 && first_mask != 16'hFFFF)
+            fail($sformatf("refresh flit %h has mask %h", flit, first_mask));
+        if (kind && records == 0) begin
+            empty_flits++;
+            if (refresh_mode == 1 && cycle > refresh_settle)
+                fail("empty flit while refresh is enabled");
+        end
+        if (kind && records != 0) begin
+            refresh_flits++;
+            if (refresh_mode == 0 && cycle > refresh_settle)
+                fail("refresh record while refresh is disabled");
+        end
+        if (!kind)
+            update_flits++;
+    endfunction
+
+    function automatic void observe_flits();
+        bit any_valid;
+        bit all_valid;
+        any_valid = |upd_valid;
+        all_valid = &upd_valid;
+        if (flit_state == FLIT_OFF)
+            return;
+        if (flit_state == FLIT_DRAIN) begin
+            if (!any_valid) begin
+                flit_state = FLIT_WAIT;
+            end else if (ready_seen[0]) begin
+                fail("update outputs never went idle during the core reset");
+                flit_state = FLIT_WAIT;
+            end
+            return;
+        end
+        if ($isunknown(upd_valid)) begin
+            fail($sformatf("update valid is %b", upd_valid));
+            return;
+        end
+        if (any_valid != all_valid) begin
+            fail($sformatf("update valid differs between outputs: %b", upd_valid));
+            return;
+        end
+        if (!any_valid) begin
+            if (ready_seen[0] || ready_seen[7])
+                fail("update valid low after the reset sweeps");
+            return;
+        end
+        if ($isunknown(upd_flit[0])) begin
+            fail($sformatf("flit %h holds unknown bits", upd_flit[0]));
+            return;
+        end
+        for (int p = 1; p < 4; p++) begin
+            if (upd_flit[p] !== upd_flit[0]) begin
+                fail($sformatf("upd%0d flit %h differs from upd0 flit %h", p, upd_flit[p], upd_flit[0]));
+                return;
+            end
+        end
+        if (flit_state == FLIT_WAIT) begin
+            if (cycle < release_edge + 64)
+                fail($sformatf("first flit %0d cycles after a core reset, before the broadcaster's sweep",
+                               cycle - release_edge));
+            if (upd_flit[0][127:120] != 8'd0)
+                fail($sformatf("first flit after a core reset has sequence %0d", upd_flit[0][127:120]));
+            flit_state = FLIT_RUN;
+        end else if (int'(upd_flit[0][127:120]) != expected_seq) begin
+            fail($sformatf("flit sequence %0d, %0d expected", upd_flit[0][127:120], expected_seq));
+        end
+        expected_seq = (int'(upd_flit[0][127:120]) + 1) % 256;
+        flits_since_reset++;
+        decode_flit(upd_flit[0]);
+    endfunction
+
+    // event generation
+    function automatic bit generate_event(input int link, output int queue, output int delta);
+        int bank;
+        for (int attempt = 0; attempt < 64; attempt++) begin
+            int offset;
+            if (link < 4) begin
+                do
+                    bank = $urandom_range(3, 0);
+                while (!gen_banks[link][bank]);
+            end else begin
+                bank = link - 4;
+            end
+            offset = gen_offset[link] + $urandom_range(gen_span[link] - 1, 0);
+            queue = bank * 1024 + offset % 1024;
+            // an enqueue delta of link l is l + 1 modulo 4, so that a counter write names its link
+            if (link < 4) begin
+                int steps;
+                steps = (gen_delta[link] - 1 - link) / 4;
+                delta = link + 1 + 4 * (steps > 0 ? $urandom_range(steps, 0) : 0);
+                if (gen_cap[link] != 0 && view[queue] + delta > gen_cap[link])
+                    continue;
+                return 1'b1;
+            end
+            if (view[queue] <= 0)
+                continue;
+            delta = $urandom_range(gen_delta[link], 1);
+            if (delta > view[queue])
+                delta = view[queue];
+            delta = -delta;
+            return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic void drive_links();
+        enq_valid = '0;
+        deq_valid = '0;
+        for (int l = 0; l < LINKS; l++) begin
+            bit send;
+            bit uncredited;
+            int queue;
+            int delta;
+            send = 1'b0;
+            uncredited = 1'b0;
+            driven_optional[l] = 1'b0;
+            if (!ready_seen[l]) begin
+                if (noise_while_not_ready && started) begin
+                    if (l < 4) begin
+                        enq_valid[l] = 1'b1;
+                        enq_queue[l] = 12'($urandom);
+                        enq_delta[l] = 12'($urandom);
+                    end else begin
+                        deq_valid[l - 4] = 1'b1;
+                        deq_queue[l - 4] = 10'($urandom);
+                        deq_delta[l - 4] = 12'($urandom);
+                    end
+                end
+                continue;
+            end
+            if (directed[l].size() != 0) begin
+                if (directed[l][0].not_before <= cycle + 1 && (credits[l] > 0 || directed[l][0].uncredited)) begin
+                    directed_t item;
+                    item = directed[l].pop_front();
+                    queue = item.queue;
+                    delta = item.delta;
+                    uncredited = item.uncredited;
+                    send = 1'b1;
+                end else if (credits[l] == 0) begin
+                    starved[l]++;
+                end
+            end else if (gen_mode[l] == GEN_RANDOM) begin
+                if (credits[l] == 0) begin
+                    starved[l]++;
+                    if (window_open)
+                        window_starved[l]++;
+                end else begin
+                    send = generate_event(l, queue, delta);
+                end
+                if (credits[l] != 0 && !send && window_open)
+                    unoffered[l]++;
+            end
+            if (!send)
+                continue;
+            if (uncredited) begin
+                driven_optional[l] = 1'b1;
+            end else begin
+                credits[l]--;
+                credited_sends[l]++;
+            end
+            view[queue] += delta;
+            if (l < 4) begin
+                enq_valid[l] = 1'b1;
+                enq_queue[l] = 12'(queue);
+                enq_delta[l] = 12'(delta);
+            end else begin
+                if (bank_of(queue) != l - 4)
+                    fail($sformatf("bench error: %s given queue %03h", link_name(l), queue));
+                deq_valid[l - 4] = 1'b1;
+                deq_queue[l - 4] = 10'(queue % 1024);
+                deq_delta[l - 4] = 12'(delta);
+            end
+        end
+    endfunction
+
+    always @(negedge clk) begin
+        process_writes();
+        observe_links();
+        observe_flits();
+        if (started && !collision_armed && !in_reset && cycle >= release_edge + 2) begin
+            collision_base = csb_mem_pkg::collisions;
+            collision_armed = 1'b1;
+        end
+        if (collision_armed && csb_mem_pkg::collisions != collision_base) begin
+            fail($sformatf("%0d read and write collisions in the macros", csb_mem_pkg::collisions - collision_base));
+            collision_base = csb_mem_pkg::collisions;
+        end
+        drive_links();
+        rst_n = !(cycle + 1 >= reset_from && cycle + 1 < reset_until);
+        -> tick;
+    end
+
+    // ring master
+    function automatic void ring_on_send(input int index);
+        ring_request_t r;
+        r = requests[index];
+        if (r.station >= 1 && r.station <= 4) begin
+            int bank;
+            bank = r.station - 1;
+            if (r.write && r.address >= REG_THRESHOLD && r.address < REG_THRESHOLD + 8 * PROFILES) begin
+                int profile;
+                int field;
+                int count;
+                profile = (r.address - REG_THRESHOLD) / 8;
+                field = r.address % 8;
+                threshold_saved[bank][profile] = threshold_sets[bank][profile];
+                count = threshold_sets[bank][profile].size();
+                for (int k = 0; k < count; k++) begin
+                    profile_t candidate;
+                    bit present;
+                    candidate = threshold_sets[bank][profile][k];
+                    candidate[field] = 18'(r.data);
+                    present = 1'b0;
+                    for (int j = 0; j < threshold_sets[bank][profile].size(); j++)
+                        if (threshold_sets[bank][profile][j] == candidate)
+                            present = 1'b1;
+                    if (!present)
+                        threshold_sets[bank][profile].push_back(candidate);
+                end
+                sweep_allowed[bank] = 1'b1;
+                for (int q = 0; q < 1024; q++)
+                    swept_since[bank * 1024 + q] = 1'b0;
+            end
+            if (r.address < 1024) begin
+                int queue;
+                queue = bank * 1024 + r.address;
+                queue_access[queue]++;
+                if (r.write && (r.data & 15) < PROFILES) begin
+                    pending_profile[queue] = r.data & 15;
+                    profile_applied[queue] = 1'b0;
+                end
+            end
+        end
+        if (r.station == 5 && r.write && r.address == REG_CONTROL) begin
+            if (refresh_mode != 2)
+                refresh_saved = refresh_mode;
+            refresh_mode = 2;
+        end
+    endfunction
+
+    function automatic void ring_on_done(input int index);
+        ring_request_t r;
+        r = requests[index];
+        if (r.station >= 1 && r.station <= 4) begin
+            int bank;
+            bank = r.station - 1;
+            if (r.address < 1024) begin
+                int queue;
+                bit matched;
+                queue = bank * 1024 + r.address;
+                queue_access[queue]--;
+                if (r.core_generation == core_generation) begin
+                    if (r.status == STATUS_DONE) begin
+                        matched = 1'b0;
+                        for (int k = 0; k < step_value[queue].size(); k++)
+                            if (step_value[queue][k] == (r.rdata & 'h3FFFFFF))
+                                matched = 1'b1;
+                        if (step_value[queue].size() == 0)
+                            fail($sformatf("QUEUE access of queue %03h completed without a counter write", queue));
+                        else if (!r.write && !matched)
+                            fail($sformatf("QUEUE read of queue %03h returned %h, no such counter write",
+                                           queue, r.rdata & 'h3FFFFFF));
+                        if (r.write && profile_model[queue] != (r.data & 15))
+                            fail($sformatf("profile write of queue %03h completed but profile is %0d",
+                                           queue, profile_model[queue]));
+                    end else if (r.write && pending_profile[queue] == (r.data & 15)) begin
+                        if (profile_applied[queue] && profile_model[queue] == (r.data & 15) && r.status != STATUS_DONE)
+                            fail($sformatf("profile write of queue %03h applied although it returned status %0d",
+                                           queue, r.status));
+                        pending_profile[queue] = -1;
+                    end
+                end
+                if (queue_access[queue] == 0)
+                    step_value[queue].delete();
+            end
+            if (r.core_generation == core_generation && r.address >= REG_THRESHOLD
+                && r.address < REG_THRESHOLD + 8 * PROFILES) begin
+                int profile;
+                int field;
+                profile_t kept [$];
+                profile_t repaired;
+                profile = (r.address - REG_THRESHOLD) / 8;
+                field = r.address % 8;
+                if (r.status == STATUS_DONE) begin
+                    logic [17:0] value;
+                    value = r.write ? 18'(r.data) : 18'(r.rdata);
+                    for (int k = 0; k < threshold_sets[bank][profile].size(); k++)
+                        if (threshold_sets[bank][profile][k][field] == value)
+                            kept.push_back(threshold_sets[bank][profile][k]);
+                    if (kept.size() == 0) begin
+                        fail($sformatf("bank %0d profile %0d register %0d reads %h, not a value written",
+                                       bank, profile, field, value));
+                        repaired = threshold_sets[bank][profile][0];
+                        repaired[field] = value;
+                        kept.push_back(repaired);
+                    end
+                    threshold_sets[bank][profile] = kept;
+                end else if (r.write && r.ring_generation == ring_generation) begin
+                    threshold_sets[bank][profile] = threshold_saved[bank][profile];
+                end
+            end
+            if (r.core_generation == core_generation && r.write && r.address == REG_SATURATIONS
+                && r.status == STATUS_DONE)
+                saturations[bank] = 0;
+        end
+        if (r.station == 5 && r.address == REG_CONTROL && r.core_generation == core_generation) begin
+            if (r.status == STATUS_DONE) begin
+                refresh_mode = r.write ? (r.data & 1) : (r.rdata & 1);
+                refresh_settle = cycle + 64;
+            end else if (r.write && refresh_mode == 2 && r.ring_generation == ring_generation) begin
+                refresh_mode = refresh_saved;
+            end
+        end
+    endfunction
+
+    function automatic void ring_on_lost(input int index);
+        ring_request_t r;
+        r = requests[index];
+        if (r.station >= 1 && r.station <= 4 && r.address < 1024) begin
+            int queue;
+            queue = (r.station - 1) * 1024 + r.address;
+            queue_access[queue]--;
+            queue_access_lost[queue] = 1'b1;
+        end
+    endfunction
+
+    function automatic void ring_observe();
+        logic [63:0] word;
+        int tag;
+        int index;
+        if (!ring_tracking)
+            return;
+        if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data))) begin
+            fail($sformatf("ring output %b %h holds unknown bits", ring_out_valid, ring_out_data));
+            return;
+        end
+        if (!ring_out_valid)
+            return;
+        word = ring_out_data;
+        tag = int'(word[57:48]);
+        index = tag_index[tag];
+        if (index < 0 || requests[index].state == RING_DONE || requests[index].state == RING_QUEUED) begin
+            fail($sformatf("unexpected ring word %h", word));
+            return;
+        end
+        if (requests[index].state == RING_LOST) begin
+            fail($sformatf("ring word %h returned after a ring reset", word));
+            return;
+        end
+        begin
+            ring_request_t r;
+            int status;
+            r = requests[index];
+            status = int'(word[59:58]);
+            if (r.sent_status != STATUS_REQUEST
+                && word != ring_word(r.station, r.write, r.sent_status, r.tag, r.address, r.data))
+                fail($sformatf("ring word %h sent with status %0d came back as %h",
+                               ring_word(r.station, r.write, r.sent_status, r.tag, r.address, r.data),
+                               r.sent_status, word));
+            if (int'(word[63:61]) != r.station || word[60] != r.write || int'(word[47:32]) != r.address)
+                fail($sformatf("ring word %h does not match request %h", word,
+                               ring_word(r.station, r.write, 0, r.tag, r.address, r.data)));
+            if ((r.write || status == STATUS_REQUEST || status == STATUS_BUSY) && word[31:0] != 32'(r.data))
+                fail($sformatf("ring word %h changed the data of request %h", word,
+                               ring_word(r.station, r.write, 0, r.tag, r.address, r.data)));
+            if (status == STATUS_REQUEST && r.station < 6 && r.sent_status == STATUS_REQUEST)
+                fail($sformatf("ring word %h came back untaken", word));
+            if (status != STATUS_REQUEST && r.station >= 6)
+                fail($sformatf("ring word %h for a missing station came back with status %0d", word, status));
+            r.status = status;
+            r.rdata = int'(word[31:0]);
+            r.state = RING_DONE;
+            r.done_cycle = cycle;
+            requests[index] = r;
+            station_sent[r.station]--;
+            tag_index[tag] = -1;
+            foreach (ring_outstanding[k]) begin
+                if (ring_outstanding[k] == index) begin
+                    ring_outstanding.delete(k);
+                    break;
+                end
+            end
+            if (r.sent_status == STATUS_REQUEST)
+                ring_on_done(index);
+        end
+    endfunction
+
+    function automatic bit ring_reset_at(input longint edge_number);
+        return edge_number >= ring_reset_from && edge_number < ring_reset_until;
+    endfunction
+
+    function automatic void ring_send(input int index);
+        ring_request_t r;
+        r = requests[index];
+        if (tag_index[next_tag] >= 0 && requests[tag_index[next_tag]].state == RING_SENT)
+            fail("ring tags exhausted");
+        r.tag = next_tag;
+        tag_index[next_tag] = index;
+        next_tag = (next_tag + 1) % 1024;
+        r.state = RING_SENT;
+        r.sent_ring_cycle = ring_cycle;
+        r.sent_cycle = cycle;
+        r.core_generation = core_generation;
+        r.ring_generation = ring_generation;
+        requests[index] = r;
+        station_sent[r.station]++;
+        ring_outstanding.push_back(index);
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(r.station, r.write, r.sent_status, r.tag, r.address, r.data);
+        last_send_ring_cycle = ring_cycle;
+        if (r.sent_status == STATUS_REQUEST)
+            ring_on_send(index);
+    endfunction
+
+    function automatic void ring_drive();
+        int chosen;
+        real next_edge_ns;
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+        ring_rst_n = !ring_reset_at(ring_cycle + 1);
+
+        // words in flight are dropped once the reset has acted
+        if (ring_cycle == ring_reset_from + 1) begin
+            ring_generation++;
+            while (ring_outstanding.size() != 0) begin
+                int index;
+                index = ring_outstanding.pop_front();
+                requests[index].state = RING_LOST;
+                station_sent[requests[index].station]--;
+                ring_on_lost(index);
+            end
+        end
+        if (ring_cycle == ring_reset_until)
+            ring_tracking = 1'b1;
+        if (!ring_rst_n || ring_cycle < ring_reset_until)
+            return;
+
+        chosen = -1;
+        next_edge_ns = 4.0 * (ring_cycle + 1) - 2.0;
+        foreach (requests[k]) begin
+            ring_request_t r;
+            r = requests[k];
+            if (r.state != RING_QUEUED)
+                continue;
+            if (r.chain >= 0) begin
+                if (requests[r.chain].state != RING_QUEUED && requests[r.chain].sent_ring_cycle == ring_cycle - 1) begin
+                    chosen = k;
+                    break;
+                end
+                if (requests[r.chain].state != RING_QUEUED && requests[r.chain].sent_ring_cycle < ring_cycle - 1)
+                    fail("chained ring request missed its slot");
+                continue;
+            end
+            if (r.timing == TIMING_RING_RELEASE) begin
+                if (ring_cycle == ring_reset_until) begin
+                    chosen = k;
+                    break;
+                end
+                continue;
+            end
+            if (r.timing == TIMING_CORE_RELEASE) begin
+                if (core_release_ns > 0.0 && next_edge_ns > core_release_ns && next_edge_ns - 4.0 <= core_release_ns) begin
+                    chosen = k;
+                    break;
+                end
+                if (core_release_ns > 0.0 && next_edge_ns - 4.0 > core_release_ns)
+                    fail("ring request timed to a core reset missed its slot");
+                continue;
+            end
+            if (chosen < 0 && last_send_ring_cycle != ring_cycle - 1 && station_sent[r.station] == 0)
+                chosen = k;
+        end
+        if (chosen >= 0)
+            ring_send(chosen);
+
+        foreach (ring_outstanding[k]) begin
+            if (ring_cycle - requests[ring_outstanding[k]].sent_ring_cycle == 4000)
+                fail($sformatf("ring request %h not returned after 4000 ring cycles",
+                               ring_word(requests[ring_outstanding[k]].station, requests[ring_outstanding[k]].write, 0,
+                                         requests[ring_outstanding[k]].tag, requests[ring_outstanding[k]].address,
+                                         requests[ring_outstanding[k]].data)));
+        end
+    endfunction
+
+    always @(negedge ring_clk) begin
+        ring_cycle = ring_cycle + 1;
+        ring_observe();
+        ring_drive();
+        -> ring_tick;
+    end
+
+    // test sequences
+    class sequences;
+
+        task automatic wait_cycles(input int count);
+            repeat (count) @(tick);
+        endtask
+
+        function automatic bit all_ready();
+            for (int l = 0; l < LINKS; l++)
+                if (!ready_seen[l])
+                    return 1'b0;
+            return 1'b1;
+        endfunction
+
+        task automatic wait_ready();
+            int waited;
+            waited = 0;
+            while (!all_ready()) begin
+                @(tick);
+                waited++;
+                if (waited == 2000) begin
+                    fail("links not ready 2000 cycles after a core reset");
+                    return;
+                end
+            end
+        endtask
+
+        task automatic core_reset(input int low_cycles);
+            reset_from = cycle + 2;
+            reset_until = reset_from + low_cycles;
+            core_release_ns = (2.0 * reset_until - 1.0) * half_period_ps / 1000.0;
+            while (cycle < reset_until)
+                @(tick);
+        endtask
+
+        task automatic ring_reset(input int low_cycles);
+            @(ring_tick);
+            ring_reset_from = ring_cycle + 2;
+            ring_reset_until = ring_reset_from + low_cycles;
+            while (ring_cycle < ring_reset_until)
+                @(ring_tick);
+        endtask
+
+        function automatic int ring_submit(input int station, input bit write, input int address, input int data,
+                                           input int chain = -1, input int timing = TIMING_NONE,
+                                           input int status = STATUS_REQUEST);
+            ring_request_t r;
+            r.sent_status = status;
+            r.station = station;
+            r.write = write;
+            r.address = address;
+            r.data = data;
+            r.tag = -1;
+            r.state = RING_QUEUED;
+            r.status = -1;
+            r.rdata = 0;
+            r.chain = chain;
+            r.timing = timing;
+            r.sent_ring_cycle = 0;
+            r.sent_cycle = 0;
+            r.done_cycle = 0;
+            r.core_generation = 0;
+            r.ring_generation = 0;
+            requests.push_back(r);
+            return requests.size() - 1;
+        endfunction
+
+        task automatic ring_wait(input int handle);
+            int waited;
+            waited = 0;
+            while (requests[handle].state == RING_QUEUED || requests[handle].state == RING_SENT) begin
+                @(tick);
+                waited++;
+                if (waited == 40000) begin
+                    fail($sformatf("ring request to station %0d address %h never completed",
+                                   requests[handle].station, requests[handle].address));
+                    return;
+                end
+            end
+        endtask
+
+        task automatic ring_wait_all();
+            for (int k = 0; k < requests.size(); k++)
+                ring_wait(k);
+        endtask
+
+        function automatic string request_name(input int handle);
+            return $sformatf("%s of station %0d address %h", requests[handle].write ? "write" : "read",
+                             requests[handle].station, requests[handle].address);
+        endfunction
+
+        function automatic void expect_status(input int handle, input int status);
+            if (requests[handle].state != RING_DONE)
+                fail($sformatf("%s did not complete", request_name(handle)));
+            else if (requests[handle].status != status)
+                fail($sformatf("%s returned status %0d, %0d expected", request_name(handle),
+                               requests[handle].status, status));
+        endfunction
+
+        function automatic void expect_read(input int handle, input int value, input int mask = -1);
+            expect_status(handle, STATUS_DONE);
+            if (requests[handle].state == RING_DONE && requests[handle].status == STATUS_DONE
+                && (requests[handle].rdata & mask) != (value & mask))
+                fail($sformatf("%s read %h, %h expected", request_name(handle),
+                               requests[handle].rdata & mask, value & mask));
+        endfunction
+
+        task automatic ring_access(input int station, input bit write, input int address, input int data,
+                                   input int status, output int rdata);
+            int handle;
+            handle = ring_submit(station, write, address, data);
+            ring_wait(handle);
+            expect_status(handle, status);
+            rdata = requests[handle].rdata;
+        endtask
+
+        task automatic ring_write(input int station, input int address, input int data);
+            int rdata;
+            ring_access(station, 1'b1, address, data, STATUS_DONE, rdata);
+        endtask
+
+        task automatic ring_check(input int station, input int address, input int value, input int mask = -1);
+            int handle;
+            handle = ring_submit(station, 1'b0, address, 0);
+            ring_wait(handle);
+            expect_read(handle, value, mask);
+        endtask
+
+        task automatic load_profile(input int bank_mask, input int profile, input profile_t values);
+            int handles [$];
+            for (int i = 0; i < 8; i++)
+                for (int b = 0; b < BANKS; b++)
+                    if (bank_mask[b])
+                        handles.push_back(ring_submit(1 + b, 1'b1, REG_THRESHOLD + 8 * profile + i, int'(values[i])));
+            foreach (handles[k]) begin
+                ring_wait(handles[k]);
+                expect_status(handles[k], STATUS_DONE);
+            end
+        endtask
+
+        task automatic wait_requantize(input int bank_mask);
+            int remaining;
+            remaining = bank_mask;
+            for (int round = 0; round < 100 && remaining != 0; round++) begin
+                int handles [BANKS];
+                for (int b = 0; b < BANKS; b++)
+                    handles[b] = remaining[b] ? ring_submit(1 + b, 1'b0, REG_BANK_STATUS, 0) : -1;
+                for (int b = 0; b < BANKS; b++) begin
+                    if (handles[b] < 0)
+                        continue;
+                    ring_wait(handles[b]);
+                    expect_read(handles[b], 1 | (PROFILES << 8), 'h1F01);
+                    if ((requests[handles[b]].rdata & 2) == 0)
+                        remaining[b] = 1'b0;
+                end
+            end
+            if (remaining != 0)
+                fail($sformatf("requantize sweeps of banks %b did not end", 4'(remaining)));
+            for (int b = 0; b < BANKS; b++) begin
+                int missed;
+                missed = 0;
+                for (int q = b * 1024; q < b * 1024 + 1024; q++)
+                    if (bank_mask[b] && sweep_allowed[b] && !swept_since[q])
+                        missed++;
+                if (missed != 0)
+                    fail($sformatf("the requantize sweep of bank %0d passed %0d queues by", b, missed));
+            end
+        endtask
+
+        task automatic send(input int link, input int queue, input int delta, input longint not_before = 0,
+                            input bit uncredited = 1'b0);
+            directed_t item;
+            item.queue = queue;
+            item.delta = delta;
+            item.not_before = not_before;
+            item.uncredited = uncredited;
+            directed[link].push_back(item);
+        endtask
+
+        function automatic void traffic(input int banks, input int offset, input int span, input int delta,
+                                        input int cap = 0);
+            for (int l = 0; l < LINKS; l++) begin
+                gen_mode[l] = GEN_RANDOM;
+                gen_banks[l] = banks;
+                gen_offset[l] = offset;
+                gen_span[l] = span;
+                gen_delta[l] = delta;
+                gen_cap[l] = cap;
+            end
+        endfunction
+
+        function automatic void traffic_off();
+            for (int l = 0; l < LINKS; l++)
+                gen_mode[l] = GEN_OFF;
+        endfunction
+
+        function automatic bit directed_empty();
+            for (int l = 0; l < LINKS; l++)
+                if (directed[l].size() != 0)
+                    return 1'b0;
+            return 1'b1;
+        endfunction
+
+        task automatic drain(input int limit = 20000);
+            int waited;
+            traffic_off();
+            waited = 0;
+            while (!directed_empty() || pending_required != 0) begin
+                @(tick);
+                waited++;
+                if (waited == limit) begin
+                    fail($sformatf("%0d events never reached their counters", pending_required));
+                    report_outstanding();
+                    return;
+                end
+            end
+            wait_cycles(16);
+            if (pending_optional != 0) begin
+                for (int l = 0; l < LINKS; l++) begin
+                    for (int q = 0; q < QUEUES; q++) begin
+                        while (pending[l][q].size() != 0 && pending[l][q][0].optional) begin
+                            sent_sum[q] -= pending[l][q][0].delta;
+                            void'(pending[l][q].pop_front());
+                            dropped_optional[l]++;
+                            pending_optional--;
+                        end
+                    end
+                end
+            end
+        endtask
+
+        function automatic void report_outstanding();
+            int shown;
+            shown = 0;
+            for (int l = 0; l < LINKS; l++)
+                for (int q = 0; q < QUEUES; q++)
+                    if (pending[l][q].size() != 0 && shown < 8) begin
+                        $display("  outstanding %s queue %03h delta %0d accepted at cycle %0d",
+                                 link_name(l), q, pending[l][q][0].delta, pending[l][q][0].accepted);
+                        shown++;
+                    end
+        endfunction
+
+        task automatic settle(input int idle = IDLE_CYCLES);
+            int waited;
+            waited = 0;
+            while (cycle < last_event_edge + idle || cycle < last_change_edge + idle) begin
+                @(tick);
+                waited++;
+                if (waited == 20000) begin
+                    fail("level changes did not stop");
+                    return;
+                end
+            end
+        endtask
+
+        function automatic void check_ingress_view();
+            int stale;
+            int unresolved;
+            stale = 0;
+            unresolved = 0;
+            for (int q = 0; q < QUEUES; q++) begin
+                if (table_level[q] != level_model[q]) begin
+                    stale++;
+                    if (stale <= 8)
+                        fail($sformatf("queue %03h broadcast level %0d, last written level %0d",
+                                       q, table_level[q], level_model[q]));
+                end
+                if (stale_index[q] != history_level[q].size() - 1)
+                    unresolved++;
+            end
+            if (stale > 8)
+                fail($sformatf("%0d queues in all with a stale broadcast level", stale));
+            if (unresolved != 0)
+                fail($sformatf("%0d queues with level changes that never reached the update outputs", unresolved));
+        endfunction
+
+        function automatic void check_counts();
+            int wrong;
+            wrong = 0;
+            for (int q = 0; q < QUEUES; q++) begin
+                if (!saturated[q] && depth_model[q] != sent_sum[q]) begin
+                    wrong++;
+                    if (wrong <= 8)
+                        fail($sformatf("queue %03h ends at depth %0d, its deltas sum to %0d",
+                                       q, depth_model[q], sent_sum[q]));
+                end
+            end
+            if (wrong > 8)
+                fail($sformatf("%0d queues in all end at a wrong depth", wrong));
+        endfunction
+
+        task automatic finish_checks();
+            drain();
+            ring_wait_all();
+            settle();
+            check_ingress_view();
+            check_counts();
+            for (int l = 0; l < LINKS; l++)
+                if (credits[l] != LINK_CREDITS && !relaxed_credit[l])
+                    fail($sformatf("%s holds %0d credits when idle", link_name(l), credits[l]));
+            if (writes_seen == 0)
+                fail("no counter writes were checked");
+        endtask
+
+        task automatic start_run();
+            wait_ready();
+            for (int b = 0; b < BANKS; b++)
+                for (int m = 0; m < LANES; m++)
+                    send(b, b * 1024 + m, 1 + 4 * b + m);
+            for (int waited = 0; !mapping_done; waited++) begin
+                @(tick);
+                if (waited == 500) begin
+                    fail($sformatf("only %0d of 16 counter macros identified", mapped));
+                    $display("BENCH FAIL");
+                    $finish;
+                end
+            end
+            drain();
+        endtask
+
+        // profiles used by several runs
+        function automatic profile_t realistic_profile();
+            return make_profile(18, 36, 72, 144, 288, 576, 1152, 8);
+        endfunction
+
+        function automatic profile_t tight_profile();
+            return make_profile(1, 2, 3, 4, 5, 6, 7, 0);
+        endfunction
+
+        // runs
+        task automatic run_workload();
+            real rate;
+            load_profile(4'hF, 0, realistic_profile());
+            wait_requantize(4'hF);
+            traffic(4'hF, 0, 1024, 24);
+            wait_cycles(500);
+            window_events = 0;
+            window_changes = '{default: 0};
+            window_open = 1'b1;
+            wait_cycles(2000);
+            window_open = 1'b0;
+            traffic_off();
+            finish_checks();
+            for (int b = 0; b < BANKS; b++) begin
+                rate = real'(window_changes[b]) / 2000.0;
+                $display("bank %0d level changes per cycle %.3f", b, rate);
+                if (rate < 0.5 || rate > 0.75)
+                    fail($sformatf("bank %0d saw %.3f level changes per cycle, outside 0.5 to 0.75", b, rate));
+            end
+            for (int l = 0; l < LINKS; l++) begin
+                if (unoffered[l] != 0)
+                    $display("%s had no event to offer in %0d cycles of the window", link_name(l), unoffered[l]);
+                if (window_starved[l] != 0)
+                    $display("%s waited for a credit in %0d cycles of the window", link_name(l), window_starved[l]);
+            end
+            $display("FIGURE events_per_cycle %.3f", real'(window_events) / 2000.0);
+            $display("FIGURE staleness_max_cycles %0d", staleness_max);
+        endtask
+
+        task automatic run_latency();
+            int latency_all_min;
+            int latency_all_max;
+            latency_exact = 1'b1;
+            for (int l = 0; l < 4; l++)
+                for (int b = 0; b < BANKS; b++)
+                    for (int m = 0; m < LANES; m++) begin
+                        send(l, b * 1024 + 256 + 16 * l + m, 3 + l, cycle + 2);
+                        wait_cycles(12);
+                    end
+            for (int p = 0; p < 4; p++)
+                for (int m = 0; m < LANES; m++) begin
+                    send(4 + p, p * 1024 + 256 + 16 * p + m, -1, cycle + 2);
+                    wait_cycles(12);
+                end
+            finish_checks();
+            latency_all_min = 1000000;
+            latency_all_max = 0;
+            for (int b = 0; b < BANKS; b++) begin
+                $display("bank %0d event latency %0d to %0d cycles", b, latency_min[b], latency_max[b]);
+                if (latency_min[b] < latency_all_min)
+                    latency_all_min = latency_min[b];
+                if (latency_max[b] > latency_all_max)
+                    latency_all_max = latency_max[b];
+            end
+            $display("FIGURE event_latency_max_cycles %0d", latency_all_max);
+            $display("FIGURE event_latency_min_cycles %0d", latency_all_min);
+        endtask
+
+        task automatic run_word_pairs();
+            longint base;
+            load_profile(4'hF, 0, make_profile(2, 4, 6, 8, 10, 12, 14, 1));
+            load_profile(4'hF, 1, make_profile(3, 6, 9, 12, 15, 18, 21, 2));
+            wait_requantize(4'hF);
+
+            // partner halves on another profile
+            for (int b = 0; b < BANKS; b++)
+                for (int w = 8; w < 32; w += 3)
+                    void'(ring_submit(1 + b, 1'b1, w * 8 + 4 + (w % 4), 1));
+            ring_wait_all();
+            for (int k = 0; k < requests.size(); k++)
+                expect_status(k, STATUS_DONE);
+
+            // both halves of one word, 0 to 5 cycles apart
+            for (int variant = 0; variant < 4; variant++) begin
+                for (int spacing = 0; spacing < 6; spacing++) begin
+                    base = cycle + 4;
+                    for (int k = 0; k < 16; k++) begin
+                        int b;
+                        int m;
+                        int word;
+                        int first;
+                        int second;
+                        b = k / 4;
+                        m = k % 4;
+                        word = 8 + spacing + 6 * (variant % 2) + 12 * (variant / 2);
+                        first = b * 1024 + word * 8 + m + 4 * (variant % 2);
+                        second = first ^ 4;
+                        send(m, first, 2 + $urandom_range(9, 0), base + 2 * k);
+                        if (variant / 2 == 0 || spacing == 0)
+                            send(4 + b, second, -1 - $urandom_range(3, 0), base + 2 * k + spacing);
+                        else
+                            send(m, second, 2 + $urandom_range(9, 0), base + 2 * k + spacing);
+                    end
+                    wait_cycles(48);
+                end
+            end
+            drain();
+
+            // back to back on one queue, from one link and from five
+            for (int n = 0; n < 8; n++)
+                send(0, 'h0C1, 1 + n, cycle + 2 + n);
+            wait_cycles(30);
+            for (int n = 0; n < 6; n++) begin
+                for (int l = 0; l < 4; l++)
+                    send(l, 'h0C1, 4 * n + l + 1, cycle + 2 + n);
+                send(4, 'h0C1, -2, cycle + 2 + n);
+            end
+            drain();
+
+            // many events on few words, above the change ceiling
+            staleness_check = 1'b0;
+            traffic(4'hF, 320, 16, 8);
+            wait_cycles(1500);
+            finish_checks();
+        endtask
+
+        task automatic run_ordering();
+            load_profile(4'h4, 0, tight_profile());
+            wait_requantize(4'h4);
+
+            // dequeue counted before its enqueue
+            send(6, 'h805, -4, cycle + 2);
+            send(0, 'h805, 4, cycle + 14);
+            drain();
+            if (min_depth['h805] != -4 || depth_model['h805] != 0)
+                fail($sformatf("queue 805 went down to %0d and ended at %0d", min_depth['h805], depth_model['h805]));
+
+            // both in one cycle
+            for (int n = 0; n < 4; n++) begin
+                send(n, 'h805 + n, 4, cycle + 4);
+                send(6, 'h805 + n, -4, cycle + 4);
+                wait_cycles(3);
+            end
+            send(1, 'h80A, 2, cycle + 4);
+            send(3, 'h80A, 3, cycle + 4);
+            send(6, 'h80A, -5, cycle + 4);
+            drain();
+            for (int q = 'h805; q <= 'h80A; q++)
+                if (depth_model[q] != 0)
+                    fail($sformatf("queue %03h ended at %0d, 0 expected", q, depth_model[q]));
+
+            // link order with the lane busy from every source
+            for (int n = 0; n < 24; n++) begin
+                for (int l = 0; l < 4; l++)
+                    send(l, 'h900 + 4 * (n % 3), 8 * (n % 5) + l + 1, cycle + 2 + n);
+                send(6, 'h900 + 4 * (n % 3), -(8 * (n % 4) + 5), cycle + 2 + n);
+            end
+            drain();
+
+            // random events over a few queues of every lane
+            traffic(4'h4, 0, 8, 6);
+            gen_mode[4] = GEN_OFF;
+            gen_mode[5] = GEN_OFF;
+            gen_mode[7] = GEN_OFF;
+            wait_cycles(800);
+            finish_checks();
+        endtask
+
+        task automatic run_ceiling();
+            int handle;
+            int changes;
+            longint accepted_before;
+            longint starved_before;
+            longint starved_after;
+
+            // both ends of the counter range
+            for (int n = 0; n < 40; n++)
+                for (int l = 0; l < 4; l++)
+                    send(l, 'h123, 2047, cycle + 2 + n);
+            drain();
+            if (depth_model['h123] != DEPTH_MAX)
+                fail($sformatf("queue 123 at %0d after 327,520 cells of enqueues", depth_model['h123]));
+            for (int n = 0; n < 300; n++)
+                send(4, 'h123, -2048, cycle + 2 + n);
+            for (int n = 0; n < 3; n++)
+                send(4, 'h127, -2048, cycle + 2 + n);
+            drain();
+            if (depth_model['h123] != DEPTH_MIN)
+                fail($sformatf("queue 123 at %0d after the dequeues", depth_model['h123]));
+            send(2, 'h123, 2047, cycle + 2);
+            send(3, 'h123, 1, cycle + 3);
+            drain();
+            if (depth_model['h123] != DEPTH_MIN + 2048)
+                fail($sformatf("queue 123 at %0d, %0d expected", depth_model['h123], DEPTH_MIN + 2048));
+            $display("bank 0 saturations %0d", saturations[0]);
+            for (int b = 0; b < BANKS; b++)
+                ring_check(1 + b, REG_SATURATIONS, int'(saturations[b]), 'hFFFF);
+            ring_write(1, REG_SATURATIONS, 0);
+            ring_check(1, REG_SATURATIONS, 0, 'hFFFF);
+
+            // level changes far above the broadcaster's ceiling
+            staleness_check = 1'b0;
+            load_profile(4'hF, 0, tight_profile());
+            wait_requantize(4'hF);
+            accepted_before = events_accepted;
+            starved_before = 0;
+            for (int l = 0; l < LINKS; l++)
+                starved_before += starved[l];
+            traffic(4'hF, 512, 64, 1, 7);
+            wait_cycles(1500);
+            traffic_off();
+            starved_after = 0;
+            for (int l = 0; l < LINKS; l++)
+                starved_after += starved[l];
+            $display("events per cycle above the ceiling %.3f", real'(events_accepted - accepted_before) / 1500.0);
+            if (starved_after == starved_before)
+                fail("no link ran out of credits above the change ceiling");
+            finish_checks();
+            handle = ring_submit(5, 1'b0, REG_CHANGES, 0);
+            ring_wait(handle);
+            expect_read(handle, int'(changes_since_reset));
+        endtask
+
+        task automatic run_incast();
+            int first;
+            int second;
+            int again;
+            load_profile(4'hF, 0, realistic_profile());
+            wait_requantize(4'hF);
+
+            // every enqueue to bank 2
+            staleness_check = 1'b0;
+            traffic(4'h4, 0, 1024, 24);
+            wait_cycles(1500);
+            traffic_off();
+            drain();
+
+            // bank 2 above its change ceiling, ring writes while its lanes wait
+            load_profile(4'h4, 0, tight_profile());
+            wait_requantize(4'h4);
+            traffic(4'h4, 128, 64, 1, 7);
+            wait_cycles(300);
+            first = ring_submit(3, 1'b1, 130, 3);
+            second = ring_submit(3, 1'b1, REG_THRESHOLD + 8 * 5, 'h155, first);
+            ring_wait(first);
+            ring_wait(second);
+            expect_status(first, STATUS_DONE);
+            expect_status(second, STATUS_BUSY);
+            again = ring_submit(3, 1'b1, REG_THRESHOLD + 8 * 5, 'h155);
+            ring_wait(again);
+            expect_status(again, STATUS_DONE);
+            ring_check(3, REG_THRESHOLD + 8 * 5, 'h155, 'h3FFFF);
+            ring_check(3, 130, 3 << 22, 'hF << 22);
+            wait_cycles(300);
+            finish_checks();
+        endtask
+
+        task automatic run_core_reset();
+            int during [$];
+            int passing;
+            int timed;
+            load_profile(4'hF, 0, realistic_profile());
+            wait_requantize(4'hF);
+            traffic(4'hF, 0, 1024, 24);
+            wait_cycles(600);
+
+            // long core reset with ring accesses inside it
+            reset_from = cycle + 2;
+            reset_until = reset_from + 120;
+            core_release_ns = (2.0 * reset_until - 1.0) * half_period_ps / 1000.0;
+            wait_cycles(3);
+            noise_while_not_ready = 1'b1;
+            during.push_back(ring_submit(0, 1'b0, REG_ID, 0));
+            during.push_back(ring_submit(1, 1'b0, REG_BANK_STATUS, 0));
+            during.push_back(ring_submit(2, 1'b1, REG_THRESHOLD, 5));
+            during.push_back(ring_submit(4, 1'b0, 7, 0));
+            during.push_back(ring_submit(5, 1'b0, REG_CONTROL, 0));
+            passing = ring_submit(6, 1'b0, REG_ID, 0);
+            timed = ring_submit(3, 1'b1, 40, 5, -1, TIMING_CORE_RELEASE);
+            for (int p = 0; p < 4; p++) begin
+                send(p, p * 1024 + 77, 5);
+                send(4 + p, p * 1024 + 77, -5);
+            end
+            wait_ready();
+            noise_while_not_ready = 1'b0;
+            foreach (during[k]) begin
+                ring_wait(during[k]);
+                expect_status(during[k], STATUS_ERROR);
+            end
+            ring_wait(timed);
+            expect_status(timed, STATUS_ERROR);
+            ring_wait(passing);
+            expect_status(passing, STATUS_REQUEST);
+            wait_cycles(4);
+            for (int l = 0; l < LINKS; l++)
+                if (first_accept[l] == 0 || first_accept[l] != ready_rise[l] + 2)
+                    fail($sformatf("%s sent its first event at cycle %0d, ready rose at %0d",
+                                   link_name(l), first_accept[l], ready_rise[l]));
+            ring_check(3, 40, 0, 'hF << 22);
+            ring_check(2, REG_THRESHOLD, THRESHOLD_RESET, 'h3FFFF);
+            wait_cycles(200);
+            load_profile(4'hF, 0, realistic_profile());
+            wait_cycles(600);
+
+            // one cycle reset pulse in mid traffic
+            core_reset(1);
+            wait_ready();
+            load_profile(4'hF, 0, realistic_profile());
+            wait_cycles(400);
+            finish_checks();
+        endtask
+
+        task automatic run_ring_reset();
+            int reads [$];
+            int after;
+            int stalled;
+            int threshold;
+            load_profile(4'hF, 0, realistic_profile());
+            wait_requantize(4'hF);
+            traffic(4'hF, 0, 1024, 24);
+            wait_cycles(300);
+
+            // ring reset with accesses in flight
+            for (int s = 0; s < 6; s++)
+                reads.push_back(ring_submit(s, 1'b0, s == 0 ? REG_ID : (s == 5 ? REG_CONTROL : 5 + s), 0));
+            repeat (5) @(ring_tick);
+            after = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * 3 + 1, 'h2345, -1, TIMING_RING_RELEASE);
+            ring_reset(3);
+            ring_wait(after);
+            if (requests[after].status == STATUS_DONE)
+                ring_check(2, REG_THRESHOLD + 8 * 3 + 1, 'h2345, 'h3FFFF);
+            else if (requests[after].status == STATUS_ERROR)
+                ring_check(2, REG_THRESHOLD + 8 * 3 + 1, THRESHOLD_RESET, 'h3FFFF);
+            else
+                fail($sformatf("access after a ring reset returned status %0d", requests[after].status));
+            ring_check(0, REG_ID, BLOCK_ID);
+            wait_cycles(300);
+            traffic_off();
+            drain();
+
+            // ring reset while a profile write waits for a stalled lane
+            load_profile(4'h2, 0, tight_profile());
+            wait_requantize(4'h2);
+            traffic(4'h2, 256, 64, 1, 7);
+            wait_cycles(300);
+            stalled = ring_submit(2, 1'b1, 260, 4);
+            while (requests[stalled].state == RING_QUEUED)
+                @(ring_tick);
+            repeat (6) @(ring_tick);
+            if (requests[stalled].state != RING_SENT)
+                $display("profile write completed before the ring reset");
+            threshold = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * 6 + 3, 'h155, -1, TIMING_RING_RELEASE);
+            ring_reset(2);
+            ring_wait(threshold);
+            if (requests[threshold].status == STATUS_DONE)
+                ring_check(2, REG_THRESHOLD + 8 * 6 + 3, 'h155, 'h3FFFF);
+            else if (requests[threshold].status == STATUS_ERROR)
+                ring_check(2, REG_THRESHOLD + 8 * 6 + 3, THRESHOLD_RESET, 'h3FFFF);
+            else
+                fail($sformatf("threshold write after a ring reset returned status %0d", requests[threshold].status));
+            begin
+                int handle;
+                handle = ring_submit(2, 1'b0, 260, 0);
+                ring_wait(handle);
+                expect_status(handle, STATUS_DONE);
+                if (((requests[handle].rdata >> 22) & 15) != 0 && ((requests[handle].rdata >> 22) & 15) != 4)
+                    fail($sformatf("queue 104 has profile %0d after the lost profile write",
+                                   (requests[handle].rdata >> 22) & 15));
+            end
+            wait_cycles(200);
+            finish_checks();
+        endtask
+
+        task automatic run_registers();
+            int handles [$];
+            int first;
+            int second;
+            int again;
+            longint flits_before;
+            int handle;
+
+            // station 0
+            ring_check(0, REG_ID, BLOCK_ID);
+            ring_check(0, REG_LINK_READY, 'hFF, 'hFF);
+            for (int p = 0; p < 4; p++) begin
+                ring_check(0, REG_ENQ_DROPS + p, 0, 'hFFFF);
+                ring_check(0, REG_DEQ_DROPS + p, 0, 'hFFFF);
+            end
+            handles.delete();
+            handles.push_back(ring_submit(0, 1'b1, REG_ID, 0));
+            handles.push_back(ring_submit(0, 1'b1, REG_LINK_READY, 0));
+            handles.push_back(ring_submit(0, 1'b0, 'h0002, 0));
+            handles.push_back(ring_submit(0, 1'b0, 'h0018, 0));
+            handles.push_back(ring_submit(0, 1'b1, 'h0018, 1));
+            handles.push_back(ring_submit(0, 1'b0, 'h2000, 0));
+            handles.push_back(ring_submit(0, 1'b0, 'hFFFF, 0));
+
+            // banks
+            for (int b = 0; b < BANKS; b++) begin
+                int s;
+                s = 1 + b;
+                handles.push_back(ring_submit(s, 1'b1, REG_BANK_STATUS, 0));
+                handles.push_back(ring_submit(s, 1'b1, REG_THRESHOLD + 8 * PROFILES, 9));
+                handles.push_back(ring_submit(s, 1'b0, REG_THRESHOLD + 8 * PROFILES + 7, 0));
+                handles.push_back(ring_submit(s, 1'b0, REG_THRESHOLD + 8 * 15 + 3, 0));
+                handles.push_back(ring_submit(s, 1'b0, 'h0400, 0));
+                handles.push_back(ring_submit(s, 1'b1, 'h0400, 1));
+                handles.push_back(ring_submit(s, 1'b0, 'h2002, 0));
+                handles.push_back(ring_submit(s, 1'b0, 'h3000, 0));
+                handles.push_back(ring_submit(s, 1'b1, 64 + b, PROFILES));
+                handles.push_back(ring_submit(s, 1'b1, 64 + b, 15));
+            end
+
+            // broadcaster
+            handles.push_back(ring_submit(5, 1'b1, REG_BCAST_STATUS, 0));
+            handles.push_back(ring_submit(5, 1'b1, REG_CHANGES, 0));
+            handles.push_back(ring_submit(5, 1'b1, REG_FLITS, 0));
+            handles.push_back(ring_submit(5, 1'b0, 'h0000, 0));
+            handles.push_back(ring_submit(5, 1'b0, 'h2004, 0));
+            handles.push_back(ring_submit(5, 1'b0, 'h1000, 0));
+            foreach (handles[k]) begin
+                ring_wait(handles[k]);
+                expect_status(handles[k], STATUS_ERROR);
+            end
+
+            // words that are not requests pass every station unchanged
+            handles.delete();
+            for (int status = 1; status < 4; status++) begin
+                handles.push_back(ring_submit(1, 1'b1, REG_THRESHOLD + 8 * 4 + 2, 'h777, -1, TIMING_NONE, status));
+                handles.push_back(ring_submit(5, 1'b0, REG_CONTROL, 'h1234, -1, TIMING_NONE, status));
+            end
+            foreach (handles[k])
+                ring_wait(handles[k]);
+            ring_check(1, REG_THRESHOLD + 8 * 4 + 2, THRESHOLD_RESET, 'h3FFFF);
+
+            // missing stations
+            handles.delete();
+            handles.push_back(ring_submit(6, 1'b0, REG_ID, 0));
+            handles.push_back(ring_submit(6, 1'b1, 'h2000, 1));
+            handles.push_back(ring_submit(7, 1'b0, 'h0001, 0));
+            foreach (handles[k]) begin
+                ring_wait(handles[k]);
+                expect_status(handles[k], STATUS_REQUEST);
+            end
+
+            // bank registers that hold values
+            for (int b = 0; b < BANKS; b++) begin
+                ring_check(1 + b, REG_BANK_STATUS, 1 | (PROFILES << 8), 'h1F03);
+                ring_check(1 + b, REG_SATURATIONS, 0, 'hFFFF);
+                ring_write(1 + b, REG_SATURATIONS, 0);
+                ring_check(1 + b, REG_THRESHOLD + 8 * 7 + 6, THRESHOLD_RESET, 'h3FFFF);
+                ring_check(1 + b, REG_THRESHOLD + 8 * 3 + 7, 0, 'h3FFFF);
+            end
+            handles.delete();
+            for (int p = 0; p < PROFILES; p++)
+                for (int b = 0; b < BANKS; b++) begin
+                    handles.push_back(ring_submit(1 + b, 1'b1, REG_THRESHOLD + 8 * p + (p % 7), 'h3FFFF - 37 * (8 * b + p)));
+                    handles.push_back(ring_submit(1 + b, 1'b1, REG_THRESHOLD + 8 * p + 7, 'h2A5A5 >> p));
+                    handles.push_back(ring_submit(1 + b, 1'b0, REG_THRESHOLD + 8 * p + (p % 7), 0));
+                    handles.push_back(ring_submit(1 + b, 1'b0, REG_THRESHOLD + 8 * p + 7, 0));
+                end
+            ring_wait_all();
+            for (int k = 0; k < handles.size(); k += 4) begin
+                expect_status(handles[k], STATUS_DONE);
+                expect_status(handles[k + 1], STATUS_DONE);
+                expect_read(handles[k + 2], requests[handles[k]].data, 'h3FFFF);
+                expect_read(handles[k + 3], requests[handles[k + 1]].data, 'h3FFFF);
+            end
+            for (int b = 0; b < BANKS; b++) begin
+                send(b, b * 1024 + 64 + b, 3 + b);
+                ring_write(1 + b, 64 + b, 5);
+                ring_check(1 + b, 64 + b, (3 + b) | (5 << 22), 'h3C7FFFF);
+                handles.delete();
+                handles.push_back(ring_submit(1 + b, 1'b1, 64 + b, PROFILES));
+                foreach (handles[k]) begin
+                    ring_wait(handles[k]);
+                    expect_status(handles[k], STATUS_ERROR);
+                end
+                ring_check(1 + b, 64 + b, 5 << 22, 'hF << 22);
+            end
+            wait_requantize(4'hF);
+
+            // a sweep of 1,024 queues is still running when the next access arrives
+            ring_write(4, REG_THRESHOLD + 8 * 6, 100);
+            ring_check(4, REG_BANK_STATUS, 2, 2);
+            wait_requantize(4'hF);
+
+            // broadcaster registers
+            ring_check(5, REG_CONTROL, 1, 1);
+            ring_check(5, REG_BCAST_STATUS, 1, 1);
+            drain();
+            settle(64);
+            ring_check(5, REG_CHANGES, int'(changes_since_reset));
+            flits_before = flits_since_reset;
+            handle = ring_submit(5, 1'b0, REG_FLITS, 0);
+            ring_wait(handle);
+            expect_status(handle, STATUS_DONE);
+            if (requests[handle].rdata < flits_before || requests[handle].rdata > flits_since_reset + 16)
+                fail($sformatf("FLITS reads %0d, %0d to %0d flits seen", requests[handle].rdata,
+                               flits_before, flits_since_reset));
+            ring_write(5, REG_CONTROL, 0);
+            ring_check(5, REG_CONTROL, 0, 1);
+            ring_write(5, REG_CONTROL, 1);
+            ring_check(5, REG_CONTROL, 1, 1);
+
+            // a second write on the heels of the first finds the station busy
+            first = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * 2, 'h111);
+            second = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * 2 + 1, 'h222, first);
+            ring_wait(first);
+            ring_wait(second);
+            expect_status(first, STATUS_DONE);
+            expect_status(second, STATUS_BUSY);
+            again = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * 2 + 1, 'h222);
+            ring_wait(again);
+            expect_status(again, STATUS_DONE);
+            ring_check(2, REG_THRESHOLD + 8 * 2, 'h111, 'h3FFFF);
+            ring_check(2, REG_THRESHOLD + 8 * 2 + 1, 'h222, 'h3FFFF);
+
+            // drop counters, with every source on one lane of bank 0
+            begin
+                longint pulses_before [LINKS];
+                longint sends_before [LINKS];
+                int extra;
+                extra = 40;
+                for (int l = 0; l < LINKS; l++) begin
+                    pulses_before[l] = credit_pulses[l];
+                    sends_before[l] = credited_sends[l];
+                end
+                for (int n = 0; n < 160; n++) begin
+                    for (int l = 0; l < 4; l++)
+                        send(l, 8 * (n % 16), l + 1, cycle + 2);
+                    send(4, 8 * (n % 16), -1, cycle + 2);
+                end
+                wait_cycles(60);
+
+                // the two links stop their credited events for good, so a drop can only hit an event without a credit
+                directed[1].delete();
+                directed[4].delete();
+                relaxed_credit[1] = 1'b1;
+                relaxed_credit[4] = 1'b1;
+                for (int n = 0; n < extra; n++) begin
+                    directed_t item;
+                    item.queue = 1024 + 201;
+                    item.delta = 1;
+                    item.not_before = 0;
+                    item.uncredited = 1'b1;
+                    directed[1].push_back(item);
+                    item.queue = 202;
+                    item.delta = -1;
+                    directed[4].push_back(item);
+                    wait_cycles(1);
+                end
+                drain();
+                wait_cycles(40);
+                for (int link = 1; link <= 4; link += 3) begin
+                    int drops;
+                    drops = int'(dropped_optional[link]);
+                    handle = ring_submit(0, 1'b0, link < 4 ? REG_ENQ_DROPS + link : REG_DEQ_DROPS + link - 4, 0);
+                    ring_wait(handle);
+                    expect_read(handle, drops, 'hFFFF);
+                    $display("%s dropped %0d of %0d events sent without a credit", link_name(link), drops, extra);
+                    if (credit_pulses[link] - pulses_before[link] != credited_sends[link] - sends_before[link]
+                        + accepted_optional[link])
+                        fail($sformatf("%s returned %0d credits for %0d events", link_name(link),
+                                       credit_pulses[link] - pulses_before[link],
+                                       credited_sends[link] - sends_before[link] + accepted_optional[link]));
+                    credits[link] = LINK_CREDITS;
+                    relaxed_credit[link] = 1'b0;
+                    ring_write(0, link < 4 ? REG_ENQ_DROPS + link : REG_DEQ_DROPS + link - 4, 0);
+                    ring_check(0, link < 4 ? REG_ENQ_DROPS + link : REG_DEQ_DROPS + link - 4, 0, 'hFFFF);
+                end
+                if (dropped_optional[1] + dropped_optional[4] == 0)
+                    fail("no event was dropped");
+            end
+            finish_checks();
+        endtask
+
+        task automatic run_scanner();
+            int handle;
+            longint empty_before;
+            longint refresh_before;
+            load_profile(4'hF, 0, tight_profile());
+            wait_requantize(4'hF);
+
+            // one group changing every cycle, from bank 1 and then from all four
+            for (int phase = 0; phase < 2; phase++) begin
+                longint base;
+                base = cycle + 4;
+                for (int b = 0; b < BANKS; b++) begin
+                    if (phase == 0 && b != 1)
+                        continue;
+                    for (int k = 0; k < 960; k++) begin
+                        int queue;
+                        queue = b * 1024 + 80 + k % 16;
+                        if ((k / 16) % 2 == 0)
+                            send(b, queue, 1, base + k);
+                        else
+                            send(4 + b, queue, -1, base + k);
+                    end
+                end
+                drain();
+            end
+
+            // refresh off and on again
+            ring_write(5, REG_CONTROL, 0);
+            wait_cycles(100);
+            empty_before = empty_flits;
+            refresh_before = refresh_flits;
+            for (int n = 0; n < 8; n++)
+                send(n % 4, 1024 * (n % 4) + 300 + n, 4, cycle + 2 + 20 * n);
+            drain();
+            settle();
+            if (empty_flits == empty_before)
+                fail("no empty flit while refresh was disabled");
+            if (refresh_flits != refresh_before)
+                fail("refresh records while refresh was disabled");
+            check_ingress_view();
+            ring_write(5, REG_CONTROL, 1);
+            wait_cycles(100);
+            refresh_before = refresh_flits;
+            wait_cycles(100);
+            if (refresh_flits == refresh_before)
+                fail("no refresh record after refresh was enabled again");
+            finish_checks();
+        endtask
+
+        task automatic run_requantize();
+            int nonzero;
+            longint deadline;
+
+            // drained queues keep a level through hysteresis
+            core_reset(4);
+            wait_ready();
+            load_profile(4'hF, 0, make_profile(4, 8, 12, 16, 20, 24, 28, 30));
+            wait_requantize(4'hF);
+            for (int n = 0; n < 128; n++)
+                send(n % 4, (n % 4) * 1024 + 512 + n, 8 + n % 24, cycle + 2 + n / 4);
+            drain();
+            for (int n = 0; n < 128; n++)
+                send(4 + n % 4, (n % 4) * 1024 + 512 + n, -(8 + n % 24), cycle + 2 + n / 4);
+            drain();
+            settle();
+            check_ingress_view();
+            nonzero = 0;
+            for (int q = 0; q < QUEUES; q++)
+                if (table_level[q] != 0)
+                    nonzero++;
+            $display("%0d idle queues broadcast a nonzero level", nonzero);
+            if (nonzero == 0)
+                fail("hysteresis left no idle queue above level 0");
+
+            // thresholds from 1,000 upwards take every idle queue to level 0
+            load_profile(4'hF, 0, make_profile(1000, 2000, 3000, 4000, 5000, 6000, 7000, 0));
+            deadline = cycle + 4000;
+            do begin
+                wait_cycles(50);
+                nonzero = 0;
+                for (int q = 0; q < QUEUES; q++)
+                    if (table_level[q] != 0)
+                        nonzero++;
+            end while (nonzero != 0 && cycle < deadline);
+            if (nonzero != 0)
+                fail($sformatf("%0d idle queues still broadcast a nonzero level", nonzero));
+            wait_requantize(4'hF);
+
+            // profiles and thresholds changed under traffic
+            load_profile(4'hF, 1, make_profile(6, 12, 24, 48, 96, 192, 384, 4));
+            load_profile(4'hF, 2, make_profile(30, 60, 90, 120, 150, 180, 210, 20));
+            load_profile(4'hF, 0, realistic_profile());
+            traffic(4'hF, 0, 32, 24);
+            wait_cycles(100);
+            for (int n = 0; n < 32; n += 4)
+                for (int b = 0; b < BANKS; b++)
+                    void'(ring_submit(1 + b, 1'b1, n + b % 4, 1 + (n / 4 + b) % 2));
+            ring_wait_all();
+            for (int n = 0; n < 8; n++)
+                for (int b = 0; b < BANKS; b++)
+                    void'(ring_submit(1 + b, 1'b1, REG_THRESHOLD + 8 + (n % 7), 5 + 7 * n));
+            ring_wait_all();
+            wait_cycles(300);
+            finish_checks();
+        endtask
+
+    endclass
+
+    sequences seq = new;
+
+    // watchdog
+    initial begin
+        #60000;
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("trace_queue=%h", trace_queue));
+        $display("test %s", test_name);
+        seq.start_run();
+        case (test_name)
+            "workload": seq.run_workload();
+            "latency": seq.run_latency();
+            "word_pairs": seq.run_word_pairs();
+            "ordering": seq.run_ordering();
+            "ceiling": seq.run_ceiling();
+            "incast": seq.run_incast();
+            "core_reset": seq.run_core_reset();
+            "ring_reset": seq.run_ring_reset();
+            "registers": seq.run_registers();
+            "scanner": seq.run_scanner();
+            "requantize": seq.run_requantize();
+            default: fail($sformatf("unknown test '%s'", test_name));
+        endcase
+        $display("%0d events, %0d counter writes, %0d level changes, %0d update and %0d refresh flits checked",
+                 events_accepted, writes_seen, changes_since_reset, update_flits, refresh_flits);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
