@@ -13,12 +13,11 @@ module csb_top_channel (
 
     reg  [9:0]  entry_queue [0:7];
     reg  [11:0] entry_delta [0:7];
-    reg  [2:0]  read_pointer;
-    reg  [2:0]  write_pointer;
-    reg  [3:0]  fill;
-    reg  [1:0]  head_lane_bits;
+    reg  [7:0]  entry_valid;
     reg  [3:0]  credit_return;
     reg  [11:0] lane_credits;
+
+    integer index;
 
     // a credit returned in this cycle is spent at once, which keeps one lane at an event per cycle on 4 credits
     wire [3:0] lane_open;
@@ -30,75 +29,95 @@ module csb_top_channel (
         end
     endgenerate
 
-    // head or bypass into the channel register
+    // oldest entry whose lane holds a credit
+    // entries of one lane leave in order, so events to one queue keep their order, while a lane without
+    // credits no longer blocks the entries of the other lanes behind it
+    reg [7:0] eligible;
+    reg [3:0] lane_waiting;
+
+    always @(*) begin
+        lane_waiting = 4'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            eligible[index] = entry_valid[index] && lane_open[entry_queue[index][1:0]];
+            if (entry_valid[index]) begin
+                lane_waiting[entry_queue[index][1:0]] = 1'b1;
+            end
+        end
+    end
+
+    reg [2:0] pick;
+    reg [7:0] above_pick;
+
+    always @(*) begin
+        pick = 3'd0;
+        for (index = 7; index >= 0; index = index - 1) begin
+            if (eligible[index]) begin
+                pick = index[2:0];
+            end
+        end
+        for (index = 0; index < 8; index = index + 1) begin
+            above_pick[index] = index >= pick;
+        end
+    end
+
+    // entry or bypass into the channel register
     // the incoming event travels about 400 um from its port register and meets only per-lane gates and the final mux
-    wire [9:0]  head_queue = entry_queue[read_pointer];
-    wire [11:0] head_delta = entry_delta[read_pointer];
-    wire        empty = fill == 4'd0;
-    wire        head_go = !empty && lane_open[head_lane_bits];
-    wire [3:0]  head_lane = {4{head_go}} & (4'b0001 << head_lane_bits);
-    wire [3:0]  push_lane = {4{push_valid && empty}} & (4'b0001 << push_queue[1:0]);
-    wire [3:0]  spend = head_lane | (push_lane & lane_open);
-    wire        bypass = |(push_lane & lane_open);
-    wire        store = push_valid && !bypass;
+    wire       entry_go = |eligible;
+    wire [3:0] push_lane = {4{push_valid}} & (4'b0001 << push_queue[1:0]);
+    wire       bypass = !entry_go && |(push_lane & lane_open & ~lane_waiting);
+    wire       store = push_valid && !bypass;
+    wire [1:0] pick_lane = entry_queue[pick][1:0];
+    wire [3:0] spend = entry_go ? (4'b0001 << pick_lane) : (bypass ? push_lane : 4'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
             freed <= 1'b0;
         end else begin
-            out_valid <= head_go || bypass;
-            freed <= head_go || bypass;
+            out_valid <= entry_go || bypass;
+            freed <= entry_go || bypass;
         end
     end
 
     always @(posedge clk) begin
-        out_queue <= head_go ? head_queue : push_queue;
-        out_delta <= head_go ? head_delta : push_delta;
+        out_queue <= entry_go ? entry_queue[pick] : push_queue;
+        out_delta <= entry_go ? entry_delta[pick] : push_delta;
     end
 
-    // link buffer queue for this bank
-    wire [2:0] read_pointer_next = read_pointer + 3'd1;
-    wire [2:0] write_pointer_next = write_pointer + 3'd1;
-    wire [3:0] fill_up = fill + 4'd1;
-    wire [3:0] fill_down = fill - 4'd1;
+    // collapse over the leaving entry and append the stored event
+    // the link holds at most 8 events, so a stored event always finds a free entry
+    reg [7:0] shifted_valid;
+    reg [7:0] append;
 
-    // the slot under the write pointer is always free when an event arrives, because the link holds at most 8
-    always @(posedge clk) begin
-        if (push_valid) begin
-            entry_queue[write_pointer] <= push_queue;
-            entry_delta[write_pointer] <= push_delta;
+    always @(*) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            if (entry_go && above_pick[index]) begin
+                shifted_valid[index] = index < 7 ? entry_valid[(index + 1) % 8] : 1'b0;
+            end else begin
+                shifted_valid[index] = entry_valid[index];
+            end
         end
-    end
-
-    // the lane of the head is kept in a register to keep the read mux out of the credit check
-    wire [1:0] next_lane_bits = entry_queue[read_pointer_next][1:0];
-    wire       push_is_head = fill == 4'd0 || (fill == 4'd1 && head_go);
-
-    always @(posedge clk) begin
-        if (store && push_is_head) begin
-            head_lane_bits <= push_queue[1:0];
-        end else if (head_go) begin
-            head_lane_bits <= next_lane_bits;
+        for (index = 0; index < 8; index = index + 1) begin
+            append[index] = store && !shifted_valid[index] && (index == 0 || shifted_valid[(index + 7) % 8]);
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_pointer <= 3'd0;
-            write_pointer <= 3'd0;
-            fill <= 4'd0;
+            entry_valid <= 8'd0;
         end else begin
-            if (head_go) begin
-                read_pointer <= read_pointer_next;
-            end
-            if (store) begin
-                write_pointer <= write_pointer_next;
-            end
-            if (store && !head_go) begin
-                fill <= fill_up;
-            end else if (head_go && !store) begin
-                fill <= fill_down;
+            entry_valid <= shifted_valid | append;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            if (append[index]) begin
+                entry_queue[index] <= push_queue;
+                entry_delta[index] <= push_delta;
+            end else if (entry_go && above_pick[index] && index < 7) begin
+                entry_queue[index] <= entry_queue[(index + 1) % 8];
+                entry_delta[index] <= entry_delta[(index + 1) % 8];
             end
         end
     end
@@ -111,8 +130,6 @@ module csb_top_channel (
             credit_return <= bank_credit;
         end
     end
-
-    integer index;
 
     always @(posedge clk) begin
         if (!rst_n) begin
