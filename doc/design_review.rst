@@ -4,7 +4,7 @@ Mallet-CSB design review
 The plan was reviewed before design work by people who had no part in it. They
 had only the requirements and the plan, worked concrete cases through it step
 by step, and reported only the faults that they could show with a failing case.
-A second reading added five cases (S1 to S5). Each finding led to the fix
+A second reading added five cases (S1 to S5), and the first workload run one more (W1). Each finding led to the fix
 shown, which *Mallet-CSB design plan* now states as a rule of the design, and
 the testbench run or check named with it covers it. Smaller findings went into
 the plan directly: the threshold select moved to the add stage, the first
@@ -144,3 +144,14 @@ spans the 64 groups of one mirror macro.
        flush handshake of its own, that no access is left, and answers status
        error until then.
      - ``ring_reset``
+   * - W1
+     - A link queue blocks behind a lane without credits
+     - In the workload run a dequeue link spreads its events over the four
+       lanes of its bank. When one lane stalls on level changes, the head of
+       the single link queue waits for that lane and the events for the other
+       three wait behind it. The dequeue links lost 1.6% of their events
+       (7.874 events per cycle in all).
+     - medium
+     - A channel sends its oldest entry whose lane holds a credit, in order
+       within each lane (7.984 events per cycle).
+     - ``workload``

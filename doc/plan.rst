@@ -59,8 +59,12 @@ a single 8-entry queue toward the bank of its pipe. A queue, the crossbar
 channel register behind it and the lane credit counters of that channel form
 one ``csb_top_channel``. Its 20 instances (16 for enqueues, 4 for dequeues) are
 placed beside the pins of their banks. A channel register is loaded from the
-head of its queue, or from the port register when the queue is empty, and only
-while the top holds a credit for the event's lane in that bank.
+oldest entry of its queue whose lane in that bank has a credit, or from the port
+register when no entry can leave and no older entry waits for the same lane.
+Entries of one lane leave in order, so events to one queue keep their order,
+while a lane that has run out of credits holds back no event of another lane.
+A plain FIFO here cost the dequeue links 1.6% of their events in the workload
+run, because one dequeue link spreads over all four lanes of its bank.
 
 In the bank, each of the five sources (the four enqueue pipes and the dequeue
 pipe of the bank) has an input register and one 4-entry queue for each lane.
@@ -68,7 +72,7 @@ The lane of a queue is ``queue[1:0]``. Lane m owns counter macro m, addresses
 it with ``queue[9:3]`` and uses the low half of the word for ``queue[2]`` = 0
 and the high half for 1. The half word has the layout of a ``QUEUE[q]`` read
 (depth, last level and profile). Because a link queue serves one bank and an
-input queue serves one lane, a blocked head cannot hold back an event for
+input queue serves one lane, a blocked event cannot hold back an event for
 another bank or lane.
 
 Each lane has a round-robin arbiter over seven candidates: the five source
