@@ -111,7 +111,7 @@ Each queue has a 19-bit signed depth counter, so a counter holds -262,144 to
 replaced by the nearest end of the range, and the bank's saturation counter
 counts it.
 
-Each bank holds ``PROFILES`` threshold profiles (8 in this build). Profile p has
+Each bank holds ``PROFILES`` threshold profiles (4 in this build). Profile p has
 seven 18-bit thresholds ``THRESHOLD[p][0..6]`` and an 18-bit hysteresis
 ``HYSTERESIS[p]``. Each queue has a 4-bit profile number, 0 after reset.
 

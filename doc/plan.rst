@@ -44,7 +44,9 @@ once and placed four times.
 The total is 114,000 cells and 20 macros. The number of threshold profiles
 (``PROFILES``, 8 planned, 4 to 16 accepted) moves the size of the bank most and
 has no effect on throughput. It is set at the first synthesis to bring the bank
-nearest its planned size. Memories, clock gates and synchronizers are reached
+nearest its planned size. With the synthesis of this flow the bank has 21,759
+cells at 4 profiles, 21,884 at 5, 22,982 at 6 and 24,219 at 8, so this build
+uses 4. Memories, clock gates and synchronizers are reached
 only through the wrappers ``csb_sram_128x64``, ``csb_sram_64x64``,
 ``csb_clock_gate`` and ``csb_sync``.
 
@@ -180,7 +182,7 @@ Quantizer
 
 The level rule is given in *Mallet-CSB interface*, section "Counters and
 levels". Each profile's seven thresholds and hysteresis (18 bits each) are held
-in flip-flops, ``PROFILES`` x 8 x 18 bits in a bank (1,152 at 8 profiles). Each
+in flip-flops, ``PROFILES`` x 8 x 18 bits in a bank (576 at 4 profiles). Each
 profile is written through a separate clock gate, enabled by a ring write to
 that profile. The add stage selects the eight values of the event's profile and
 registers them with the sum, so the quantize stage holds only the two sets of

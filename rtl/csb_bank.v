@@ -1,5 +1,5 @@
 module csb_bank #(
-    parameter PROFILES = 8
+    parameter PROFILES = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1820,15 +1820,15 @@ module csb_tb;
             traffic(4'h4, 128, 64, 1, 7);
             wait_cycles(300);
             first = ring_submit(3, 1'b1, 130, 3);
-            second = ring_submit(3, 1'b1, REG_THRESHOLD + 8 * 5, 'h155, first);
+            second = ring_submit(3, 1'b1, REG_THRESHOLD + 8 * (PROFILES - 1), 'h155, first);
             ring_wait(first);
             ring_wait(second);
             expect_status(first, STATUS_DONE);
             expect_status(second, STATUS_BUSY);
-            again = ring_submit(3, 1'b1, REG_THRESHOLD + 8 * 5, 'h155);
+            again = ring_submit(3, 1'b1, REG_THRESHOLD + 8 * (PROFILES - 1), 'h155);
             ring_wait(again);
             expect_status(again, STATUS_DONE);
-            ring_check(3, REG_THRESHOLD + 8 * 5, 'h155, 'h3FFFF);
+            ring_check(3, REG_THRESHOLD + 8 * (PROFILES - 1), 'h155, 'h3FFFF);
             ring_check(3, 130, 3 << 22, 'hF << 22);
             wait_cycles(300);
             finish_checks();
@@ -1928,13 +1928,13 @@ module csb_tb;
             repeat (6) @(ring_tick);
             if (requests[stalled].state != RING_SENT)
                 $display("profile write completed before the ring reset");
-            threshold = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * 6 + 3, 'h155, -1, TIMING_RING_RELEASE);
+            threshold = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * (PROFILES - 1) + 3, 'h155, -1, TIMING_RING_RELEASE);
             ring_reset(2);
             ring_wait(threshold);
             if (requests[threshold].status == STATUS_DONE)
-                ring_check(2, REG_THRESHOLD + 8 * 6 + 3, 'h155, 'h3FFFF);
+                ring_check(2, REG_THRESHOLD + 8 * (PROFILES - 1) + 3, 'h155, 'h3FFFF);
             else if (requests[threshold].status == STATUS_ERROR)
-                ring_check(2, REG_THRESHOLD + 8 * 6 + 3, THRESHOLD_RESET, 'h3FFFF);
+                ring_check(2, REG_THRESHOLD + 8 * (PROFILES - 1) + 3, THRESHOLD_RESET, 'h3FFFF);
             else
                 fail($sformatf("threshold write after a ring reset returned status %0d", requests[threshold].status));
             begin
@@ -2005,12 +2005,12 @@ module csb_tb;
             // words that are not requests pass every station unchanged
             handles.delete();
             for (int status = 1; status < 4; status++) begin
-                handles.push_back(ring_submit(1, 1'b1, REG_THRESHOLD + 8 * 4 + 2, 'h777, -1, TIMING_NONE, status));
+                handles.push_back(ring_submit(1, 1'b1, REG_THRESHOLD + 8 * (PROFILES - 1) + 2, 'h777, -1, TIMING_NONE, status));
                 handles.push_back(ring_submit(5, 1'b0, REG_CONTROL, 'h1234, -1, TIMING_NONE, status));
             end
             foreach (handles[k])
                 ring_wait(handles[k]);
-            ring_check(1, REG_THRESHOLD + 8 * 4 + 2, THRESHOLD_RESET, 'h3FFFF);
+            ring_check(1, REG_THRESHOLD + 8 * (PROFILES - 1) + 2, THRESHOLD_RESET, 'h3FFFF);
 
             // missing stations
             handles.delete();
@@ -2027,7 +2027,7 @@ module csb_tb;
                 ring_check(1 + b, REG_BANK_STATUS, 1 | (PROFILES << 8), 'h1F03);
                 ring_check(1 + b, REG_SATURATIONS, 0, 'hFFFF);
                 ring_write(1 + b, REG_SATURATIONS, 0);
-                ring_check(1 + b, REG_THRESHOLD + 8 * 7 + 6, THRESHOLD_RESET, 'h3FFFF);
+                ring_check(1 + b, REG_THRESHOLD + 8 * (PROFILES - 1) + 6, THRESHOLD_RESET, 'h3FFFF);
                 ring_check(1 + b, REG_THRESHOLD + 8 * 3 + 7, 0, 'h3FFFF);
             end
             handles.delete();
@@ -2047,20 +2047,20 @@ module csb_tb;
             end
             for (int b = 0; b < BANKS; b++) begin
                 send(b, b * 1024 + 64 + b, 3 + b);
-                ring_write(1 + b, 64 + b, 5);
-                ring_check(1 + b, 64 + b, (3 + b) | (5 << 22), 'h3C7FFFF);
+                ring_write(1 + b, 64 + b, PROFILES - 1);
+                ring_check(1 + b, 64 + b, (3 + b) | ((PROFILES - 1) << 22), 'h3C7FFFF);
                 handles.delete();
                 handles.push_back(ring_submit(1 + b, 1'b1, 64 + b, PROFILES));
                 foreach (handles[k]) begin
                     ring_wait(handles[k]);
                     expect_status(handles[k], STATUS_ERROR);
                 end
-                ring_check(1 + b, 64 + b, 5 << 22, 'hF << 22);
+                ring_check(1 + b, 64 + b, (PROFILES - 1) << 22, 'hF << 22);
             end
             wait_requantize(4'hF);
 
             // a sweep of 1,024 queues is still running when the next access arrives
-            ring_write(4, REG_THRESHOLD + 8 * 6, 100);
+            ring_write(4, REG_THRESHOLD + 8 * (PROFILES - 1), 100);
             ring_check(4, REG_BANK_STATUS, 2, 2);
             wait_requantize(4'hF);
 

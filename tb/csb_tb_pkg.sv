@@ -4,7 +4,7 @@ package csb_tb_pkg;
     localparam int BANKS = 4;
     localparam int LANES = 4;
     localparam int LINKS = 8;
-    localparam int PROFILES = 8;
+    localparam int PROFILES = 4;
     localparam int LINK_CREDITS = 8;
     localparam int DEPTH_MAX = 262143;
     localparam int DEPTH_MIN = -262144;
