@@ -122,6 +122,9 @@ abstract: $(foreach corner,slow fast typical,$(BUILD)/$(LEVEL)_$(corner).lib) $(
 # CI runs the bank through global placement and fails on a warning of
 # synthesis or of the constraints, an unconstrained endpoint, an illegal macro
 # or tap, or an unconnected supply, then proves the netlist equal to the RTL.
+ci:
+	scripts/ci.sh
+
 ci-flow:
 	$(MAKE) LEVEL=csb_bank gplace
 	$(MAKE) LEVEL=csb_bank check-gplace
