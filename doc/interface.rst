@@ -333,7 +333,8 @@ Partition ports
 ---------------
 
 Between the top and each partition every signal is registered at both ends,
-so no combinational path crosses a partition boundary. Each partition samples
+so no combinational path crosses a partition boundary. The scan ports are the
+exception: they join the chains of the partitions to the top's ports directly. Each partition samples
 ``rst_n`` and ``ring_rst_n`` in a register before using them.
 
 ``csb_bank``
@@ -419,4 +420,5 @@ Scan chains at the top
 In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Each chain
 holds flip-flops of one clock domain only, at most 500, and no chain holds the
 first stage of a synchronizer. The scan flip-flop of the library has an
-inverting output, so a chain may invert its data.
+inverting output, so a chain with an odd number of flip-flops inverts its data
+and one with an even number does not.
