@@ -2,6 +2,11 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_init -no_splash -threads 8 -exit
 CHECK_LOGS = tools/check_logs.sh
 
+# options and settings of the layout tool beyond OpenROAD's
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+export CASE_PORT_REPAIR_ARGS = -case_ports
+export LAYOUT_SETUP = tools/layout_setup.tcl
+
 # equivalence of the globally placed netlist with the RTL
 equivalence: $(BUILD)/gplace.v
 	tools/equivalence.sh $(LEVEL) $(BUILD) $(RTL)
