@@ -15,7 +15,8 @@ SLOW_LIB_FILES = $(call corner_libs,SS)
 FAST_LIB_FILES = $(call corner_libs,FF)
 TYPICAL_LIB_FILES = $(call corner_libs,TT)
 export LIB_FILES = $(SLOW_LIB_FILES)
-export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -23,6 +24,8 @@ export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
+export CTS_BUFFER = BUFx12f_ASAP7_75t_L
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # Flip-flops are DFFHQNx1 to x3 only, the cells with a scan twin. Sequential
 # cells come from the LVT library alone, so registers and clock gates are LVT.
@@ -35,13 +38,19 @@ RTL_csb_bcast = $(sort $(wildcard rtl/csb_bcast*.v)) $(RTL_SHARED) rtl/csb_sram_
 RTL_mallet_csb = rtl/mallet_csb.v $(sort $(wildcard rtl/csb_top_*.v)) $(RTL_SHARED)
 RTL = $(RTL_$(LEVEL))
 
-# The top takes its partitions as the LEF and timing views of their placed
+# The top takes its partitions as the LEF and timing views of their routed
 # databases.
 PARTITIONS_mallet_csb = csb_bank csb_bcast
 PARTITIONS = $(PARTITIONS_$(LEVEL))
-PARTITION_VIEWS = $(foreach part,$(PARTITIONS),build/$(part)/$(part)_slow.lib build/$(part)/$(part).lef)
-ADDITIONAL_LIBS += $(filter %.lib,$(PARTITION_VIEWS))
+PARTITION_VIEWS = $(foreach part,$(PARTITIONS),$(foreach corner,slow fast typical,build/$(part)/$(part)_$(corner).lib) build/$(part)/$(part).lef)
+ADDITIONAL_LIBS += $(filter %_slow.lib,$(PARTITION_VIEWS))
 ADDITIONAL_LEFS += $(filter %.lef,$(PARTITION_VIEWS))
+
+# From the clock tree on, the slow and the fast corner are loaded together.
+CORNERS = slow fast
+export SLOW_LIBS = $(SLOW_LIB_FILES) $(MACRO_LIBS) $(filter %_slow.lib,$(PARTITION_VIEWS))
+export FAST_LIBS = $(FAST_LIB_FILES) $(MACRO_LIBS) $(filter %_fast.lib,$(PARTITION_VIEWS))
+export TYPICAL_LIBS = $(TYPICAL_LIB_FILES) $(MACRO_LIBS) $(filter %_typical.lib,$(PARTITION_VIEWS))
 
 BUILD = build/$(LEVEL)
 export DESIGN_NAME = $(LEVEL)
@@ -57,14 +66,14 @@ include tools/tools.mk
 # A stage runs again only when the content of one of its inputs or settings
 # changes. Each stamp holds a sum over them and is rewritten only when the sum
 # moves, so make compares the stage's result with the stamp's time.
-KIT = $(LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS)
+KIT = $(LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS)
 define stamp
 	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
 	@{ sha1sum $(sort $(filter-out FORCE,$^)); echo '$(KIT)'; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON = flow/libs.tcl flow/$(LEVEL).mk $(SDC) $(PARTITION_VIEWS)
+FLOW_COMMON = flow/libs.tcl flow/$(LEVEL).mk tools/tools.mk $(LAYOUT_SETUP) $(SDC) $(PARTITION_VIEWS)
 
 $(BUILD)/synth.stamp: $(RTL) $(SDC) tools/synth.tcl $(PARTITION_VIEWS) FORCE
 	$(stamp)
@@ -96,20 +105,67 @@ $(BUILD)/place.stamp: $(BUILD)/gplace.odb flow/place.tcl flow/open.tcl $(FLOW_CO
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	PREVIOUS_STAGE=gplace $(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
-build/%_slow.lib build/%.lef: FORCE
+$(BUILD)/cts.stamp: $(BUILD)/place.odb flow/cts.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	CORNERS="$(CORNERS)" PREVIOUS_STAGE=place $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb flow/grt.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
+	CORNERS="$(CORNERS)" PREVIOUS_STAGE=cts $(LAYOUT) flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log
+
+$(BUILD)/route.stamp: $(BUILD)/grt.odb flow/route.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	CORNERS="$(CORNERS)" PREVIOUS_STAGE=grt $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/final.stamp
+	CORNERS="$(CORNERS)" PREVIOUS_STAGE=route $(LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# The layout merged with the cells' and partitions' own layouts. The register
+# file macros have none and stay empty cells.
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS = $(foreach part,$(PARTITIONS),build/$(part)/final.gds)
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py $(PARTITION_GDS)
+	klayout -zz -rd design=$(BUILD)/final.def -rd output=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(realpath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
+	    -rd layouts="$(CELL_GDS) $(PARTITION_GDS)" \
+	    -rd allow_empty='fakeregfile_.*' \
+	    -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+
+# The partitions' own make builds their views and layouts. An error or a
+# stop in there must leave the views of the last good run in place.
+build/%/final.gds: FORCE
+	$(MAKE) LEVEL=$* gds
+
+build/%_slow.lib build/%_fast.lib build/%_typical.lib build/%.lef: FORCE
 	$(MAKE) LEVEL=$(word 1,$(subst /, ,$*)) abstract
 
-# Timing views of a placed partition, one corner a session, and its LEF.
+.PRECIOUS: $(PARTITION_VIEWS) $(PARTITION_GDS)
+
+# Timing views of a routed partition, one corner a session, and its LEF.
 # The views are written without the driving cells, which would count the
 # slow library's buffer into every arc.
-$(BUILD)/abstract.sdc: $(BUILD)/place.odb $(SDC)
+$(BUILD)/abstract.sdc: $(BUILD)/final.odb $(SDC)
 	grep -v set_driving_cell $(SDC_FILE) > $@
 $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL).lef &: $(BUILD)/abstract.sdc flow/abstract.tcl
-	CORNER=slow $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_slow.log
+	CORNERS=slow $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_slow.log
 $(BUILD)/$(LEVEL)_fast.lib: $(BUILD)/abstract.sdc flow/abstract.tcl
-	CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_fast.log
+	CORNERS=fast $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_fast.log
 $(BUILD)/$(LEVEL)_typical.lib: $(BUILD)/abstract.sdc flow/abstract.tcl
-	CORNER=typical LIB_FILES="$(TYPICAL_LIB_FILES)" $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_typical.log
+	CORNERS=typical $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_typical.log
+
+# Pictures come from the DEF of a stage, since OpenROAD draws them and can't
+# read the layout tool's database.
+PICTURE_STAGE ?= final
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+doc/images/$(LEVEL).png: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl flow/$(LEVEL).mk
+	@mkdir -p $(@D) $(LOGS)
+	PICTURE=$@ PICTURE_STAGE=$(PICTURE_STAGE) $(PICTURE) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -117,7 +173,13 @@ pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
-abstract: $(foreach corner,slow fast typical,$(BUILD)/$(LEVEL)_$(corner).lib) $(BUILD)/$(LEVEL).lef
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+picture: doc/images/$(LEVEL).png
+abstract views: $(foreach corner,slow fast typical,$(BUILD)/$(LEVEL)_$(corner).lib) $(BUILD)/$(LEVEL).lef
 
 # CI runs the bank through global placement and fails on a warning of
 # synthesis or of the constraints, an unconstrained endpoint, an illegal macro
@@ -140,4 +202,63 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan pdn scan gplace place abstract ci-flow check-gplace clean FORCE
+.PHONY: synth floorplan pdn scan gplace place cts grt route final finish gds picture abstract views ci-flow check-gplace clean FORCE
+
+# Scan chains of the level's netlist are shifted in simulation. A copy with
+# chains cut and inverted on purpose must then fail on exactly those chains.
+SCAN_STAGE ?= place
+scan-check: $(BUILD)/$(SCAN_STAGE).odb
+	scripts/scan_shift.py $(LEVEL) --stage $(SCAN_STAGE)
+	scripts/scan_shift.py $(LEVEL) --stage $(SCAN_STAGE) --case tests/cases/scan_shift_bad.txt \
+	    --work $(BUILD)/scan_shift_bad
+
+# No control output of the top may be unknown after both resets, in the RTL
+# and in a copy in which one register lost its reset. RESET_STAGE=place adds
+# the netlists of that stage.
+reset-check:
+	scripts/reset_xcheck.py $(sort $(RTL_csb_bank) $(RTL_csb_bcast) $(RTL_mallet_csb))
+	scripts/reset_xcheck.py $(sort $(RTL_csb_bank) $(RTL_csb_bcast) $(RTL_mallet_csb)) \
+	    --case tests/cases/reset_xcheck_bad.txt --work build/mallet_csb/reset_xcheck_bad
+	$(if $(RESET_STAGE),scripts/reset_xcheck.py --netlist $(RESET_STAGE) --work build/mallet_csb/reset_xcheck_$(RESET_STAGE))
+
+.PHONY: scan-check reset-check
+
+# Flat timing, clock arrival at port and partition registers, SLVT share,
+# summed static drop, and latency and staleness from the sign-off runs. The
+# flat session links the netlists of every level, so it gets the kit's views
+# without those of the partitions.
+MEASURE_DIR = build/measure
+FLAT_TIMING = $(LAYOUT) scripts/flat_timing.tcl
+FLAT_VIEWS = SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIB_FILES) $(MACRO_LIBS)" \
+    ADDITIONAL_LEFS="$(filter-out $(PARTITION_VIEWS),$(ADDITIONAL_LEFS))"
+
+measure:
+	@mkdir -p $(MEASURE_DIR)
+	@failed=0; \
+	MEASURE_DIR=$(MEASURE_DIR) $(FLAT_VIEWS) $(FLAT_TIMING) 2>&1 | tee $(MEASURE_DIR)/flat_timing.log || failed=1; \
+	scripts/clock_arrival.py $(MEASURE_DIR)/clock_arrivals.tsv | tee $(MEASURE_DIR)/clock_arrival.log || failed=1; \
+	scripts/slvt_share.py | tee $(MEASURE_DIR)/slvt_share.log || failed=1; \
+	scripts/ir_sum.py | tee $(MEASURE_DIR)/ir_sum.log || failed=1; \
+	scripts/bench_figures.py | tee $(MEASURE_DIR)/bench_figures.log || failed=1; \
+	exit $$failed
+
+# Each measurement must fail on its bad case, with every failure that the
+# case lists in its .expected file.
+define measure_case
+	@if $(2) > $(MEASURE_DIR)/cases/$(1).log 2>&1; then \
+	    cat $(MEASURE_DIR)/cases/$(1).log; echo "$(1): passed a bad input"; exit 1; fi
+	@while read -r name; do \
+	    grep -q "^FAIL $$name:" $(MEASURE_DIR)/cases/$(1).log || { echo "$(1): did not fail $$name"; exit 1; }; \
+	done < tests/cases/$(1).expected
+	@echo "$(1): failed as expected"
+endef
+
+measure-cases:
+	@mkdir -p $(MEASURE_DIR)/cases
+	$(call measure_case,flat_timing_bad,MEASURE_DIR=$(MEASURE_DIR)/cases EXTRA_SDC=tests/cases/flat_timing_bad.sdc $(FLAT_VIEWS) $(FLAT_TIMING))
+	$(call measure_case,clock_arrival_bad,scripts/clock_arrival.py tests/cases/clock_arrival_bad.tsv)
+	$(call measure_case,slvt_share_bad,scripts/slvt_share.py --build tests/cases/slvt_share_bad)
+	$(call measure_case,ir_sum_bad,scripts/ir_sum.py --signoff tests/cases/ir_sum_bad)
+	$(call measure_case,bench_figures_bad,scripts/bench_figures.py --signoff tests/cases/bench_figures_bad)
+
+.PHONY: measure measure-cases

@@ -32,6 +32,11 @@ set_input_delay {*}$core -min 0 [get_ports chg_credit]
 set_input_delay {*}$core -max 706 [get_ports {rst_n bank_id[*]}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n bank_id[*]}]
 
+# The bank number is tied in the top and never changes. The ring side takes
+# its station number from it, so these paths get one ring period in place of
+# the crossing bound, which the port's own budget would use up.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports {bank_id[*]}] -to [get_clocks ring_clk]
+
 # register ring
 set inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -max 3000 $inputs

@@ -20,8 +20,31 @@ set master [[$block findInst [lindex $macros 0]] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
+# A vertical track of M3 or M5 that runs within 12 nm inside the pin edge of
+# a macro draws the router's vias on the pins into the macro's own M4 supply
+# rails 48 nm inside the edge, where they break spacing. Each macro is
+# therefore moved west until the nearest track of both layers lies 12 to 20 nm
+# outside the edge.
+set tech [ord::get_db_tech]
+set grids {}
+foreach layer {M3 M5} {
+    lappend grids [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0]
+}
 set x [expr {$left + $column - $macro_width}]
 foreach macro $macros {
-    place_macro -macro_name $macro -location [list $x [expr {$top - $macro_height}]] -orientation R0
+    set edge [expr {round($x * $dbu)}]
+    while {1} {
+        set clear 1
+        foreach grid $grids {
+            lassign $grid origin count step
+            set gap [expr {($edge - $origin) % $step}]
+            if {$gap < 12 || $gap > 20} {
+                set clear 0
+            }
+        }
+        if {$clear} break
+        incr edge -1
+    }
+    place_macro -macro_name $macro -location [list [expr {double($edge) / $dbu}] [expr {$top - $macro_height}]] -orientation R0
     set x [expr {$x + $column}]
 }

@@ -21,3 +21,14 @@ export SCAN_RING_CHAINS = 13
 # placement
 export PLACE_DENSITY = 0.62
 export SETUP_SLACK_MARGIN = 0
+
+# picture, one colour for each module
+export PICTURE_MODULES = lanes[0] lanes[1] lanes[2] lanes[3] sources u_profiles u_ring_station u_registers
+
+# clock tree, with the register file macros on the register tree
+export LEAF_MACROS = fakeregfile_*
+export CTS_MAX_SKEW = 40
+export HOLD_SLACK_MARGIN = 6
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -21,3 +21,14 @@ export SCAN_RING_CHAINS = 7
 # placement
 export PLACE_DENSITY = 0.64
 export SETUP_SLACK_MARGIN = 0
+
+# picture, one colour for each module
+export PICTURE_MODULES = port u_scanner u_packer u_framer u_station u_registers
+
+# clock tree, with the register file macros on the register tree
+export LEAF_MACROS = fakeregfile_*
+export CTS_MAX_SKEW = 40
+export HOLD_SLACK_MARGIN = 6
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25

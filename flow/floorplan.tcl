@@ -7,6 +7,7 @@ read_verilog $::env(RESULTS_DIR)/synth.v
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_SETUP)
 
 # Core from the synthesized area. Each flip-flop is counted at the size of the
 # scan twin that replaces it after the floorplan, so the utilization holds

@@ -7,6 +7,7 @@ read_verilog $::env(RESULTS_DIR)/synth.v
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_SETUP)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

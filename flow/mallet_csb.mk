@@ -3,7 +3,7 @@ export FLOORPLAN_TCL = flow/mallet_csb.floorplan.tcl
 export CORE_ASPECT_RATIO = 0.769
 export CORE_MARGIN = 0.54
 export TOP_STRIP = 10.8
-export TOP_CHANNEL = 6.48
+export TOP_CHANNEL = 10.8
 export TOP_SPINE = 10.8
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -23,3 +23,16 @@ export SCAN_RING_CHAINS = 79
 # placement
 export PLACE_DENSITY = 0.40
 export SETUP_SLACK_MARGIN = 0
+
+# picture, one colour for each partition and for the channels and flit
+# stages of the top
+export PICTURE_MODULES = u_bank0 u_bank1 u_bank2 u_bank3 u_bcast u_channel u_flit u_upd
+
+# clock tree, with the partitions balanced by the tree builder on the clock
+# latency of their views
+export LEAF_MACROS =
+export CTS_MAX_SKEW = 40
+export HOLD_SLACK_MARGIN = 3
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -30,14 +30,59 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+
+# The default via arrays set V6 cuts 34 nm apart and V8 cuts 58 nm apart,
+# where the rules want 45 and 74 nm. The cut pitches below keep them there,
+# with bars of 0.288 um on the M6 pins of the partitions.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: via stacks from the M9 straps down to the M6 supply pins.
 define_pdn_grid -name partitions -macro -cells {csb_bank csb_bcast} -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid partitions -layers {M6 M9}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114}
 
 pdngen
+
+# Where an M5 strap runs within a track of a reserved M7 stripe, the long M7
+# pads of its via stacks up to M8 break the spacing to the stripe. Those
+# stacks are taken out, and the straps stay joined by their other stacks.
+set m7 [[ord::get_db_tech] findLayer M7]
+set spacing [$m7 getPitch]
+set stripes {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7} {
+        lappend stripes [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+    }
+}
+set crowded {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
+            set via [$sbox getBlockVia]
+            if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+            foreach stripe $stripes {
+                lassign $stripe left right
+                if {[$sbox xMax] > $left && [$sbox xMin] < $right} {
+                    dict set crowded [list [$sbox xCenter] [$sbox yCenter]] 1
+                }
+            }
+        }
+    }
+}
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[dict exists $crowded [list [$sbox xCenter] [$sbox yCenter]]]} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+    }
+}
+puts "removed $removed shapes of [dict size $crowded] via stacks beside the reserved M7 stripes"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning

@@ -31,6 +31,8 @@ done
 
 # bank through global placement, with its equivalence proof
 make ci-flow
+make LEVEL=csb_bank SCAN_STAGE=gplace scan-check
+make reset-check
 make LEVEL=csb_bcast synth
 make LEVEL=mallet_csb synth
 
