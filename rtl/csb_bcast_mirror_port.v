@@ -26,13 +26,12 @@ module csb_bcast_mirror_port (
     reg [5:0]  read_address;
 
     reg        last_read;
-    reg [5:0]  last_address;
     reg [15:0] written_since;
     reg        capture;
     reg [15:0] flags_read;
 
     wire [15:0] change_select = 16'd1 << head_queue[3:0];
-    wire        change_hits_last = head_queue[9:4] == last_address;
+    wire        change_hits_last = head_queue[9:4] == read_address;
 
     // a change is written in every cycle except the one that loads this macro's slot
     assign pop = running && head_valid && !decide;
@@ -54,7 +53,7 @@ module csb_bcast_mirror_port (
             level_select <= 16'hFFFF;
             flag_select <= 16'hFFFF;
         end else if (decide) begin
-            write_address <= last_address;
+            write_address <= read_address;
             write_flag <= 1'b0;
             write_level <= 3'd0;
             level_select <= 16'h0000;
@@ -69,6 +68,7 @@ module csb_bcast_mirror_port (
     end
 
     // read register
+    // the read address is held until the next slot and also addresses the clear of that group
     always @(posedge clk) begin
         if (!reset_n) begin
             read_enable <= 1'b0;
@@ -97,12 +97,6 @@ module csb_bcast_mirror_port (
     end
 
     always @(posedge clk) begin
-        if (decide) begin
-            last_address <= command_address;
-        end
-    end
-
-    always @(posedge clk) begin
         if (!reset_n) begin
             capture <= 1'b0;
         end else begin
@@ -117,7 +111,7 @@ module csb_bcast_mirror_port (
     end
 
     assign clear_due = last_read;
-    assign clear_address = last_address;
+    assign clear_address = read_address;
 
     // mirror macro
     wire [47:0] level_mask;

@@ -113,30 +113,17 @@ module csb_bcast_packer (
     end
 
     // distance of each level, the number of clear mask bits below it
-    wire [3:0]  base1 = {1'b0, field_nibble[2:0]};
-    wire [3:0]  base2 = base1 + {1'b0, field_nibble[5:3]};
-    wire [3:0]  base3 = base2 + {1'b0, field_nibble[8:6]};
-    wire [15:0] nibble_base = {base3, base2, base1, 4'd0};
-
-    reg [63:0] distance;
-    integer    element;
-    integer    below;
-
-    always @(*) begin
-        for (element = 0; element < 16; element = element + 1) begin
-            distance[4*element +: 4] = nibble_base[4*(element/4) +: 4];
-            for (below = 4*(element/4); below < element; below = below + 1) begin
-                distance[4*element +: 4] = distance[4*element +: 4] + {3'd0, !field_mask[below]};
-            end
-        end
-    end
+    // index i can move at most i places, so only the bits that can be set are stored
+    wire [3:0] base1 = {1'b0, field_nibble[2:0]};
+    wire [3:0] base2 = base1 + {1'b0, field_nibble[5:3]};
+    wire [3:0] base3 = base2 + {1'b0, field_nibble[8:6]};
 
     reg        shift_valid;
     reg        shift_kind;
     reg [7:0]  shift_group;
     reg [15:0] shift_mask;
     reg [47:0] shift_levels;
-    reg [63:0] shift_distance;
+    wire [63:0] shift_distance;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -151,20 +138,64 @@ module csb_bcast_packer (
         shift_group <= field_group;
         shift_mask <= field_mask;
         shift_levels <= field_levels;
-        shift_distance <= distance;
     end
+
+    assign shift_distance[3:0] = 4'd0;
+
+    genvar place;
+    generate
+        for (place = 1; place < 16; place = place + 1) begin : shift_place
+            localparam integer WIDTH = place < 2 ? 1 : place < 4 ? 2 : place < 8 ? 3 : 4;
+            localparam integer FIRST = place - place % 4;
+            wire [WIDTH-1:0] base;
+            reg  [WIDTH-1:0] count;
+            reg  [WIDTH-1:0] kept;
+            integer below;
+
+            if (place < 4) begin : nibble0
+                assign base = {WIDTH{1'b0}};
+            end else if (place < 8) begin : nibble1
+                assign base = base1[WIDTH-1:0];
+            end else if (place < 12) begin : nibble2
+                assign base = base2;
+            end else begin : nibble3
+                assign base = base3;
+            end
+
+            always @(*) begin
+                count = base;
+                for (below = FIRST; below < place; below = below + 1) begin
+                    if (!field_mask[below]) begin
+                        count = count + 1'b1;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                kept <= count;
+            end
+
+            assign shift_distance[4*place +: WIDTH] = kept;
+            if (WIDTH < 4) begin : pad
+                assign shift_distance[4*place+WIDTH +: 4-WIDTH] = {(4-WIDTH){1'b0}};
+            end
+        end
+    endgenerate
 
     // moves by 1 and 2
     wire [127:0] move1 = move(shift_levels, shift_mask, shift_distance, 0);
     wire [127:0] move2 = move(move1[47:0], move1[63:48], move1[127:64], 1);
 
+    // only distance bits 2 and 3 are left, and a level at index i still has at most i places to go
     reg        half_valid;
     reg        half_kind;
     reg [7:0]  half_group;
     reg [15:0] half_mask;
     reg [47:0] half_levels;
     reg [15:0] half_present;
-    reg [63:0] half_distance;
+    reg [3:0]  half_reach_middle;
+    reg [15:0] half_reach_upper;
+    wire [63:0] half_distance;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -180,8 +211,24 @@ module csb_bcast_packer (
         half_mask <= shift_mask;
         half_levels <= move2[47:0];
         half_present <= move2[63:48];
-        half_distance <= move2[127:64];
+        for (index = 0; index < 4; index = index + 1) begin
+            half_reach_middle[index] <= move2[64+4*(index+4)+2];
+        end
+        for (index = 0; index < 8; index = index + 1) begin
+            half_reach_upper[2*index +: 2] <= move2[64+4*(index+8)+2 +: 2];
+        end
     end
+
+    assign half_distance[15:0] = 16'd0;
+
+    generate
+        for (place = 4; place < 8; place = place + 1) begin : half_middle
+            assign half_distance[4*place +: 4] = {1'b0, half_reach_middle[place-4], 2'b00};
+        end
+        for (place = 8; place < 16; place = place + 1) begin : half_upper
+            assign half_distance[4*place +: 4] = {half_reach_upper[2*(place-8) +: 2], 2'b00};
+        end
+    endgenerate
 
     // moves by 4 and 8
     wire [127:0] move4 = move(half_levels, half_present, half_distance, 2);

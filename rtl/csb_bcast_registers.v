@@ -21,25 +21,42 @@ module csb_bcast_registers (
     localparam [15:0] CHANGES = 16'h2002;
     localparam [15:0] FLITS   = 16'h2003;
 
-    reg [31:0] change_count;
-    reg [31:0] flit_count;
+    // change and flit counters
+    // each is split into halves joined by a registered carry, so the upper half lags the lower one by a cycle
+    reg [15:0] change_low;
+    reg [15:0] change_high;
+    reg        change_carry;
+    reg [15:0] flit_low;
+    reg [15:0] flit_high;
+    reg        flit_carry;
 
-    // counters, a credit pulse for every change written to a mirror
-    wire [2:0] change_total = {2'd0, change_credit[0]} + {2'd0, change_credit[1]}
-                            + {2'd0, change_credit[2]} + {2'd0, change_credit[3]};
+    // a credit pulse for every change written to a mirror
+    wire [2:0]  change_total = {2'd0, change_credit[0]} + {2'd0, change_credit[1]}
+                             + {2'd0, change_credit[2]} + {2'd0, change_credit[3]};
+    wire [16:0] change_low_next = {1'b0, change_low} + {14'd0, change_total};
+    wire [16:0] flit_low_next = {1'b0, flit_low} + {16'd0, flit_valid};
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            change_count <= 32'd0;
-            flit_count <= 32'd0;
+            change_low <= 16'd0;
+            change_high <= 16'd0;
+            change_carry <= 1'b0;
+            flit_low <= 16'd0;
+            flit_high <= 16'd0;
+            flit_carry <= 1'b0;
         end else begin
-            change_count <= change_count + {29'd0, change_total};
-            flit_count <= flit_count + {31'd0, flit_valid};
+            change_low <= change_low_next[15:0];
+            change_carry <= change_low_next[16];
+            change_high <= change_high + {15'd0, change_carry};
+            flit_low <= flit_low_next[15:0];
+            flit_carry <= flit_low_next[16];
+            flit_high <= flit_high + {15'd0, flit_carry};
         end
     end
 
     // ring access
-    wire start = access_valid && !access_done;
+    // an access waits while a carry is pending, so that a read never sees the two halves of a counter apart
+    wire start = access_valid && !access_done && !change_carry && !flit_carry;
     reg        result_error;
     reg [31:0] result_value;
 
@@ -56,11 +73,11 @@ module csb_bcast_registers (
             end
             CHANGES: begin
                 result_error = access_write;
-                result_value = change_count;
+                result_value = {change_high, change_low};
             end
             FLITS: begin
                 result_error = access_write;
-                result_value = flit_count;
+                result_value = {flit_high, flit_low};
             end
             default: begin
                 result_error = 1'b1;

@@ -128,25 +128,30 @@ module csb_bcast_scanner (
     assign command_read = pick_found || refresh_enable;
     assign command_address = pick_found ? pick_group : refresh_group;
 
+    // round-robin pointers
+    // each field is written at a fixed position. Yosys turns a write at a variable position into a
+    // part-select with a negative base, which Verilator evaluates wrongly.
+    integer macro;
+    integer group;
+
     always @(posedge clk) begin
         if (!reset_n) begin
             pick_pointer <= 24'd0;
             refresh_pointer <= 24'd0;
-        end else if (running) begin
-            if (pick_found) begin
-                pick_pointer[6*target +: 6] <= pick_group + 6'd1;
-            end
-            if (refresh_read) begin
-                refresh_pointer[6*target +: 6] <= refresh_group + 6'd1;
+        end else begin
+            for (macro = 0; macro < 4; macro = macro + 1) begin
+                if (decide[macro] && pick_found) begin
+                    pick_pointer[6*macro +: 6] <= pick_group + 6'd1;
+                end
+                if (decide[macro] && refresh_read) begin
+                    refresh_pointer[6*macro +: 6] <= refresh_group + 6'd1;
+                end
             end
         end
     end
 
     // pending groups
     // every read, refresh included, sends the flags it finds and takes its group off the vector until a later change
-    integer macro;
-    integer group;
-
     always @(posedge clk) begin
         if (!reset_n) begin
             pending <= 256'd0;

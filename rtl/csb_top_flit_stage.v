@@ -1,10 +1,12 @@
 module csb_top_flit_stage (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         in_valid,
-    input  wire [127:0] in_flit,
-    output reg          out_valid,
-    output reg  [127:0] out_flit
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        in_valid,
+    input  wire [80:0] in_body,
+    input  wire [15:0] in_checksum,
+    output reg         out_valid,
+    output reg  [80:0] out_body,
+    output reg  [15:0] out_checksum
 );
 
     always @(posedge clk) begin
@@ -16,7 +18,8 @@ module csb_top_flit_stage (
     end
 
     always @(posedge clk) begin
-        out_flit <= in_flit;
+        out_body <= in_body;
+        out_checksum <= in_checksum;
     end
 
 endmodule

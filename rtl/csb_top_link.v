@@ -79,12 +79,23 @@ module csb_top_link #(
     end
 
     // drop counter
+    // a drop is registered before it is counted, to keep the event port's input delay off the counter
+    reg dropped;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dropped <= 1'b0;
+        end else begin
+            dropped <= drop;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             drops <= 16'd0;
         end else if (drops_clear) begin
-            drops <= {15'd0, drop};
-        end else if (drop && drops != 16'hFFFF) begin
+            drops <= {15'd0, dropped};
+        end else if (dropped && drops != 16'hFFFF) begin
             drops <= drops + 16'd1;
         end
     end

@@ -6,7 +6,7 @@ module csb_top_regs (
     input  wire [15:0]  access_address,
     output reg          access_done,
     output reg          access_error,
-    output reg  [31:0]  access_rdata,
+    output wire [31:0]  access_rdata,
     input  wire [7:0]   link_ready,
     input  wire [127:0] drops,
     output reg  [7:0]   drops_clear
@@ -21,15 +21,15 @@ module csb_top_regs (
     wire is_drops = access_address[15:3] == 13'h0002;
     wire [2:0] link = access_address[2:0];
 
-    reg  [31:0] read_data;
+    reg  [15:0] read_data;
 
     always @(*) begin
         if (is_id) begin
-            read_data = BLOCK_ID;
+            read_data = BLOCK_ID[15:0];
         end else if (is_ready) begin
-            read_data = {24'd0, link_ready};
+            read_data = {8'd0, link_ready};
         end else begin
-            read_data = {16'd0, drops[16*link +: 16]};
+            read_data = drops[16*link +: 16];
         end
     end
 
@@ -43,11 +43,18 @@ module csb_top_regs (
         end
     end
 
+    // only the identifier has upper bits, so they are kept as one flag
+    reg        read_id;
+    reg [15:0] read_value;
+
     always @(posedge clk) begin
         if (start) begin
             access_error <= access_write ? !is_drops : !(is_id || is_ready || is_drops);
-            access_rdata <= read_data;
+            read_id <= is_id;
+            read_value <= read_data;
         end
     end
+
+    assign access_rdata = {read_id ? BLOCK_ID[31:16] : 16'd0, read_value};
 
 endmodule

@@ -237,15 +237,28 @@ module mallet_csb (
     wire [63:0]  bank3_ring_out_data;
     wire         bcast_ready;
     wire         bcast_flit_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [127:0] bcast_flit_data;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire         bcast_ring_out_valid;
     wire [63:0]  bcast_ring_out_data;
     wire         center_flit_valid;
-    wire [127:0] center_flit;
+    wire [80:0]  center_flit_body;
+    wire [15:0]  center_flit_checksum;
     wire         north_flit_valid;
-    wire [127:0] north_flit;
+    wire [80:0]  north_flit_body;
+    wire [15:0]  north_flit_checksum;
     wire         south_flit_valid;
-    wire [127:0] south_flit;
+    wire [80:0]  south_flit_body;
+    wire [15:0]  south_flit_checksum;
+    wire [80:0]  upd0_body;
+    wire [15:0]  upd0_checksum;
+    wire [80:0]  upd1_body;
+    wire [15:0]  upd1_checksum;
+    wire [80:0]  upd2_body;
+    wire [15:0]  upd2_checksum;
+    wire [80:0]  upd3_body;
+    wire [15:0]  upd3_checksum;
     wire         station_out_valid;
     wire [63:0]  station_out_data;
     wire         access_valid;
@@ -957,68 +970,89 @@ module mallet_csb (
     assign scan_out[79:64] = 16'd0;
 
     // flit fan-out
+    // bits [46:16] are not registered. They are always zero, because a flit carries one record of at most
+    // 72 bits from bit 118.
     csb_top_flit_stage u_flit_center (
-        .clk       (clk),
-        .rst_n     (core_reset_n),
-        .in_valid  (bcast_flit_valid),
-        .in_flit   (bcast_flit_data),
-        .out_valid (center_flit_valid),
-        .out_flit  (center_flit)
+        .clk          (clk),
+        .rst_n        (core_reset_n),
+        .in_valid     (bcast_flit_valid),
+        .in_body      (bcast_flit_data[127:47]),
+        .in_checksum  (bcast_flit_data[15:0]),
+        .out_valid    (center_flit_valid),
+        .out_body     (center_flit_body),
+        .out_checksum (center_flit_checksum)
     );
 
     csb_top_flit_stage u_flit_north (
-        .clk       (clk),
-        .rst_n     (core_reset_n),
-        .in_valid  (center_flit_valid),
-        .in_flit   (center_flit),
-        .out_valid (north_flit_valid),
-        .out_flit  (north_flit)
+        .clk          (clk),
+        .rst_n        (core_reset_n),
+        .in_valid     (center_flit_valid),
+        .in_body      (center_flit_body),
+        .in_checksum  (center_flit_checksum),
+        .out_valid    (north_flit_valid),
+        .out_body     (north_flit_body),
+        .out_checksum (north_flit_checksum)
     );
 
     csb_top_flit_stage u_flit_south (
-        .clk       (clk),
-        .rst_n     (core_reset_n),
-        .in_valid  (center_flit_valid),
-        .in_flit   (center_flit),
-        .out_valid (south_flit_valid),
-        .out_flit  (south_flit)
+        .clk          (clk),
+        .rst_n        (core_reset_n),
+        .in_valid     (center_flit_valid),
+        .in_body      (center_flit_body),
+        .in_checksum  (center_flit_checksum),
+        .out_valid    (south_flit_valid),
+        .out_body     (south_flit_body),
+        .out_checksum (south_flit_checksum)
     );
 
     csb_top_flit_stage u_upd0 (
-        .clk       (clk),
-        .rst_n     (core_reset_n),
-        .in_valid  (north_flit_valid),
-        .in_flit   (north_flit),
-        .out_valid (upd0_valid),
-        .out_flit  (upd0_flit)
+        .clk          (clk),
+        .rst_n        (core_reset_n),
+        .in_valid     (north_flit_valid),
+        .in_body      (north_flit_body),
+        .in_checksum  (north_flit_checksum),
+        .out_valid    (upd0_valid),
+        .out_body     (upd0_body),
+        .out_checksum (upd0_checksum)
     );
 
     csb_top_flit_stage u_upd1 (
-        .clk       (clk),
-        .rst_n     (core_reset_n),
-        .in_valid  (north_flit_valid),
-        .in_flit   (north_flit),
-        .out_valid (upd1_valid),
-        .out_flit  (upd1_flit)
+        .clk          (clk),
+        .rst_n        (core_reset_n),
+        .in_valid     (north_flit_valid),
+        .in_body      (north_flit_body),
+        .in_checksum  (north_flit_checksum),
+        .out_valid    (upd1_valid),
+        .out_body     (upd1_body),
+        .out_checksum (upd1_checksum)
     );
 
     csb_top_flit_stage u_upd2 (
-        .clk       (clk),
-        .rst_n     (core_reset_n),
-        .in_valid  (south_flit_valid),
-        .in_flit   (south_flit),
-        .out_valid (upd2_valid),
-        .out_flit  (upd2_flit)
+        .clk          (clk),
+        .rst_n        (core_reset_n),
+        .in_valid     (south_flit_valid),
+        .in_body      (south_flit_body),
+        .in_checksum  (south_flit_checksum),
+        .out_valid    (upd2_valid),
+        .out_body     (upd2_body),
+        .out_checksum (upd2_checksum)
     );
 
     csb_top_flit_stage u_upd3 (
-        .clk       (clk),
-        .rst_n     (core_reset_n),
-        .in_valid  (south_flit_valid),
-        .in_flit   (south_flit),
-        .out_valid (upd3_valid),
-        .out_flit  (upd3_flit)
+        .clk          (clk),
+        .rst_n        (core_reset_n),
+        .in_valid     (south_flit_valid),
+        .in_body      (south_flit_body),
+        .in_checksum  (south_flit_checksum),
+        .out_valid    (upd3_valid),
+        .out_body     (upd3_body),
+        .out_checksum (upd3_checksum)
     );
+
+    assign upd0_flit = {upd0_body, 31'd0, upd0_checksum};
+    assign upd1_flit = {upd1_body, 31'd0, upd1_checksum};
+    assign upd2_flit = {upd2_body, 31'd0, upd2_checksum};
+    assign upd3_flit = {upd3_body, 31'd0, upd3_checksum};
 
     // ring station 0
     csb_ring_station u_station (
