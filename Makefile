@@ -262,3 +262,40 @@ measure-cases:
 	$(call measure_case,bench_figures_bad,scripts/bench_figures.py --signoff tests/cases/bench_figures_bad)
 
 .PHONY: measure measure-cases
+
+# Every level from its sources to GDS and views, the sign-off command at every
+# level (partitions first, since the top's run needs their passing runs), the
+# own checks on the final netlists, and the hand-off views. A failure of one
+# step does not stop the others, and the target fails if any step failed.
+LEVELS = csb_bank csb_bcast mallet_csb
+
+signoff:
+	$(MAKE) LEVEL=mallet_csb final
+	$(MAKE) LEVEL=mallet_csb views
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
+	$(MAKE) RESET_STAGE=final reset-check || status=1; \
+	$(MAKE) measure || status=1; \
+	$(MAKE) measure-cases || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# Views a chip team takes for each level: GDS, LEF, Liberty per corner, the
+# final netlist, parasitics, the functional constraints and the pin order.
+HANDOFF = build/handoff
+
+handoff:
+	@for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp build/$$level/$$level.lef $(HANDOFF)/$$level/; \
+	    for corner in slow typical fast; do cp build/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+	    cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/csb_clocks.tcl $(HANDOFF)/$$level/; \
+	    cp build/$$level/pin_order.txt $(HANDOFF)/$$level/; \
+	done
+	@ls -R $(HANDOFF)
+
+.PHONY: signoff handoff
