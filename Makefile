@@ -272,6 +272,7 @@ LEVELS = csb_bank csb_bcast mallet_csb
 signoff:
 	$(MAKE) LEVEL=mallet_csb final
 	$(MAKE) LEVEL=mallet_csb views
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level gds || exit 1; done
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \

@@ -149,7 +149,9 @@ Update flits
 ------------
 
 The four update outputs carry the same flit in the same cycle. Once every
-reset sweep has finished, ``upd<p>_valid`` is high in every cycle.
+reset sweep has finished, ``upd<p>_valid`` is high in every cycle. Because this
+build sends one record in each flit, bits [46:16] of every flit are zero, and
+the block drives them as constants without a register.
 
 Flit format
 ^^^^^^^^^^^

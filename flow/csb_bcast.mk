@@ -13,6 +13,10 @@ export MAX_ROUTING_LAYER = M6
 
 # power grid
 export PDN_TCL = flow/pdn.tcl
+# The mirror macros draw their current through the straps above them, and
+# the plain grid left 0.509% of drop on VDD there against a share of 0.5%.
+export PDN_M5_WIDTH = 0.216
+export PDN_M6_WIDTH = 0.576
 
 # scan, chains 0 to 6 on clk and 7 on ring_clk
 export SCAN_CORE_CHAINS = 0 1 2 3 4 5 6

@@ -13,8 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+set m5_width [expr {[info exists ::env(PDN_M5_WIDTH)] ? $::env(PDN_M5_WIDTH) : 0.12}]
+set m6_width [expr {[info exists ::env(PDN_M6_WIDTH)] ? $::env(PDN_M6_WIDTH) : 0.288}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

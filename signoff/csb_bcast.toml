@@ -70,3 +70,13 @@ reason = "four-phase request and acknowledge of the ring station, and its flush 
 scheme = "qualified"
 from = ["u_station.held_header*", "u_station.held_body*", "u_station.result_error*", "u_station.result_rdata*"]
 reason = "the ring word and the result are held by their sender until the synchronized request or acknowledge has been seen"
+
+[[coverage.exclude]]
+module = "csb_ring_station"
+text = ["default: begin"]
+reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that this recovery arm catches"
+
+[[allow]]
+what = "constant_output"
+names = ["flit_data[16]", "flit_data[17]", "flit_data[18]", "flit_data[19]", "flit_data[20]", "flit_data[21]", "flit_data[22]", "flit_data[23]", "flit_data[24]", "flit_data[25]", "flit_data[26]", "flit_data[27]", "flit_data[28]", "flit_data[29]", "flit_data[30]", "flit_data[31]", "flit_data[32]", "flit_data[33]", "flit_data[34]", "flit_data[35]", "flit_data[36]", "flit_data[37]", "flit_data[38]", "flit_data[39]", "flit_data[40]", "flit_data[41]", "flit_data[42]", "flit_data[43]", "flit_data[44]", "flit_data[45]", "flit_data[46]"]
+reason = "a flit carries one record of at most 72 bits from bit 118 down, so bits 46 to 16 are always zero and are driven as constants"

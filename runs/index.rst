@@ -1,0 +1,144 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is in ps,
+setup at the slow corner and hold at the fast corner. Overflow is the global
+router's count of tracks over the derated capacity, and DRC the detailed
+router's violations. Area is the cell area with macros (and partitions, for
+the top). A record of each run that decided something is linked in the first
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 10 9 8 9 10 8 10
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`r01_first_synthesis`
+     - 0129a7c
+     - csb_bank
+     - synthesis
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,556
+   * - :doc:`r01_first_synthesis`
+     - 0129a7c
+     - csb_bcast
+     - synthesis
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,292
+   * - :doc:`r01_first_synthesis`
+     - 0129a7c
+     - mallet_csb
+     - synthesis
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,229
+   * - first placement
+     - 0129a7c
+     - csb_bank
+     - placement
+     - +19.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - first placement
+     - 0129a7c
+     - csb_bcast
+     - placement
+     - +47.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - first placement
+     - 0129a7c
+     - mallet_csb
+     - placement
+     - +20.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r02_link_queue`
+     - a559cff
+     - mallet_csb
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r03_route`
+     - 40460e2
+     - csb_bank
+     - route
+     - +16.4
+     - 0
+     - +3.9
+     - 18
+     - 0
+     - 4,870
+   * - :doc:`r03_route`
+     - 40460e2
+     - csb_bcast
+     - route
+     - +22.4
+     - 0
+     - +4.9
+     - 8
+     - 0
+     - 2,626
+   * - :doc:`r03_route`
+     - 40460e2
+     - mallet_csb
+     - route
+     - +50.8
+     - 0
+     - +6.0
+     - 3,394
+     - 0
+     - 45,459
+   * - :doc:`r04_signoff`
+     - 70816c5
+     - csb_bank
+     - sign-off
+     - +15.6
+     - 0
+     - +3.5
+     - n/a
+     - 0
+     - 4,824
+   * - :doc:`r04_signoff`
+     - 79f066d
+     - csb_bcast
+     - sign-off
+     - +26.9
+     - 0
+     - +4.8
+     - n/a
+     - 0
+     - 2,584
