@@ -16,3 +16,20 @@ csb_bank,setup_slack_ns,0.015556
 csb_bank,synth_cells,21755
 csb_bank,timed_endpoints,21132
 csb_bank,wire_length_um,158820
+csb_bcast,bench_event_latency_max_cycles,7
+csb_bcast,bench_event_latency_min_cycles,7
+csb_bcast,bench_events_per_cycle,7.967
+csb_bcast,bench_staleness_max_cycles,268
+csb_bcast,cell_area_um2,1649.93
+csb_bcast,core_area_um2,4541.67
+csb_bcast,die_area_um2,4688.4
+csb_bcast,excepted_endpoints,220
+csb_bcast,exceptions,6
+csb_bcast,hold_slack_ns,0.005204
+csb_bcast,max_delays_ns,0.941
+csb_bcast,period_ns,0.941
+csb_bcast,power_mw,33.4192
+csb_bcast,setup_slack_ns,0.01688
+csb_bcast,synth_cells,9062
+csb_bcast,timed_endpoints,11416
+csb_bcast,wire_length_um,60567.1
