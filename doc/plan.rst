@@ -475,6 +475,39 @@ only about 5% of the area outside the partitions, because the partitions and
 the aspect ratio fix the die. These figures are estimates, and the outlines are
 derived again from the synthesized areas.
 
+The floorplan scripts size each partition from its synthesized cell area, with
+every flip-flop counted at the size of its scan flip-flop. The built outlines
+are below. The spine between the bank columns came out at 10.8 um, a plain
+channel, and the remaining width of the die went to columns of top logic along
+the west and east edges (21.6 um each). A wider spine (37.8 um) was tried and
+reduced the top's routing congestion, but broke the 12 um limit on plain
+channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 14 16
+
+   * - Level
+     - Synthesized cells
+     - Die
+     - Aspect
+     - Utilization after routing
+   * - ``csb_bank``
+     - 21,755
+     - 133.5 x 67.5 um
+     - 1.98:1
+     - 55.4%
+   * - ``csb_bcast``
+     - 9,062
+     - 68.4 x 68.6 um
+     - 1:1
+     - 57.8%
+   * - ``mallet_csb``
+     - see the run table
+     - 322.1 x 247.9 um
+     - 1.30:1
+     - 57% (partitions counted as full)
+
 Placement
 ^^^^^^^^^
 
