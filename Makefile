@@ -273,6 +273,7 @@ signoff:
 	$(MAKE) LEVEL=mallet_csb final
 	$(MAKE) LEVEL=mallet_csb views
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level gds || exit 1; done
+	scripts/bump_sources.py build/mallet_csb/final.def signoff/mallet_csb.power.toml
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \

@@ -13,6 +13,10 @@ export MAX_ROUTING_LAYER = M6
 
 # power grid
 export PDN_TCL = flow/pdn.tcl
+# The top feeds each bank through via stacks onto these M6 straps, its supply
+# pins. At 0.288 um the top's drop reached 2.27% at the banks against a share
+# of 2.0%.
+export PDN_M6_WIDTH = 0.576
 
 # scan, chains 0 to 12 on clk and 13 on ring_clk
 export SCAN_CORE_CHAINS = 0 1 2 3 4 5 6 7 8 9 10 11 12

@@ -1,21 +1,21 @@
 name,figure,value
 csb_bank,bench_event_latency_max_cycles,7
 csb_bank,bench_event_latency_min_cycles,7
-csb_bank,bench_events_per_cycle,7.985
-csb_bank,bench_staleness_max_cycles,267
-csb_bank,cell_area_um2,3700.46
+csb_bank,bench_events_per_cycle,7.967
+csb_bank,bench_staleness_max_cycles,268
+csb_bank,cell_area_um2,3656.3
 csb_bank,core_area_um2,8794.54
 csb_bank,die_area_um2,9010.44
 csb_bank,excepted_endpoints,306
 csb_bank,exceptions,8
-csb_bank,hold_slack_ns,0.003463
+csb_bank,hold_slack_ns,0.005556
 csb_bank,max_delays_ns,14.941
 csb_bank,period_ns,0.941
-csb_bank,power_mw,38.9453
-csb_bank,setup_slack_ns,0.015556
+csb_bank,power_mw,38.8018
+csb_bank,setup_slack_ns,0.007775
 csb_bank,synth_cells,21755
 csb_bank,timed_endpoints,21132
-csb_bank,wire_length_um,158820
+csb_bank,wire_length_um,162538
 csb_bcast,bench_event_latency_max_cycles,7
 csb_bcast,bench_event_latency_min_cycles,7
 csb_bcast,bench_events_per_cycle,7.967

@@ -26,7 +26,7 @@ PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/cases
 
 # sources, testbench and mutants
 for level in $levels; do
-    start $level.function signoff run signoff/$level.toml --only lock,design,bench,mutants
+    start $level.function signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
 done
 
 # bank through global placement, with its equivalence proof

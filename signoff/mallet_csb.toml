@@ -1,4 +1,4 @@
-include = "signoff/mallet_csb.limits.toml"
+include = ["signoff/mallet_csb.limits.toml", "signoff/mallet_csb.power.toml"]
 design = "design.json"
 
 [vars]
