@@ -75,3 +75,8 @@ reason = "the ring word and the result are held by their sender until the synchr
 scheme = "static"
 from = ["bank_id"]
 reason = "the bank number is tied at the top, and the ring side takes its station number from it"
+
+[[coverage.exclude]]
+module = "csb_ring_station"
+text = ["default: begin"]
+reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that this recovery arm catches"

@@ -167,6 +167,9 @@ module csb_tb;
 
     // scoreboard
     event_t  pending [LINKS][QUEUES][$];
+    longint  hypotheses [QUEUES][$];
+    longint  ambiguous_writes = 0;
+    longint  pruned_matches = 0;
     int      pending_required = 0;
     int      pending_optional = 0;
     longint  dropped_optional [LINKS] = '{default: 0};
@@ -187,6 +190,7 @@ module csb_tb;
     profile_t threshold_sets [BANKS][16][$];
     profile_t threshold_saved [BANKS][16][$];
     longint  saturations [BANKS] = '{default: 0};
+    longint  saturations_unsure [BANKS] = '{default: 0};
     longint  changes_since_reset = 0;
     longint  events_accepted = 0;
     longint  last_event_edge = 0;
@@ -229,6 +233,9 @@ module csb_tb;
     longint empty_flits = 0;
     longint refresh_flits = 0;
     longint update_flits = 0;
+    int     slot_macro = -1;
+    int     refresh_next [4] = '{default: 0};
+    int     slot_update [4] = '{default: -1};
 
     // ring master
     ring_request_t requests [$];
@@ -282,6 +289,7 @@ module csb_tb;
         pending_required = 0;
         pending_optional = 0;
         for (int q = 0; q < QUEUES; q++) begin
+            hypotheses[q].delete();
             depth_model[q] = 0;
             level_model[q] = 0;
             profile_model[q] = 0;
@@ -304,6 +312,7 @@ module csb_tb;
         for (int b = 0; b < BANKS; b++) begin
             sweep_allowed[b] = 1'b0;
             saturations[b] = 0;
+            saturations_unsure[b] = 0;
             for (int p = 0; p < 16; p++) begin
                 threshold_sets[b][p].delete();
                 threshold_sets[b][p].push_back(reset_profile());
@@ -312,6 +321,9 @@ module csb_tb;
         end
         changes_since_reset = 0;
         flits_since_reset = 0;
+        slot_macro = -1;
+        refresh_next = '{default: 0};
+        slot_update = '{default: -1};
         refresh_mode = 1;
         refresh_settle = 0;
         core_generation++;
@@ -362,6 +374,7 @@ module csb_tb;
             entry.delta = delta;
             entry.accepted = cycle;
             entry.optional = driven_optional[l];
+            entry.taken = 1'b0;
             pending[l][queue].push_back(entry);
             if (queue == trace_queue)
                 $display("trace cycle %0d: queue %03h accepts delta %0d from %s", cycle, queue, delta, link_name(l));
@@ -444,16 +457,96 @@ module csb_tb;
         return sweep_allowed[bank_of(queue)] || queue_access[queue] > 0 || queue_access_lost[queue];
     endfunction
 
+    // a match state packs the number of events taken or skipped from each source, 12 bits each
+    function automatic int source_link(input int source, input int bank);
+        return source < 4 ? source : 4 + bank;
+    endfunction
+
+    function automatic int offset_of(input longint state, input int source);
+        return int'((state >> (12 * source)) & 'hFFF);
+    endfunction
+
+    function automatic longint with_offset(input longint state, input int source, input int offset);
+        longint field;
+        field = longint'('hFFF) << (12 * source);
+        return (state & ~field) | (longint'(offset) << (12 * source));
+    endfunction
+
+    function automatic void retire(input int link, input int queue, input event_t leaving);
+        if (leaving.taken && leaving.optional) begin
+            pending_optional--;
+            accepted_optional[link]++;
+        end else if (leaving.taken) begin
+            pending_required--;
+        end else begin
+            sent_sum[queue] -= leaving.delta;
+            pending_optional--;
+            dropped_optional[link]++;
+        end
+    endfunction
+
+    // equal deltas on several links leave many matches open, and the ones that took the oldest events are kept
+    function automatic void keep_oldest(input int queue, input int bank, inout longint states [$]);
+        longint age [$];
+        longint kept [$];
+        foreach (states[n]) begin
+            longint sum;
+            sum = 0;
+            for (int c = 0; c < 5; c++)
+                for (int k = 0; k < offset_of(states[n], c); k++)
+                    sum += pending[source_link(c, bank)][queue][k].accepted;
+            age.push_back(sum);
+        end
+        for (int round = 0; round < HYPOTHESES_MAX; round++) begin
+            int best;
+            best = 0;
+            foreach (age[n])
+                if (age[n] < age[best])
+                    best = n;
+            kept.push_back(states[best]);
+            states.delete(best);
+            age.delete(best);
+        end
+        pruned_matches++;
+        states = kept;
+    endfunction
+
+    // events that every remaining match has passed leave the scoreboard
+    function automatic void settle_matches(input int queue, input int bank, input longint states [$]);
+        for (int c = 0; c < 5; c++) begin
+            int l;
+            int passed;
+            l = source_link(c, bank);
+            passed = 'hFFF;
+            foreach (states[n])
+                if (offset_of(states[n], c) < passed)
+                    passed = offset_of(states[n], c);
+            for (int k = 0; k < passed; k++)
+                retire(l, queue, pending[l][queue].pop_front());
+            foreach (states[n])
+                states[n] = with_offset(states[n], c, offset_of(states[n], c) - passed);
+        end
+        if (states.size() == 1)
+            hypotheses[queue].delete();
+        else
+            hypotheses[queue] = states;
+    endfunction
+
     function automatic void counter_write(input int queue, input logic [31:0] half, input longint edge_number);
         int  bank;
         int  depth;
         int  level;
         int  profile;
         int  previous;
-        int  best_link;
-        int  best_index;
-        longint best_time;
-        event_t found;
+        bit  matched;
+        bit  sure_saturation;
+        bit  any_saturation;
+        bit  same_latency;
+        bit  some_exact;
+        int  first_latency;
+        longint present [$];
+        longint next [$];
+        bit     seen [longint];
         bank = bank_of(queue);
         depth = int'($signed(half[18:0]));
         level = int'(half[21:19]);
@@ -461,60 +554,79 @@ module csb_tb;
         previous = depth_model[queue];
         writes_seen++;
 
-        // oldest outstanding event of each link that explains the new depth
-        best_link = -1;
-        best_index = -1;
-        best_time = 0;
-        for (int c = 0; c < 5; c++) begin
-            int l;
-            l = c < 4 ? c : 4 + bank;
-            for (int k = 0; k < pending[l][queue].size(); k++) begin
-                if (pending[l][queue][k].accepted + EVENT_LATENCY > edge_number)
-                    break;
-                if (saturate(previous + pending[l][queue][k].delta) == depth) begin
-                    if (best_link < 0 || pending[l][queue][k].accepted < best_time) begin
-                        best_link = l;
-                        best_index = k;
-                        best_time = pending[l][queue][k].accepted;
+        // every consistent match of this write against the outstanding events of the five sources
+        matched = 1'b0;
+        sure_saturation = 1'b1;
+        any_saturation = 1'b0;
+        same_latency = 1'b1;
+        first_latency = -1;
+        some_exact = 1'b0;
+        present = hypotheses[queue];
+        if (present.size() == 0)
+            present.push_back(0);
+        foreach (present[h]) begin
+            for (int c = 0; c < 5; c++) begin
+                int l;
+                int first;
+                l = source_link(c, bank);
+                first = offset_of(present[h], c);
+                for (int k = first; k < pending[l][queue].size(); k++) begin
+                    if (pending[l][queue][k].accepted + EVENT_LATENCY > edge_number)
+                        break;
+                    if (saturate(previous + pending[l][queue][k].delta) == depth) begin
+                        longint candidate;
+                        int latency;
+                        candidate = with_offset(present[h], c, k + 1);
+                        if (!seen.exists(candidate)) begin
+                            seen[candidate] = 1'b1;
+                            next.push_back(candidate);
+                        end
+                        pending[l][queue][k].taken = 1'b1;
+                        if (queue == trace_queue)
+                            $display("trace cycle %0d: queue %03h may take delta %0d from %s accepted at cycle %0d",
+                                     edge_number, queue, pending[l][queue][k].delta, link_name(l),
+                                     pending[l][queue][k].accepted);
+                        if (previous + pending[l][queue][k].delta > DEPTH_MAX
+                            || previous + pending[l][queue][k].delta < DEPTH_MIN)
+                            any_saturation = 1'b1;
+                        else
+                            sure_saturation = 1'b0;
+                        latency = int'(edge_number - pending[l][queue][k].accepted);
+                        if (first_latency >= 0 && latency != first_latency)
+                            same_latency = 1'b0;
+                        first_latency = latency;
+                        if (latency == EVENT_LATENCY)
+                            some_exact = 1'b1;
+                        matched = 1'b1;
+                        break;
                     end
-                    break;
+                    if (!pending[l][queue][k].optional)
+                        break;
                 end
-                if (!pending[l][queue][k].optional)
-                    break;
             end
         end
 
-        if (best_link >= 0) begin
-            int latency;
-            for (int k = 0; k < best_index; k++) begin
-                event_t dropped;
-                dropped = pending[best_link][queue].pop_front();
-                sent_sum[queue] -= dropped.delta;
-                pending_optional--;
-                dropped_optional[best_link]++;
-            end
-            found = pending[best_link][queue].pop_front();
-            if (queue == trace_queue)
-                $display("trace cycle %0d: queue %03h takes delta %0d from %s accepted at cycle %0d", edge_number,
-                         queue, found.delta, link_name(best_link), found.accepted);
-            if (found.optional) begin
-                pending_optional--;
-                accepted_optional[best_link]++;
-            end else begin
-                pending_required--;
-            end
-            if (previous + found.delta > DEPTH_MAX || previous + found.delta < DEPTH_MIN) begin
+        if (matched) begin
+            if (next.size() > HYPOTHESES_MAX)
+                keep_oldest(queue, bank, next);
+            if (sure_saturation)
                 saturations[bank]++;
+            else if (any_saturation)
+                saturations_unsure[bank]++;
+            if (any_saturation)
                 saturated[queue] = 1'b1;
+            if (same_latency) begin
+                if (first_latency < latency_min[bank])
+                    latency_min[bank] = first_latency;
+                if (first_latency > latency_max[bank])
+                    latency_max[bank] = first_latency;
+            end else begin
+                ambiguous_writes++;
             end
-            latency = int'(edge_number - found.accepted);
-            if (latency < latency_min[bank])
-                latency_min[bank] = latency;
-            if (latency > latency_max[bank])
-                latency_max[bank] = latency;
-            if (latency_exact && latency != EVENT_LATENCY)
-                fail($sformatf("queue %03h event from %s took %0d cycles, %0d expected",
-                               queue, link_name(best_link), latency, EVENT_LATENCY));
+            if (latency_exact && !some_exact)
+                fail($sformatf("queue %03h event took %0d cycles, %0d expected",
+                               queue, first_latency, EVENT_LATENCY));
+            settle_matches(queue, bank, next);
         end else if (depth == previous && zero_step_allowed(queue)) begin
             swept_since[queue] = 1'b1;
             if (queue_access[queue] > 0 || queue_access_lost[queue])
@@ -524,7 +636,7 @@ module csb_tb;
             heads = "";
             for (int c = 0; c < 5; c++) begin
                 int l;
-                l = c < 4 ? c : 4 + bank;
+                l = source_link(c, bank);
                 if (pending[l][queue].size() != 0) begin
                     heads = {heads, " ", link_name(l)};
                     for (int k = 0; k < pending[l][queue].size() && k < 4; k++)
@@ -633,6 +745,8 @@ module csb_tb;
             if (cycle == reset_edge && ready)
                 fail($sformatf("%s ready still high at the first edge of a core reset", link_name(l)));
             if (!ready) begin
+                if (!in_reset && cycle == release_edge + READY_LIMIT)
+                    fail($sformatf("%s ready still low %0d cycles after the reset ended", link_name(l), READY_LIMIT));
                 if (ready_seen[l] && cycle != reset_edge)
                     fail($sformatf("%s ready fell without a core reset", link_name(l)));
                 if (credit && !(core_generation == 1 && cycle == reset_edge))
@@ -718,10 +832,12 @@ module csb_tb;
         int records;
         bit kind;
         logic [15:0] first_mask;
+        logic [7:0]  first_group;
         kind = flit[119];
         position = 118;
         records = 0;
         first_mask = '0;
+        first_group = '0;
         if (flit[15:0] != crc16(flit >> 16, 112))
             fail($sformatf("flit %h has CRC %h, %h expected", flit, flit[15:0], crc16(flit >> 16, 112)));
         while (position - 15 >= 27) begin
@@ -737,8 +853,10 @@ module csb_tb;
                 fail($sformatf("record of group %0d overruns flit %h", group, flit));
                 return;
             end
-            if (records == 0)
+            if (records == 0) begin
                 first_mask = mask;
+                first_group = group;
+            end
             position = position - 24;
             for (int i = 0; i < 16; i++) begin
                 if (mask[i]) begin
@@ -780,6 +898,33 @@ module csb_tb;
         end
         if (!kind)
             update_flits++;
+        follow_slots(records != 0, kind, first_group);
+    endfunction
+
+    // slots rotate over the four mirror macros, and each macro walks its refresh groups in order
+    function automatic void follow_slots(input bit has_record, input bit kind, input logic [7:0] group);
+        int macro;
+        int index;
+        macro = slot_macro < 0 ? -1 : (slot_macro + 1) % 4;
+        index = int'(group[5:0]);
+        if (has_record) begin
+            if (macro >= 0 && int'(group[7:6]) != macro)
+                fail($sformatf("record of group %0d in a slot of macro %0d", group, macro));
+            macro = int'(group[7:6]);
+        end
+        slot_macro = macro;
+        if (macro < 0)
+            return;
+
+        // the group cleared on the slot edge is skipped
+        if (has_record && kind) begin
+            if (index != refresh_next[macro]
+                && !(index == (refresh_next[macro] + 1) % 64 && slot_update[macro] == refresh_next[macro]))
+                fail($sformatf("refresh record of group %0d, group %0d of macro %0d was next",
+                               group, refresh_next[macro], macro));
+            refresh_next[macro] = (index + 1) % 64;
+        end
+        slot_update[macro] = has_record && !kind ? index : -1;
     endfunction
 
     function automatic void observe_flits();
@@ -850,11 +995,8 @@ module csb_tb;
             end
             offset = gen_offset[link] + $urandom_range(gen_span[link] - 1, 0);
             queue = bank * 1024 + offset % 1024;
-            // an enqueue delta of link l is l + 1 modulo 4, so that a counter write names its link
             if (link < 4) begin
-                int steps;
-                steps = (gen_delta[link] - 1 - link) / 4;
-                delta = link + 1 + 4 * (steps > 0 ? $urandom_range(steps, 0) : 0);
+                delta = $urandom_range(gen_delta[link], 1);
                 if (gen_cap[link] != 0 && view[queue] + delta > gen_cap[link])
                     continue;
                 return 1'b1;
@@ -1067,8 +1209,10 @@ module csb_tb;
                 end
             end
             if (r.core_generation == core_generation && r.write && r.address == REG_SATURATIONS
-                && r.status == STATUS_DONE)
+                && r.status == STATUS_DONE) begin
                 saturations[bank] = 0;
+                saturations_unsure[bank] = 0;
+            end
         end
         if (r.station == 5 && r.address == REG_CONTROL && r.core_generation == core_generation) begin
             if (r.status == STATUS_DONE) begin
@@ -1234,7 +1378,7 @@ module csb_tb;
                     fail("ring request timed to a core reset missed its slot");
                 continue;
             end
-            if (chosen < 0 && last_send_ring_cycle != ring_cycle - 1 && station_sent[r.station] == 0)
+            if (chosen < 0 && last_send_ring_cycle != ring_cycle - 1 && (station_sent[r.station] == 0 || r.station >= 6))
                 chosen = k;
         end
         if (chosen >= 0)
@@ -1384,6 +1528,22 @@ module csb_tb;
             expect_read(handle, value, mask);
         endtask
 
+        task automatic check_saturations(input int bank);
+            int handle;
+            int count;
+            longint low;
+            longint high;
+            handle = ring_submit(1 + bank, 1'b0, REG_SATURATIONS, 0);
+            ring_wait(handle);
+            expect_status(handle, STATUS_DONE);
+            count = requests[handle].rdata & 'hFFFF;
+            low = saturations[bank] < 'hFFFF ? saturations[bank] : 'hFFFF;
+            high = saturations[bank] + saturations_unsure[bank] < 'hFFFF
+                 ? saturations[bank] + saturations_unsure[bank] : 'hFFFF;
+            if (count < low || count > high)
+                fail($sformatf("bank %0d SATURATIONS reads %0d, %0d to %0d expected", bank, count, low, high));
+        endtask
+
         task automatic load_profile(input int bank_mask, input int profile, input profile_t values);
             int handles [$];
             for (int i = 0; i < 8; i++)
@@ -1477,10 +1637,8 @@ module csb_tb;
                 for (int l = 0; l < LINKS; l++) begin
                     for (int q = 0; q < QUEUES; q++) begin
                         while (pending[l][q].size() != 0 && pending[l][q][0].optional) begin
-                            sent_sum[q] -= pending[l][q][0].delta;
-                            void'(pending[l][q].pop_front());
-                            dropped_optional[l]++;
-                            pending_optional--;
+                            retire(l, q, pending[l][q].pop_front());
+                            hypotheses[q].delete();
                         end
                     end
                 end
@@ -1631,6 +1789,21 @@ module csb_tb;
                     send(4 + p, p * 1024 + 256 + 16 * p + m, -1, cycle + 2);
                     wait_cycles(12);
                 end
+            drain();
+
+            // one link streams into one lane, which needs all four lane credits of its channel
+            for (int round = 0; round < 5; round++)
+                for (int m = 0; m < LANES; m++) begin
+                    for (int l = 0; l < LINKS; l++) begin
+                        int bank;
+                        if ((round < 4) != (l < 4))
+                            continue;
+                        bank = l < 4 ? (l + round) % 4 : l - 4;
+                        for (int n = 0; n < 40; n++)
+                            send(l, bank * 1024 + 512 + 8 * (n % 3) + m, l < 4 ? 1 + n % 5 : -1 - n % 3, cycle + 2);
+                    end
+                    drain();
+                end
             finish_checks();
             latency_all_min = 1000000;
             latency_all_max = 0;
@@ -1728,10 +1901,10 @@ module csb_tb;
                 if (depth_model[q] != 0)
                     fail($sformatf("queue %03h ended at %0d, 0 expected", q, depth_model[q]));
 
-            // link order with the lane busy from every source
+            // link order with the lane busy from every source, two links sharing each delta
             for (int n = 0; n < 24; n++) begin
                 for (int l = 0; l < 4; l++)
-                    send(l, 'h900 + 4 * (n % 3), 8 * (n % 5) + l + 1, cycle + 2 + n);
+                    send(l, 'h900 + 4 * (n % 3), 8 * (n % 5) + l / 2 + 1, cycle + 2 + n);
                 send(6, 'h900 + 4 * (n % 3), -(8 * (n % 4) + 5), cycle + 2 + n);
             end
             drain();
@@ -1773,7 +1946,20 @@ module csb_tb;
                 fail($sformatf("queue 123 at %0d, %0d expected", depth_model['h123], DEPTH_MIN + 2048));
             $display("bank 0 saturations %0d", saturations[0]);
             for (int b = 0; b < BANKS; b++)
-                ring_check(1 + b, REG_SATURATIONS, int'(saturations[b]), 'hFFFF);
+                check_saturations(b);
+            ring_write(1, REG_SATURATIONS, 0);
+            ring_check(1, REG_SATURATIONS, 0, 'hFFFF);
+
+            // SATURATIONS stops at its top
+            // each lane rotates over three words, so no issue is held by the write of its own word
+            for (int n = 0; n < 16800; n++)
+                for (int l = 0; l < 4; l++)
+                    send(l, 'h200 + 16 * (n % 3) + l, 2047, cycle + 2);
+            drain(40000);
+            $display("bank 0 saturations %0d", saturations[0]);
+            if (saturations[0] < 'hFFFF)
+                fail($sformatf("only %0d saturations in bank 0", saturations[0]));
+            check_saturations(0);
             ring_write(1, REG_SATURATIONS, 0);
             ring_check(1, REG_SATURATIONS, 0, 'hFFFF);
 
@@ -1891,6 +2077,7 @@ module csb_tb;
 
         task automatic run_ring_reset();
             int reads [$];
+            int flushing [$];
             int after;
             int stalled;
             int threshold;
@@ -1946,6 +2133,41 @@ module csb_tb;
                     fail($sformatf("queue 104 has profile %0d after the lost profile write",
                                    (requests[handle].rdata >> 22) & 15));
             end
+            wait_cycles(200);
+            traffic_off();
+            drain();
+
+            // one-cycle ring resets while words pass every station
+            for (int round = 0; round < 8; round++) begin
+                void'(ring_submit(round % 6, 1'b0, round % 6 == 0 ? REG_ID : (round % 6 == 5 ? REG_CONTROL : 5), 0));
+                for (int n = 0; n < 16; n++)
+                    void'(ring_submit(6 + n % 2, n % 2, 'h100 + n, n));
+                repeat (12 + round) @(ring_tick);
+                ring_reset(1);
+                ring_wait_all();
+            end
+            ring_check(0, REG_ID, BLOCK_ID);
+            ring_check(5, REG_CONTROL, 1, 1);
+
+            // ring reset inside a core reset, so the flush of every station waits for its core
+            reset_from = cycle + 2;
+            reset_until = reset_from + 400;
+            core_release_ns = (2.0 * reset_until - 1.0) * half_period_ps / 1000.0;
+            wait_cycles(8);
+            ring_reset(2);
+            flushing.delete();
+            for (int s = 0; s < 6; s++)
+                flushing.push_back(ring_submit(s, 1'b0, s == 0 ? REG_ID : (s == 5 ? REG_CONTROL : REG_BANK_STATUS), 0));
+            foreach (flushing[k]) begin
+                ring_wait(flushing[k]);
+                expect_status(flushing[k], STATUS_ERROR);
+                if (requests[flushing[k]].done_cycle >= reset_until)
+                    fail($sformatf("%s returned after the core reset", request_name(flushing[k])));
+            end
+            wait_ready();
+            ring_check(0, REG_ID, BLOCK_ID);
+            load_profile(4'hF, 0, realistic_profile());
+            traffic(4'hF, 0, 1024, 24);
             wait_cycles(200);
             finish_checks();
         endtask
@@ -2045,6 +2267,18 @@ module csb_tb;
                 expect_read(handles[k + 2], requests[handles[k]].data, 'h3FFFF);
                 expect_read(handles[k + 3], requests[handles[k + 1]].data, 'h3FFFF);
             end
+            // every depth bit read as 0 and as 1 through every lane
+            for (int b = 0; b < BANKS; b++) begin
+                for (int m = 0; m < LANES; m++) begin
+                    send(4 + b, b * 1024 + 160 + m, -'h2AB);
+                    send(m, b * 1024 + 164 + m, 'h2AA);
+                end
+                drain();
+                for (int m = 0; m < LANES; m++) begin
+                    ring_check(1 + b, 160 + m, 'h7FD55, 'h3FFFFFF);
+                    ring_check(1 + b, 164 + m, 'h2AA, 'h3FFFFFF);
+                end
+            end
             for (int b = 0; b < BANKS; b++) begin
                 send(b, b * 1024 + 64 + b, 3 + b);
                 ring_write(1 + b, 64 + b, PROFILES - 1);
@@ -2069,14 +2303,19 @@ module csb_tb;
             ring_check(5, REG_BCAST_STATUS, 1, 1);
             drain();
             settle(64);
-            ring_check(5, REG_CHANGES, int'(changes_since_reset));
-            flits_before = flits_since_reset;
-            handle = ring_submit(5, 1'b0, REG_FLITS, 0);
-            ring_wait(handle);
-            expect_status(handle, STATUS_DONE);
-            if (requests[handle].rdata < flits_before || requests[handle].rdata > flits_since_reset + 16)
-                fail($sformatf("FLITS reads %0d, %0d to %0d flits seen", requests[handle].rdata,
-                               flits_before, flits_since_reset));
+
+            // the counters are read at several phases of the core clock against the ring clock
+            for (int n = 0; n < 6; n++) begin
+                ring_check(5, REG_CHANGES, int'(changes_since_reset));
+                flits_before = flits_since_reset;
+                handle = ring_submit(5, 1'b0, REG_FLITS, 0);
+                ring_wait(handle);
+                expect_status(handle, STATUS_DONE);
+                if (requests[handle].rdata < flits_before || requests[handle].rdata > flits_since_reset + 16)
+                    fail($sformatf("FLITS reads %0d, %0d to %0d flits seen", requests[handle].rdata,
+                                   flits_before, flits_since_reset));
+                wait_cycles(1 + n);
+            end
             ring_write(5, REG_CONTROL, 0);
             ring_check(5, REG_CONTROL, 0, 1);
             ring_write(5, REG_CONTROL, 1);
@@ -2188,6 +2427,19 @@ module csb_tb;
             for (int n = 0; n < 8; n++)
                 send(n % 4, 1024 * (n % 4) + 300 + n, 4, cycle + 2 + 20 * n);
             drain();
+
+            // changes to the groups under the refresh pointers, whose slots read nothing
+            begin
+                longint base;
+                base = cycle + 4;
+                for (int b = 0; b < BANKS; b++)
+                    for (int n = 0; n < 48; n++) begin
+                        int queue;
+                        queue = b * 1024 + 16 * ((refresh_next[b] + (n / 2) % 2) % 64) + 5;
+                        send(n % 2 == 0 ? b : 4 + b, queue, n % 2 == 0 ? 1 : -1, base + 11 * n + 3 * b);
+                    end
+            end
+            drain();
             settle();
             if (empty_flits == empty_before)
                 fail("no empty flit while refresh was disabled");
@@ -2293,6 +2545,8 @@ module csb_tb;
         endcase
         $display("%0d events, %0d counter writes, %0d level changes, %0d update and %0d refresh flits checked",
                  events_accepted, writes_seen, changes_since_reset, update_flits, refresh_flits);
+        $display("%0d counter writes matched more than one event, %0d times the oldest matches were kept",
+                 ambiguous_writes, pruned_matches);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -10,8 +10,11 @@ package csb_tb_pkg;
     localparam int DEPTH_MIN = -262144;
     localparam int THRESHOLD_RESET = 'h3FFFF;
     localparam int EVENT_LATENCY = 7;
+    // the bank sweep of 128 cycles and a few register stages
+    localparam int READY_LIMIT = 140;
     localparam int STALENESS_LIMIT = 320;
     localparam int IDLE_CYCLES = 340;
+    localparam int HYPOTHESES_MAX = 64;
     localparam logic [31:0] BLOCK_ID = 32'h43534201;
 
     // station 0
@@ -43,6 +46,7 @@ package csb_tb_pkg;
         int     delta;
         longint accepted;
         bit     optional;
+        bit     taken;
     } event_t;
 
     typedef struct {
