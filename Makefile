@@ -137,6 +137,27 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py $(PARTITION_GDS)
 	    -rd allow_empty='fakeregfile_.*' \
 	    -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
 
+# ECO of the routed top, read from the final database and its parasitics.
+# Its GDS is streamed like the final one.
+ifeq ($(LEVEL),mallet_csb)
+$(BUILD)/eco.stamp: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.spef &: $(BUILD)/eco.stamp
+	CORNERS="$(CORNERS)" PREVIOUS_STAGE=final $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+$(BUILD)/eco.gds: $(BUILD)/eco.def flow/gds.py $(PARTITION_GDS)
+	klayout -zz -rd design=$(BUILD)/eco.def -rd output=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(realpath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
+	    -rd layouts="$(CELL_GDS) $(PARTITION_GDS)" \
+	    -rd allow_empty='fakeregfile_.*' \
+	    -r flow/gds.py 2>&1 | tee $(LOGS)/eco_gds.log
+
+eco: $(BUILD)/eco.odb
+eco-gds: $(BUILD)/eco.gds
+
+.PHONY: eco eco-gds
+endif
+
 # The partitions' own make builds their views and layouts. An error or a
 # stop in there must leave the views of the last good run in place.
 build/%/final.gds: FORCE
@@ -273,7 +294,8 @@ signoff:
 	$(MAKE) LEVEL=mallet_csb final
 	$(MAKE) LEVEL=mallet_csb views
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level gds || exit 1; done
-	scripts/bump_sources.py build/mallet_csb/final.def signoff/mallet_csb.power.toml
+	$(MAKE) LEVEL=mallet_csb eco eco-gds
+	scripts/bump_sources.py build/mallet_csb/eco.def signoff/mallet_csb.power.toml
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
@@ -289,12 +311,14 @@ HANDOFF = build/handoff
 
 handoff:
 	@for level in $(LEVELS); do \
+	    stage=final; \
+	    if [ $$level = mallet_csb ]; then stage=eco; fi; \
 	    mkdir -p $(HANDOFF)/$$level; \
-	    cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp build/$$level/$$stage.gds $(HANDOFF)/$$level/$$level.gds; \
 	    cp build/$$level/$$level.lef $(HANDOFF)/$$level/; \
 	    for corner in slow typical fast; do cp build/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
-	    cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	    cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	    cp build/$$level/$$stage.v $(HANDOFF)/$$level/$$level.v; \
+	    cp build/$$level/$$stage.spef $(HANDOFF)/$$level/$$level.spef; \
 	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/csb_clocks.tcl $(HANDOFF)/$$level/; \
 	    cp build/$$level/pin_order.txt $(HANDOFF)/$$level/; \
 	done

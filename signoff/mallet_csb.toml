@@ -2,12 +2,12 @@ include = ["signoff/mallet_csb.limits.toml", "signoff/mallet_csb.power.toml"]
 design = "design.json"
 
 [vars]
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "build/mallet_csb/synth.v"
 def = "build/mallet_csb/$stage.def"
-gds = "build/mallet_csb/final.gds"
+gds = "build/mallet_csb/eco.gds"
 
 [[mode]]
 name = "func"
