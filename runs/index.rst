@@ -142,3 +142,33 @@ column.
      - n/a
      - 0
      - 2,584
+   * - :doc:`r04_signoff`
+     - 838c3eb
+     - csb_bcast
+     - sign-off
+     - +16.9
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - 2,586
+   * - :doc:`r04_signoff`
+     - aad5d36
+     - csb_bank
+     - sign-off
+     - +7.8
+     - 0
+     - +5.6
+     - n/a
+     - 0
+     - 4,780
+   * - :doc:`r04_signoff`
+     - aad5d36
+     - mallet_csb
+     - sign-off
+     - +52.0
+     - 0
+     - +1.1
+     - n/a
+     - 4 rules
+     - 79,825 die
