@@ -91,3 +91,7 @@ reports after it show no slew violation, setup 42.6 ps and hold 1.0 ps.
 Flat timing of both levels together (``make measure``) reads setup +43.3 ps and
 hold -2.1 ps at the fast corner, on ``ring_in_data`` into station 0, where the
 top alone reads +1.1 ps. That miss is open too.
+
+The top's run on the ECO database (commit 7891284) ended in ``SIGNOFF OPEN
+mallet_csb: 27 passed; open: ir, drc``, with ``electrical`` and every timing
+check passing and only the two misses of the grid left open.

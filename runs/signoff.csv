@@ -37,17 +37,17 @@ mallet_csb,bench_event_latency_max_cycles,7
 mallet_csb,bench_event_latency_min_cycles,7
 mallet_csb,bench_events_per_cycle,7.967
 mallet_csb,bench_staleness_max_cycles,268
-mallet_csb,cell_area_um2,4548.38
+mallet_csb,cell_area_um2,4548.58
 mallet_csb,core_area_um2,79210.5
 mallet_csb,die_area_um2,79824.8
 mallet_csb,event_latency_spread_cycles,0
 mallet_csb,excepted_endpoints,216
 mallet_csb,exceptions,6
-mallet_csb,hold_slack_ns,0.001109
+mallet_csb,hold_slack_ns,0.001111
 mallet_csb,max_delays_ns,0.941
 mallet_csb,period_ns,0.941
 mallet_csb,power_mw,203.437
-mallet_csb,setup_slack_ns,0.051997
+mallet_csb,setup_slack_ns,0.049141
 mallet_csb,synth_cells,26432
 mallet_csb,timed_endpoints,27064
-mallet_csb,wire_length_um,449656
+mallet_csb,wire_length_um,449357
