@@ -79,7 +79,8 @@
       "+test=ring_reset",
       "+test=registers",
       "+test=scanner",
-      "+test=requantize"
+      "+test=requantize",
+      "+test=staleness"
     ],
     "instance": "dut.u_bank0"
   },

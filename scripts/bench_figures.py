@@ -10,6 +10,7 @@ STALENESS_LIMIT = 320
 LEVELS = ["mallet_csb", "csb_bank", "csb_bcast"]
 FIGURE = re.compile(r"^FIGURE (\w+) (\S+)\s*$")
 BANK_LINE = re.compile(r"^bank \d+ event latency .*$")
+WORST_CASE = re.compile(r"^worst-case staleness (\d+) cycles")
 
 
 # figures, bank lines and verdict of one run log
@@ -19,8 +20,11 @@ def read_run(path):
         for line in log:
             line = line.rstrip("\n")
             match = FIGURE.match(line)
+            worst = WORST_CASE.match(line)
             if match:
                 figures[match.group(1)] = float(match.group(2))
+            elif worst:
+                figures["worst_case_staleness"] = float(worst.group(1))
             elif BANK_LINE.match(line):
                 banks.append(line)
             elif line.strip() == "BENCH PASS":
@@ -90,6 +94,12 @@ def main():
                        f"staleness_max_cycles {max(stale):g} (at most {STALENESS_LIMIT})")
             else:
                 result(f"{name}/staleness", False, "no passing run prints staleness_max_cycles")
+            worst = values.get("worst_case_staleness")
+            if worst:
+                result(f"{name}/worst_case", max(worst) <= STALENESS_LIMIT,
+                       f"worst-case staleness {max(worst):g} cycles (at most {STALENESS_LIMIT})")
+            else:
+                result(f"{name}/worst_case", False, "no passing run prints the worst-case staleness")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

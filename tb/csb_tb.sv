@@ -14,6 +14,10 @@ module csb_tb;
 
     localparam int GEN_OFF = 0;
     localparam int GEN_RANDOM = 1;
+    localparam int GEN_STREAM = 2;
+
+    // queue index of every group that is kept for the aimed change, in lane 0
+    localparam int AIM_INDEX = 12;
 
     typedef struct {
         int     queue;
@@ -197,8 +201,8 @@ module csb_tb;
     longint  last_change_edge = 0;
     longint  writes_seen = 0;
     bit      latency_exact = 1'b0;
-    int      latency_min [BANKS] = '{default: 1000000};
-    int      latency_max [BANKS] = '{default: 0};
+    int      latency_min [BANKS][5] = '{default: '{default: 1000000}};
+    int      latency_max [BANKS][5] = '{default: '{default: 0}};
 
     // macro identification
     int  macro_bank [64] = '{default: -1};
@@ -248,6 +252,58 @@ module csb_tb;
     bit     ring_tracking = 1'b0;
     int     ring_generation = 0;
     int     ring_outstanding [$];
+
+    // level change stream of the staleness run, one source for each lane of the stream bank
+    bit     stream_on = 1'b0;
+    int     stream_bank = 0;
+    int     stream_sent [LANES] = '{default: 0};
+    int     stream_written [LANES] = '{default: 0};
+    int     stream_mirrored [LANES] = '{default: 0};
+    int     stream_sweep = 0;
+    int     stream_pick [LANES] = '{default: 0};
+    int     stream_queue [LANES][$];
+    int     stream_window [LANES][$];
+    longint stream_accept [LANES][$];
+    longint stream_write [LANES][$];
+    bit     stream_change [LANES][$];
+    longint in_flight = 0;
+
+    // mirror write n of lane l's change k is expected at n = 4k + stream_offset[l], in
+    // window (n + stream_phase) / 3, and the slot opening window w reads group w + stream_pointer
+    bit     stream_locked = 1'b0;
+    int     stream_offset [LANES] = '{default: 0};
+    longint stream_phase = 0;
+    int     stream_pointer = 0;
+
+    // mirror macro of the stream bank
+    int     mirror_id = -1;
+    longint mirror_changes = 0;
+    longint slot_edges = -1;
+    int     window_writes = 0;
+    longint slot_time [longint];
+    int     read_at [longint];
+    int     lock_group [longint];
+    longint last_change [64] = '{default: 0};
+    longint last_read [64] = '{default: 0};
+    int     sequential_reads = 0;
+    int     lock_streak = 0;
+    int     lock_misses = 0;
+
+    // aimed change
+    bit     aim_armed = 1'b0;
+    int     aim_index = -1;
+    int     aim_queue = -1;
+    int     aim_group = -1;
+    int     aim_history = -1;
+    longint aim_write = 0;
+    longint aim_mirror = 0;
+    longint aim_window = -1;
+    longint aim_changes_before = 0;
+    longint aim_ahead = 0;
+    longint aim_in_flight = 0;
+    int     aim_pending = -1;
+    int     aim_age = -1;
+    longint aim_flit = 0;
 
     // reporting
     int trace_queue = -1;
@@ -376,6 +432,8 @@ module csb_tb;
             entry.optional = driven_optional[l];
             entry.taken = 1'b0;
             pending[l][queue].push_back(entry);
+            if (stream_on && bank_of(queue) == stream_bank)
+                stream_accept[queue % 4].push_back(cycle);
             if (queue == trace_queue)
                 $display("trace cycle %0d: queue %03h accepts delta %0d from %s", cycle, queue, delta, link_name(l));
             if (entry.optional)
@@ -544,6 +602,7 @@ module csb_tb;
         bit  same_latency;
         bit  some_exact;
         int  first_latency;
+        int  first_source;
         longint present [$];
         longint next [$];
         bit     seen [longint];
@@ -560,6 +619,7 @@ module csb_tb;
         any_saturation = 1'b0;
         same_latency = 1'b1;
         first_latency = -1;
+        first_source = -1;
         some_exact = 1'b0;
         present = hypotheses[queue];
         if (present.size() == 0)
@@ -592,9 +652,10 @@ module csb_tb;
                         else
                             sure_saturation = 1'b0;
                         latency = int'(edge_number - pending[l][queue][k].accepted);
-                        if (first_latency >= 0 && latency != first_latency)
+                        if (first_latency >= 0 && (latency != first_latency || c != first_source))
                             same_latency = 1'b0;
                         first_latency = latency;
+                        first_source = c;
                         if (latency == EVENT_LATENCY)
                             some_exact = 1'b1;
                         matched = 1'b1;
@@ -616,10 +677,10 @@ module csb_tb;
             if (any_saturation)
                 saturated[queue] = 1'b1;
             if (same_latency) begin
-                if (first_latency < latency_min[bank])
-                    latency_min[bank] = first_latency;
-                if (first_latency > latency_max[bank])
-                    latency_max[bank] = first_latency;
+                if (first_latency < latency_min[bank][first_source])
+                    latency_min[bank][first_source] = first_latency;
+                if (first_latency > latency_max[bank][first_source])
+                    latency_max[bank][first_source] = first_latency;
             end else begin
                 ambiguous_writes++;
             end
@@ -678,6 +739,8 @@ module csb_tb;
             if (window_open)
                 window_changes[bank]++;
         end
+        if (matched && stream_on && bank == stream_bank)
+            stream_counter_write(queue, edge_number, level != level_model[queue]);
         depth_model[queue] = depth;
         level_model[queue] = level;
         if (depth < min_depth[queue])
@@ -710,6 +773,7 @@ module csb_tb;
     endfunction
 
     function automatic void process_writes();
+        csb_mem_pkg::mem_write_t mirror [$];
         while (csb_mem_pkg::writes.size() != 0) begin
             csb_mem_pkg::mem_write_t w;
             w = csb_mem_pkg::writes.pop_front();
@@ -720,6 +784,8 @@ module csb_tb;
             end else if (w.words == 128) begin
                 backlog.push_back(w);
                 backlog_edge.push_back(cycle);
+            end else if (stream_on) begin
+                mirror.push_back(w);
             end
         end
         if (!mapping_done && backlog.size() != 0)
@@ -729,6 +795,10 @@ module csb_tb;
                 bank_write(backlog.pop_front(), backlog_edge.pop_front());
             end
         end
+
+        // mirror writes after the counter writes of the same edge
+        foreach (mirror[k])
+            mirror_write(mirror[k], cycle);
     endfunction
 
     // credits and ready
@@ -819,6 +889,10 @@ module csb_tb;
             age = int'(cycle - history_edge[queue][k]);
             if (age > staleness_max)
                 staleness_max = age;
+            if (queue == aim_queue && k == aim_history) begin
+                aim_age = age;
+                aim_flit = cycle;
+            end
             if (staleness_check && age > STALENESS_LIMIT)
                 fail($sformatf("level %0d of queue %03h reached the update outputs after %0d cycles",
                                history_level[queue][k], queue, age));
@@ -981,9 +1055,161 @@ module csb_tb;
         decode_flit(upd_flit[0]);
     endfunction
 
+    // level change stream
+    function automatic bit stream_event(input int link, output int queue, output int delta);
+        int  lane;
+        int  k;
+        int  group;
+        int  window;
+        longint position;
+        lane = link < 4 ? link : 3;
+        k = stream_sent[lane];
+        window = -1;
+        if (stream_locked) begin
+            position = 4 * k + stream_offset[lane] + stream_phase;
+            if (position >= 0 && position % 3 == 0)
+                window = int'(position / 3);
+        end
+
+        // the first write of each window sets the group just read pending again, the others sweep
+        if (window >= 0) begin
+            group = (window + stream_pointer) % 64;
+        end else begin
+            group = stream_sweep;
+            stream_sweep = (stream_sweep + 1) % 64;
+        end
+        queue = -1;
+        if (window >= 0 && lane == 0 && aim_armed) begin
+            queue = stream_bank * 1024 + 16 * group + AIM_INDEX;
+            aim_armed = 1'b0;
+            aim_index = k;
+            aim_queue = queue;
+            aim_group = group;
+        end else begin
+            // the tight profile changes the level at every step only between depths 0 and 7
+            for (int t = 0; t < 4 && queue < 0; t++) begin
+                int index;
+                int candidate;
+                index = lane + 4 * ((stream_pick[lane] + t) % 4);
+                candidate = stream_bank * 1024 + 16 * group + index;
+                if (index != AIM_INDEX && view[candidate] >= (lane == 3 ? 1 : 0) && view[candidate] <= (lane == 3 ? 7 : 6))
+                    queue = candidate;
+            end
+            stream_pick[lane]++;
+        end
+        if (queue < 0)
+            return 1'b0;
+        delta = lane == 3 ? -1 : 1;
+        stream_queue[lane].push_back(queue);
+        stream_window[lane].push_back(window);
+        stream_sent[lane]++;
+        return 1'b1;
+    endfunction
+
+    function automatic void stream_counter_write(input int queue, input longint edge_number, input bit changed);
+        int lane;
+        int k;
+        lane = queue % 4;
+        k = stream_written[lane];
+        if (k >= stream_accept[lane].size() || stream_queue[lane][k] != queue) begin
+            fail($sformatf("queue %03h written out of the order in which lane %0d was sent its events", queue, lane));
+            return;
+        end
+        stream_written[lane]++;
+        stream_write[lane].push_back(edge_number);
+        stream_change[lane].push_back(changed);
+        if (changed)
+            in_flight++;
+        if (queue == aim_queue && k == aim_index) begin
+            aim_write = edge_number;
+            aim_history = history_level[queue].size() - 1;
+            aim_changes_before = mirror_changes;
+            aim_in_flight = in_flight - 1;
+        end
+    endfunction
+
+    function automatic void mirror_write(input csb_mem_pkg::mem_write_t w, input longint edge_number);
+        int group;
+        group = w.address;
+
+        // a change write sets one flag and its three level bits
+        if (w.data[63:48] == 16'hFFFF) begin
+            int index;
+            int queue;
+            int lane;
+            int k;
+            longint n;
+            index = -1;
+            for (int i = 0; i < 16; i++)
+                if (w.mask[48 + i])
+                    index = i;
+            queue = stream_bank * 1024 + 16 * group + index;
+            lane = index % 4;
+            k = stream_mirrored[lane];
+            while (k < stream_written[lane] && !stream_change[lane][k])
+                k++;
+            if (mirror_id < 0 && k < stream_written[lane] && stream_queue[lane][k] == queue)
+                mirror_id = w.macro;
+            if (w.macro != mirror_id)
+                return;
+            if (k >= stream_written[lane] || stream_queue[lane][k] != queue) begin
+                fail($sformatf("mirror of bank %0d wrote queue %03h out of the order of lane %0d", stream_bank, queue, lane));
+                return;
+            end
+            stream_mirrored[lane] = k + 1;
+            in_flight--;
+            n = mirror_changes;
+            mirror_changes++;
+            last_change[group] = edge_number;
+            if (slot_edges >= 0) begin
+                stream_offset[lane] = int'(n - 4 * k);
+                stream_phase = 3 * slot_edges + window_writes - n;
+                if (stream_window[lane][k] >= 0) begin
+                    if (stream_window[lane][k] == slot_edges && window_writes == 0)
+                        lock_group[slot_edges] = group;
+                    else
+                        lock_misses++;
+                end
+            end
+            if (lane == 0 && k == aim_index) begin
+                aim_mirror = edge_number;
+                aim_window = slot_edges;
+                aim_ahead = n - aim_changes_before;
+                aim_pending = 0;
+                for (int h = 0; h < 64; h++)
+                    if (h != group && last_change[h] > last_read[h])
+                        aim_pending++;
+            end
+            window_writes++;
+            return;
+        end
+
+        // the clear on a slot edge names the group read on the slot edge before
+        if (w.macro == mirror_id && w.mask[47:0] == '0) begin
+            slot_edges++;
+            slot_time[slot_edges] = edge_number;
+            window_writes = 0;
+            if (slot_edges == 0)
+                return;
+            read_at[slot_edges - 1] = group;
+            last_read[group] = slot_time.exists(slot_edges - 1) ? slot_time[slot_edges - 1] : edge_number - 4;
+            stream_pointer = int'(((group - (slot_edges - 1)) % 64 + 64) % 64);
+            if (read_at.exists(slot_edges - 2) && group == (read_at[slot_edges - 2] + 1) % 64)
+                sequential_reads++;
+            else
+                sequential_reads = 0;
+            if (lock_group.exists(slot_edges - 1) && lock_group[slot_edges - 1] == group)
+                lock_streak++;
+            else
+                lock_streak = 0;
+        end
+    endfunction
+
     // event generation
     function automatic bit generate_event(input int link, output int queue, output int delta);
         int bank;
+        if (gen_mode[link] == GEN_STREAM && (link >= 4 || $urandom_range(1, 0) == 0))
+            return stream_event(link, queue, delta);
         for (int attempt = 0; attempt < 64; attempt++) begin
             int offset;
             if (link < 4) begin
@@ -1048,7 +1274,7 @@ module csb_tb;
                 end else if (credits[l] == 0) begin
                     starved[l]++;
                 end
-            end else if (gen_mode[l] == GEN_RANDOM) begin
+            end else if (gen_mode[l] != GEN_OFF) begin
                 if (credits[l] == 0) begin
                     starved[l]++;
                     if (window_open)
@@ -1807,13 +2033,28 @@ module csb_tb;
             finish_checks();
             latency_all_min = 1000000;
             latency_all_max = 0;
-            for (int b = 0; b < BANKS; b++) begin
-                $display("bank %0d event latency %0d to %0d cycles", b, latency_min[b], latency_max[b]);
-                if (latency_min[b] < latency_all_min)
-                    latency_all_min = latency_min[b];
-                if (latency_max[b] > latency_all_max)
-                    latency_all_max = latency_max[b];
-            end
+            for (int b = 0; b < BANKS; b++)
+                for (int c = 0; c < 5; c++) begin
+                    string name;
+                    name = link_name(source_link(c, b));
+                    if (latency_max[b][c] == 0) begin
+                        $display("bank %0d event latency from %s not measured", b, name);
+                        fail($sformatf("no event from %s reached bank %0d alone", name, b));
+                        continue;
+                    end
+                    $display("bank %0d event latency from %s %0d to %0d cycles", b, name,
+                             latency_min[b][c], latency_max[b][c]);
+                    if (latency_min[b][c] < latency_all_min)
+                        latency_all_min = latency_min[b][c];
+                    if (latency_max[b][c] > latency_all_max)
+                        latency_all_max = latency_max[b][c];
+                end
+            if (latency_all_min != latency_all_max)
+                fail($sformatf("event latency spreads from %0d to %0d cycles over banks and links",
+                               latency_all_min, latency_all_max));
+            if (latency_all_max > EVENT_LATENCY_LIMIT)
+                fail($sformatf("event latency reaches %0d cycles, the limit is %0d",
+                               latency_all_max, EVENT_LATENCY_LIMIT));
             $display("FIGURE event_latency_max_cycles %0d", latency_all_max);
             $display("FIGURE event_latency_min_cycles %0d", latency_all_min);
         endtask
@@ -2512,6 +2753,142 @@ module csb_tb;
             finish_checks();
         endtask
 
+        // a lane is held by its full change queue when it issues nothing on an edge while an event
+        // has waited for it well past the uncontended issue edge
+        function automatic bit lane_held(input int lane, input longint edge_number);
+            bit waiting;
+            waiting = 1'b0;
+            for (int k = 0; k < stream_write[lane].size(); k++) begin
+                if (stream_write[lane][k] - 4 == edge_number)
+                    return 1'b0;
+                if (stream_accept[lane][k] + 8 <= edge_number && stream_write[lane][k] - 4 > edge_number)
+                    waiting = 1'b1;
+            end
+            return waiting;
+        endfunction
+
+        function automatic int lane_waiting(input int lane, input longint edge_number);
+            int count;
+            count = 0;
+            for (int k = 0; k < stream_write[lane].size(); k++)
+                if (stream_accept[lane][k] <= edge_number && stream_write[lane][k] - 4 > edge_number)
+                    count++;
+            return count;
+        endfunction
+
+        task automatic run_staleness();
+            int     bank;
+            int     waited;
+            int     held;
+            int     others;
+            longint idle;
+            longint push;
+            longint start;
+            longint length;
+            bit     passed;
+            bit     returned;
+            bank = stream_bank;
+
+            // lane 3 takes the dequeues, so its queues start at depth 7
+            for (int g = 0; g < 64; g++)
+                for (int j = 0; j < 4; j++)
+                    send(j, bank * 1024 + 16 * g + 3 + 4 * j, 7);
+            drain();
+            load_profile(1 << bank, 0, tight_profile());
+            wait_requantize(1 << bank);
+            wait_cycles(64);
+
+            // enq0 to enq2 and the bank's own dequeue link each feed one lane, every link sends in every cycle
+            // the other dequeue links take one cell at a time, so their queues never run dry
+            traffic(4'hF & ~(1 << bank), 0, 64, 24);
+            for (int l = 0; l < 3; l++)
+                gen_mode[l] = GEN_STREAM;
+            gen_mode[4 + bank] = GEN_STREAM;
+            for (int p = 0; p < 4; p++)
+                gen_delta[4 + p] = 1;
+            stream_on = 1'b1;
+            for (waited = 0; mirror_changes < 192 && waited < 2000; waited++)
+                @(tick);
+            stream_locked = 1'b1;
+            start = cycle;
+            window_events = 0;
+            window_changes = '{default: 0};
+            window_open = 1'b1;
+
+            // aim once the scanner has read every group in order and each first write of a window
+            // has set the group just read pending again, for one turn of the scanner
+            for (waited = 0; (sequential_reads < 64 || lock_streak < 64) && waited < 3000; waited++)
+                @(tick);
+            if (waited == 3000)
+                fail($sformatf("the stream did not lock to the scanner, %0d reads in order and %0d windows locked",
+                               sequential_reads, lock_streak));
+            aim_armed = 1'b1;
+            for (waited = 0; aim_age < 0 && waited < 2000; waited++)
+                @(tick);
+            window_open = 1'b0;
+            length = cycle - start;
+            traffic_off();
+            finish_checks();
+
+            idle = 0;
+            for (int l = 0; l < LINKS; l++)
+                idle += unoffered[l];
+            $display("events per cycle %.3f, bank %0d level changes per cycle %.3f, over %0d cycles",
+                     real'(window_events) / real'(length), bank, real'(window_changes[bank]) / real'(length), length);
+            $display("%0d link cycles with a credit and no event offered", idle);
+            for (int l = 0; l < LINKS; l++)
+                if (unoffered[l] != 0)
+                    fail($sformatf("%s had no event to offer in %0d cycles", link_name(l), unoffered[l]));
+            if (aim_queue < 0 || aim_write == 0 || aim_mirror == 0 || aim_age < 0) begin
+                fail("the aimed change never reached the update outputs");
+                return;
+            end
+
+            // change queues at the edge that pushed the aimed change
+            push = aim_write - 1;
+            held = 0;
+            for (int m = 0; m < LANES; m++)
+                if (lane_held(m, push) || lane_held(m, push + 1))
+                    held++;
+            $display("aimed change: queue %03h in group %0d, counter write at cycle %0d", aim_queue, aim_group, aim_write);
+            $display("on its push edge %0d of 4 lanes were held by a full change queue, with %0d %0d %0d %0d events waiting",
+                     held, lane_waiting(0, push), lane_waiting(1, push), lane_waiting(2, push), lane_waiting(3, push));
+            $display("%0d other changes of bank %0d were between the counters and the mirror, %0d of them written before it",
+                     aim_in_flight, bank, aim_ahead);
+            if (held != LANES)
+                fail($sformatf("only %0d lanes held by a full change queue when the aimed change was pushed", held));
+
+            // scanner slot and pending groups at its mirror write
+            passed = aim_window >= 0 && read_at.exists(aim_window) && read_at[aim_window] == aim_group
+                   && aim_mirror - slot_time[aim_window] <= 3;
+            $display("mirror write at cycle %0d, %0d cycles after the counter write", aim_mirror, aim_mirror - aim_write);
+            if (aim_window >= 0 && read_at.exists(aim_window))
+                $display("slot edge %0d cycles before it read group %0d, %0d of the other 63 groups pending",
+                         aim_mirror - slot_time[aim_window], read_at[aim_window], aim_pending);
+            if (!passed)
+                fail("the aimed change was not written just after a read of its group");
+            if (aim_pending != 63)
+                fail($sformatf("%0d of the other groups pending at the aimed mirror write", aim_pending));
+
+            // the scanner reads the 63 others first
+            others = 0;
+            for (int j = 1; j < 64; j++)
+                if (read_at.exists(aim_window + j) && read_at[aim_window + j] == (aim_group + j) % 64)
+                    others++;
+            returned = read_at.exists(aim_window + 64) && read_at[aim_window + 64] == aim_group;
+            $display("the next 63 slots read %0d of the other groups in order, then group %0d %0s", others, aim_group,
+                     returned ? $sformatf("at cycle %0d", slot_time[aim_window + 64]) : "was not read");
+            if (others != 63 || !returned)
+                fail("the scanner did not read every other group before the aimed one");
+            $display("first flit with the change at cycle %0d", aim_flit);
+            $display("worst-case staleness %0d cycles (bound %0d)", aim_age, STALENESS_LIMIT);
+            $display("staleness of every change in the run at most %0d cycles", staleness_max);
+            if (aim_age > STALENESS_LIMIT)
+                fail($sformatf("aimed change reached the update outputs after %0d cycles", aim_age));
+            if (lock_misses != 0)
+                $display("%0d first writes of a window missed their group while the stream locked", lock_misses);
+        endtask
+
     endclass
 
     sequences seq = new;
@@ -2541,6 +2918,7 @@ module csb_tb;
             "registers": seq.run_registers();
             "scanner": seq.run_scanner();
             "requantize": seq.run_requantize();
+            "staleness": seq.run_staleness();
             default: fail($sformatf("unknown test '%s'", test_name));
         endcase
         $display("%0d events, %0d counter writes, %0d level changes, %0d update and %0d refresh flits checked",

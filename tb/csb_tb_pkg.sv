@@ -10,6 +10,7 @@ package csb_tb_pkg;
     localparam int DEPTH_MIN = -262144;
     localparam int THRESHOLD_RESET = 'h3FFFF;
     localparam int EVENT_LATENCY = 7;
+    localparam int EVENT_LATENCY_LIMIT = 9;
     // the bank sweep of 128 cycles and a few register stages
     localparam int READY_LIMIT = 140;
     localparam int STALENESS_LIMIT = 320;
