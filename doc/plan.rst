@@ -265,6 +265,17 @@ the read data register to the ``flit_data`` register is at most 6 cycles. In
 the top the flit passes stage A beside the broadcaster, stage B with one copy
 toward each long edge, and stage C, the four update port registers.
 
+A flit carries one record or none, although the format has room for a list. A
+flit leaves in every cycle, and the scanner yields one record per cycle because
+in each cycle only the macro whose slot it is may read, through its single read
+port. The write ports of the other three macros take change writes in that
+cycle, and a read there could meet a write of its word, which the slot rules
+exist to prevent. More records in a flit would need more reads per cycle than
+the mirror macros can give. The longest record is 72 bits, from bit 118 down to
+bit 47, so flit bits 46 to 16 are never used. They are reserved and driven as
+zero without a register, and the CRC covers them. Read as the start of a second
+record they give a change mask of 0, which ends the list for the receiver.
+
 Staleness budget
 ^^^^^^^^^^^^^^^^
 

@@ -129,8 +129,8 @@ module csb_bcast_scanner (
     assign command_address = pick_found ? pick_group : refresh_group;
 
     // round-robin pointers
-    // each field is written at a fixed position. Yosys turns a write at a variable position into a
-    // part-select with a negative base, which Verilator evaluates wrongly.
+    // each field is written at a fixed position, because synthesis turns a write at a variable
+    // position into a part-select with a negative base, which the simulator evaluates wrongly.
     integer macro;
     integer group;
 
