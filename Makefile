@@ -168,17 +168,28 @@ build/%_slow.lib build/%_fast.lib build/%_typical.lib build/%.lef: FORCE
 
 .PRECIOUS: $(PARTITION_VIEWS) $(PARTITION_GDS)
 
-# Timing views of a routed partition, one corner a session, and its LEF.
-# The views are written without the driving cells, which would count the
-# slow library's buffer into every arc.
-$(BUILD)/abstract.sdc: $(BUILD)/final.odb $(SDC)
+# Timing views of a routed level, one corner a session, and its LEF, from its
+# last stage (the ECO at the top). The views are written without the driving
+# cells, which would count the slow library's buffer into every arc.
+VIEWS_STAGE = $(if $(filter mallet_csb,$(LEVEL)),eco,final)
+
+$(BUILD)/abstract.sdc: $(SDC)
+	@mkdir -p $(@D)
 	grep -v set_driving_cell $(SDC_FILE) > $@
-$(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL).lef &: $(BUILD)/abstract.sdc flow/abstract.tcl
-	CORNERS=slow $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_slow.log
-$(BUILD)/$(LEVEL)_fast.lib: $(BUILD)/abstract.sdc flow/abstract.tcl
-	CORNERS=fast $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_fast.log
-$(BUILD)/$(LEVEL)_typical.lib: $(BUILD)/abstract.sdc flow/abstract.tcl
-	CORNERS=typical $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_typical.log
+
+define write_view
+	CORNERS=$(1) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(2) $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/$(3)_$(1).log
+endef
+
+$(BUILD)/views.stamp: $(BUILD)/$(VIEWS_STAGE).odb $(BUILD)/$(VIEWS_STAGE).spef $(BUILD)/abstract.sdc $(SDC) \
+    flow/abstract.tcl flow/libs.tcl $(PARTITION_VIEWS) FORCE
+	$(stamp)
+$(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL).lef &: $(BUILD)/views.stamp
+	$(call write_view,slow,$(BUILD),abstract)
+$(BUILD)/$(LEVEL)_fast.lib: $(BUILD)/views.stamp
+	$(call write_view,fast,$(BUILD),abstract)
+$(BUILD)/$(LEVEL)_typical.lib: $(BUILD)/views.stamp
+	$(call write_view,typical,$(BUILD),abstract)
 
 # Pictures come from the DEF of a stage, since OpenROAD draws them and can't
 # read the layout tool's database.
@@ -256,8 +267,9 @@ FLAT_VIEWS = SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIB_F
 measure:
 	@mkdir -p $(MEASURE_DIR)
 	@failed=0; \
-	MEASURE_DIR=$(MEASURE_DIR) $(FLAT_VIEWS) $(FLAT_TIMING) 2>&1 | tee $(MEASURE_DIR)/flat_timing.log || failed=1; \
-	scripts/clock_arrival.py $(MEASURE_DIR)/clock_arrivals.tsv | tee $(MEASURE_DIR)/clock_arrival.log || failed=1; \
+	$(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR) --run '$(FLAT_TIMING)' | tee $(MEASURE_DIR)/flat_timing.log || failed=1; \
+	scripts/clock_arrival.py $(MEASURE_DIR)/clock_arrivals_slow.tsv $(MEASURE_DIR)/clock_arrivals_fast.tsv \
+	    | tee $(MEASURE_DIR)/clock_arrival.log || failed=1; \
 	scripts/slvt_share.py | tee $(MEASURE_DIR)/slvt_share.log || failed=1; \
 	scripts/ir_sum.py | tee $(MEASURE_DIR)/ir_sum.log || failed=1; \
 	scripts/bench_figures.py | tee $(MEASURE_DIR)/bench_figures.log || failed=1; \
@@ -276,7 +288,7 @@ endef
 
 measure-cases:
 	@mkdir -p $(MEASURE_DIR)/cases
-	$(call measure_case,flat_timing_bad,MEASURE_DIR=$(MEASURE_DIR)/cases EXTRA_SDC=tests/cases/flat_timing_bad.sdc $(FLAT_VIEWS) $(FLAT_TIMING))
+	$(call measure_case,flat_timing_bad,EXTRA_SDC=tests/cases/flat_timing_bad.sdc $(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR)/cases/flat_timing_bad --run '$(FLAT_TIMING)')
 	$(call measure_case,clock_arrival_bad,scripts/clock_arrival.py tests/cases/clock_arrival_bad.tsv)
 	$(call measure_case,slvt_share_bad,scripts/slvt_share.py --build tests/cases/slvt_share_bad)
 	$(call measure_case,ir_sum_bad,scripts/ir_sum.py --signoff tests/cases/ir_sum_bad)
@@ -305,23 +317,76 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# Views a chip team takes for each level: GDS, LEF, Liberty per corner, the
-# final netlist, parasitics, the functional constraints and the pin order.
+# Views a chip team takes for each level, in build/handoff/<level>, as the
+# manifest there lists them. They are written from the databases as they
+# stand in HANDOFF_FROM/<level>, so a missing or empty one stops the hand-off
+# and no stage of the flow is started. Liberty and LEF are written again,
+# everything else is copied.
 HANDOFF = build/handoff
+HANDOFF_FROM = build
+HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
 
 handoff:
-	@for level in $(LEVELS); do \
-	    stage=final; \
-	    if [ $$level = mallet_csb ]; then stage=eco; fi; \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp build/$$level/$$stage.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp build/$$level/$$level.lef $(HANDOFF)/$$level/; \
-	    for corner in slow typical fast; do cp build/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
-	    cp build/$$level/$$stage.v $(HANDOFF)/$$level/$$level.v; \
-	    cp build/$$level/$$stage.spef $(HANDOFF)/$$level/$$level.spef; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/csb_clocks.tcl $(HANDOFF)/$$level/; \
-	    cp build/$$level/pin_order.txt $(HANDOFF)/$$level/; \
-	done
-	@ls -R $(HANDOFF)
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) LEVEL=$$level BUILD=$(HANDOFF_FROM)/$$level handoff-level || status=1; \
+	done; \
+	exit $$status
 
-.PHONY: signoff handoff
+define handoff_stamp
+	@mkdir -p $(@D) $(LOGS)
+	@missing=$$(for file in $(1); do [ -s $$file ] || echo $$file; done); \
+	if [ -n "$$missing" ]; then echo "hand-off of $(LEVEL): missing or empty:" $$missing; exit 1; fi
+	@{ sha1sum $(sort $(1)); echo '$(KIT)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The top's views are written on the partitions' views of the hand-off.
+handoff_libs = $(foreach part,$(PARTITIONS),$(HANDOFF)/$(part)/$(part)_$(1).lib)
+HANDOFF_VIEWS = $(foreach corner,slow fast typical,$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib) $(HANDOFF_DIR)/$(LEVEL).lef
+$(HANDOFF_VIEWS): SLOW_LIBS = $(SLOW_LIB_FILES) $(MACRO_LIBS) $(call handoff_libs,slow)
+$(HANDOFF_VIEWS): FAST_LIBS = $(FAST_LIB_FILES) $(MACRO_LIBS) $(call handoff_libs,fast)
+$(HANDOFF_VIEWS): TYPICAL_LIBS = $(TYPICAL_LIB_FILES) $(MACRO_LIBS) $(call handoff_libs,typical)
+
+$(BUILD)/handoff_views.stamp: $(BUILD)/abstract.sdc FORCE
+	$(call handoff_stamp,$(BUILD)/$(VIEWS_STAGE).odb $(BUILD)/$(VIEWS_STAGE).spef $(BUILD)/abstract.sdc $(SDC) \
+	    flow/abstract.tcl flow/libs.tcl $(foreach corner,slow fast typical,$(call handoff_libs,$(corner))))
+$(HANDOFF_DIR)/$(LEVEL)_slow.lib $(HANDOFF_DIR)/$(LEVEL).lef &: $(BUILD)/handoff_views.stamp
+	$(call write_view,slow,$(HANDOFF_DIR),handoff)
+$(HANDOFF_DIR)/$(LEVEL)_fast.lib: $(BUILD)/handoff_views.stamp
+	$(call write_view,fast,$(HANDOFF_DIR),handoff)
+$(HANDOFF_DIR)/$(LEVEL)_typical.lib: $(BUILD)/handoff_views.stamp
+	$(call write_view,typical,$(HANDOFF_DIR),handoff)
+
+# The layout was merged by the gds or eco-gds step. One older than its DEF or
+# than a partition's layout is stale.
+HANDOFF_GDS = $(BUILD)/$(VIEWS_STAGE).gds
+HANDOFF_MODES = $(LEVEL).func.sdc $(LEVEL).shift.sdc
+HANDOFF_COPIES = $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).spef \
+    $(HANDOFF_DIR)/pin_order.txt $(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_MODES) csb_clocks.tcl)
+
+$(BUILD)/handoff_files.stamp: FORCE
+	@for file in $(BUILD)/$(VIEWS_STAGE).def $(foreach part,$(PARTITIONS),$(HANDOFF_FROM)/$(part)/final.gds); do \
+	    if [ -e $$file ] && [ $$file -nt $(HANDOFF_GDS) ]; then echo "$(HANDOFF_GDS) is older than $$file"; exit 1; fi; \
+	done
+	$(call handoff_stamp,$(HANDOFF_GDS) $(BUILD)/$(VIEWS_STAGE).v $(BUILD)/$(VIEWS_STAGE).spef $(BUILD)/pin_order.txt \
+	    $(addprefix constraints/,$(HANDOFF_MODES) csb_clocks.tcl))
+$(HANDOFF_COPIES) &: $(BUILD)/handoff_files.stamp
+	@mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(BUILD)/$(VIEWS_STAGE).v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(BUILD)/$(VIEWS_STAGE).spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp $(BUILD)/pin_order.txt $(HANDOFF_DIR)/
+	cp $(addprefix constraints/,$(HANDOFF_MODES) csb_clocks.tcl) $(HANDOFF_DIR)/constraints/
+
+$(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) scripts/handoff_manifest.py
+	scripts/handoff_manifest.py $(LEVEL) --stage $(VIEWS_STAGE) --build $(BUILD) --handoff $(HANDOFF) \
+	    $(addprefix --partition ,$(PARTITIONS)) $(addprefix --macro ,$(basename $(notdir $(MACRO_LIBS))))
+
+handoff-level: $(HANDOFF_DIR)/manifest.rst
+	@for file in $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $<; do \
+	    [ -s $$file ] || { echo "hand-off of $(LEVEL): $$file is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
+
+.PHONY: signoff handoff handoff-level

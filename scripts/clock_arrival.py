@@ -16,7 +16,8 @@ CORNERS = ["slow", "fast"]
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("arrivals", nargs="?", default="build/measure/clock_arrivals.tsv")
+    parser.add_argument("arrivals", nargs="*",
+                        default=[f"build/measure/clock_arrivals_{corner}.tsv" for corner in CORNERS])
     args = parser.parse_args()
 
     passed = failed = 0
@@ -29,22 +30,26 @@ def main():
             failed += 1
         print(f"{'pass' if good else 'FAIL'} {name}: {text}")
 
-    if not os.path.isfile(args.arrivals):
-        result("arrivals", False, f"no clock arrivals at {args.arrivals}; flat timing writes them")
+    missing = [path for path in args.arrivals if not os.path.isfile(path)]
+    if missing:
+        result("arrivals", False, f"no clock arrivals at {', '.join(missing)}; flat timing writes them")
         print(f"{passed} passed, {failed} failed")
         return 1
 
-    # arrivals of each group of registers, and the mean over all registers
-    stage = None
+    # arrivals of each group of registers, and the mean over all registers,
+    # from one file or one file for each corner
+    stages = set()
     means, periods = {}, {}
     groups = defaultdict(dict)
-    with open(args.arrivals) as handle:
-        rows = [row for row in csv.reader(handle, delimiter="\t") if row]
+    rows = []
+    for path in args.arrivals:
+        with open(path) as handle:
+            rows += [row for row in csv.reader(handle, delimiter="\t") if row]
     for row in rows:
         if row[0].startswith("#"):
             words = row[0].split()
             if len(words) == 3 and words[1] == "stage":
-                stage = words[2]
+                stages.add(words[2])
             continue
         if row[0] == "mode":
             continue
@@ -55,10 +60,10 @@ def main():
         else:
             groups[(mode, group, side, clock)].setdefault(corner, {})[register] = float(arrival)
 
-    if stage != "final":
-        result("arrivals", False, f"taken at the {stage or 'unknown'} stage, before the clock tree")
+    if stages != {"final"}:
+        result("arrivals", False, f"taken at the {' and '.join(sorted(stages)) or 'unknown'} stage, before the clock tree")
     elif not groups:
-        result("arrivals", False, f"{args.arrivals} holds no register")
+        result("arrivals", False, f"{', '.join(args.arrivals)} holds no register")
     if failed:
         print(f"{passed} passed, {failed} failed")
         return 1

@@ -2,120 +2,192 @@ set_thread_count 4
 
 set top mallet_csb
 set partitions {u_bank0 csb_bank u_bank1 csb_bank u_bank2 csb_bank u_bank3 csb_bank u_bcast csb_bcast}
-set levels [concat [lsort -unique [dict values $partitions]] $top]
+set levels [lsort -unique [dict values $partitions]]
 set build [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set out [expr {[info exists ::env(MEASURE_DIR)] ? $::env(MEASURE_DIR) : "build/measure"}]
+set corner $::env(CORNER)
+set session [expr {[info exists ::env(SESSION)] ? $::env(SESSION) : "flat"}]
+set hierarchy [lindex [split $session _] 0]
+set prefix ${session}_$corner
 file mkdir $out
-
-set passed 0
-set failed 0
-proc judge {name good text} {
-    if {$good} {
-        incr ::passed
-        puts "pass $name: $text"
-    } else {
-        incr ::failed
-        puts "FAIL $name: $text"
-    }
+file delete $out/$prefix.tsv
+if {$session eq "flat"} {
+    file delete $out/clock_arrivals_$corner.tsv
 }
 
-# The routed netlists are timed with their parasitics once every level has
-# them. Until then the placed netlists are timed with ideal clocks and no
-# parasitics.
-set stage final
+# The flat session links the routed netlist of every level. The views
+# session times the top alone on the partitions' views of this corner, as
+# the flow and sign-off do. The session flat_top_reference is flat, but its
+# port budgets count from the top's own registers, as in the views session.
+if {$session ni {flat views flat_top_reference}} {
+    error "unknown session $session"
+}
+set inputs [list $build/$top/eco.v $build/$top/eco.spef]
 foreach level $levels {
-    set final $build/$level/final.v
-    set placed $build/$level/place.v
-    if {![file exists $final] || ![file exists $build/$level/final.spef]
-        || ([file exists $placed] && [file mtime $final] < [file mtime $placed])} {
-        set stage place
+    if {$hierarchy eq "flat"} {
+        lappend inputs $build/$level/final.v $build/$level/final.spef
+    } else {
+        lappend inputs $build/$level/${level}_$corner.lib $build/$level/$level.lef
     }
 }
-if {$stage eq "final"} {
-    puts "timing the final netlists with their extracted parasitics"
-} else {
-    puts "timing the placed netlists without parasitics and with ideal clocks, since some level has no final netlist and parasitics"
+set libraries $::env([string toupper $corner]_LIBS)
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set constraints [lmap mode {func shift} { string cat constraints/$top.$mode.sdc }]
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+    lappend constraints $::env(EXTRA_SDC)
+}
+set missing [lmap file [concat $inputs $libraries $lefs $constraints] {
+    if {[file exists $file]} continue
+    set file
+}]
+if {[llength $missing]} {
+    puts "FAIL inputs/$prefix: [llength $missing] missing, [join $missing {, }]"
+    exit 1
+}
+
+set table [open $out/$prefix.tsv w]
+proc row {args} {
+    puts $::table [join $args \t]
+}
+row session $session $corner
+foreach file $inputs {
+    row input $file
 }
 
 # libraries and netlists
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach file $::env([string toupper $corner]_LIBS) {
-        read_liberty -corner $corner $file
-    }
+define_corners $corner
+foreach file $libraries {
+    read_liberty -corner $corner $file
 }
-foreach file [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+foreach file $lefs {
     read_lef $file
 }
-foreach level $levels {
-    read_verilog $build/$level/$stage.v
+if {$hierarchy eq "flat"} {
+    foreach level $levels {
+        read_verilog $build/$level/final.v
+    }
+} else {
+    foreach level $levels {
+        read_liberty -corner $corner $build/$level/${level}_$corner.lib
+        read_lef $build/$level/$level.lef
+    }
+}
+read_verilog $build/$top/eco.v
+set scene [sta::find_scene $corner]
+
+# the register nearest the mean arrival, among the top's own registers
+proc top_mean_arrival {clock} {
+    foreach other [all_clocks] {
+        if {![$other is_propagated]} {
+            set_propagated_clock $other
+        }
+    }
+    set times [dict create]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[lindex [split [get_full_name $pin] /] 0] in [dict keys $::partitions]} continue
+        set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+        if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+        with_output_to_variable text [list report_arrival -digits 6 $pin]
+        if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+            dict set times $pin [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![dict size $times]} {
+        return [list -clock $clock]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set ranked [lmap {pin time} $times { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    set ::top_reference($clock) [list [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2] $mean]
+    return [list -clock $clock -reference_pin [lindex $::top_reference($clock) 0]]
 }
 
-set arrivals [open $out/clock_arrivals.tsv w]
-puts $arrivals "# stage $stage"
-puts $arrivals [join {mode corner clock period group side register arrival} \t]
+if {$session eq "flat"} {
+    set arrivals [open $out/clock_arrivals_$corner.tsv w]
+    puts $arrivals "# stage final"
+    puts $arrivals [join {mode corner clock period group side register arrival} \t]
+}
 
 foreach mode {func shift} {
     puts ""
-    puts "mode $mode"
+    puts "mode $mode, session $session, $corner corner"
 
     # Linking again drops the constraints and parasitics of the mode before.
-    link_design -hier $top
+    if {$hierarchy eq "flat"} {
+        link_design -hier $top
+    } else {
+        link_design $top
+    }
     foreach instance [dict keys $partitions] {
-        if {![get_property [get_cells $instance] is_hierarchical]} {
-            error "$instance is linked to a library view instead of its netlist"
+        if {[get_property [get_cells $instance] is_hierarchical] != ($hierarchy eq "flat")} {
+            error "$instance is not linked to its [expr {$hierarchy eq "flat" ? "netlist" : "view"}]"
         }
     }
-    if {$stage eq "final"} {
-        read_spef $build/$top/final.spef
+    read_spef $build/$top/eco.spef
+    if {$hierarchy eq "flat"} {
         foreach {instance level} $partitions {
             read_spef -path $instance $build/$level/final.spef
         }
     }
-    set ::clock_tree_built [expr {$stage eq "final"}]
-    read_sdc constraints/$top.$mode.sdc
+    set ::clock_tree_built 1
+
+    # The constraints source the helper that defines at_mean_arrival, which
+    # would replace any other definition, so a copy calls top_mean_arrival.
+    if {$session eq "flat_top_reference"} {
+        set handle [open constraints/$top.$mode.sdc]
+        set text [string map {{[at_mean_arrival } {[top_mean_arrival }} [read $handle]]
+        close $handle
+        set handle [open $out/${prefix}_$mode.sdc w]
+        puts -nonewline $handle $text
+        close $handle
+        read_sdc $out/${prefix}_$mode.sdc
+    } else {
+        read_sdc constraints/$top.$mode.sdc
+    }
     if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
         read_sdc $::env(EXTRA_SDC)
     }
-    if {$stage eq "final"} {
-        set_propagated_clock [all_clocks]
-    }
+    set_propagated_clock [all_clocks]
 
     # parasitics on every net that has a load
-    if {$stage eq "final"} {
-        with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-        set missing {}
-        foreach line [split $text \n] {
-            set name [string trim $line]
-            if {$name eq "" || [string match "Found *" $name]} continue
-            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-            if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
-                lappend missing $name
-            }
-        }
-        judge $mode/parasitics [expr {[llength $missing] == 0}] \
-            "[llength $missing] drivers of loaded nets without parasitics[expr {[llength $missing] ? ", such as [lrange $missing 0 3]" : ""}]"
-    }
-
-    # slack by corner
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        foreach {side check} {max setup min hold} {
-            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-            set slack($mode,$corner,$check) $worst
-            set text [format "wns %.1f ps, tns %.1f ps, worst slack %.1f ps" [expr {min(0, $worst)}] $total $worst]
-            if {$check eq "hold" && $stage ne "final"} {
-                puts "hold $mode/$corner: $text, not judged before the clock tree"
-            } else {
-                judge $mode/$corner/$check [expr {$worst >= 0}] $text
-            }
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set unannotated {}
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+            lappend unannotated $name
         }
     }
-    report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/flat_${mode}_setup.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/flat_${mode}_hold.rpt
+    row annotation $mode [llength $unannotated] {*}[lrange $unannotated 0 3]
 
-    # worst paths across partition boundaries
+    # worst slack and total negative slack
+    foreach {side check} {max setup min hold} {
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        row slack $mode $check $worst $total
+        puts [format "%s %s: worst %.1f ps, tns %.1f ps" $check $corner $worst $total]
+        report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+            -fields {slew cap fanout input_pin} -digits 2 > $out/${prefix}_${mode}_$check.rpt
+    }
+
+    # Port budgets count from the register nearest the mean clock arrival,
+    # and that register changes with the registers that the session sees.
+    foreach clock [all_clocks] {
+        set label [get_name $clock]
+        if {$session eq "flat_top_reference"} {
+            lassign $::top_reference($label) pin mean
+        } else {
+            set pin [lindex [at_mean_arrival $label] end]
+            set mean [mean_clock_arrival $label $corner]
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp "\\($label \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+            row reference $mode $label [get_full_name $pin] $early $late $mean
+        }
+    }
+
+    # Ports, and the partitions' pins in either form, grouped by interface.
     set boundary {}
     foreach instance [dict keys $partitions] {
         foreach pin [get_pins $instance/*] {
@@ -123,26 +195,6 @@ foreach mode {func shift} {
                 lappend boundary $pin
             }
         }
-    }
-    foreach {side check corner} {max setup slow min hold fast} {
-        report_checks -path_delay $side -scenes $corner -through $boundary -group_path_count 20 -sort_by_slack -digits 1 > $out/flat_${mode}_boundary_$check.rpt
-        set ends [find_timing_paths -path_delay $side -scenes $corner -through $boundary -group_path_count 5 -sort_by_slack]
-        set rows [lmap end $ends {
-            list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
-        }]
-        foreach row [lrange [lsort -real -index 0 $rows] 0 4] {
-            lassign $row value from to
-            puts [format "  boundary %s %s %8.1f ps  %s -> %s" $check $corner $value $from $to]
-        }
-    }
-
-    # Registers behind ports and partition pins, grouped by interface. They
-    # are taken from timing paths, because the fan-in and fan-out walks of the
-    # layout tool stop at a partition pin that they did not start from.
-    set registers [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        dict set registers [string range $name 0 [string last / $name]-1] $pin
     }
     set groups [dict create]
     foreach object [concat [get_ports *] $boundary] {
@@ -157,9 +209,48 @@ foreach mode {func shift} {
         dict lappend groups [string trim "$instance $family $direction"] $object
     }
 
+    # Worst path through each port and partition pin. The broadcaster's flit
+    # bits 16 to 46 are tied off and carry no path, so the warning that each
+    # of them draws is suppressed.
+    suppress_message STA 3440
+    dict for {group objects} $groups {
+        foreach object $objects {
+            foreach {side check} {max setup min hold} {
+                set ends [find_timing_paths -through $object -path_delay $side -group_path_count 1 -sort_by_slack]
+                if {![llength $ends]} continue
+                set end [lindex $ends 0]
+                row path $mode $check $group [get_full_name $object] [get_property $end slack] \
+                    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+            }
+        }
+    }
+    unsuppress_message STA 3440
+
+    if {$session ne "flat"} continue
+
+    # worst paths across partition boundaries
+    foreach {side check} {max setup min hold} {
+        set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 5 -sort_by_slack]
+        foreach end [lrange [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0 4] {
+            set end [lindex $end 1]
+            row crossing $mode $check [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+        }
+        report_checks -path_delay $side -through $boundary -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 2 > $out/${prefix}_${mode}_crossing_$check.rpt
+    }
+
+    # Registers behind ports and partition pins, by interface. They are taken
+    # from timing paths, because the fan-in and fan-out walks of the layout
+    # tool stop at a partition pin that they did not start from.
+    set registers [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        dict set registers [string range $name 0 [string last / $name]-1] $pin
+    }
     dict for {group objects} $groups {
         set instance [expr {[llength $group] == 3 ? [lindex $group 0] : ""}]
-        set ends [find_timing_paths -through $objects -path_delay max -scenes slow \
+        set ends [find_timing_paths -through $objects -path_delay max \
             -group_path_count 100000 -endpoint_path_count 16 -unique_paths_to_endpoint]
         set owners {}
         foreach end $ends {
@@ -179,44 +270,23 @@ foreach mode {func shift} {
             } else {
                 set side outside
             }
-            foreach corner {slow fast} {
-                with_output_to_variable text [list report_arrival -scene $corner -digits 3 [dict get $registers $owner]]
-                if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} continue
-                set period [get_property [get_clocks $clock] period]
-                set middle [expr {($early + $late) / 2.0}]
-                puts $arrivals [join [list $mode $corner $clock $period $group $side $owner $middle] \t]
-            }
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 [dict get $registers $owner]]
+            if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} continue
+            set period [get_property [get_clocks $clock] period]
+            puts $arrivals [join [list $mode $corner $clock $period $group $side $owner [expr {($early + $late) / 2.0}]] \t]
         }
     }
 
     # mean over all registers of each clock, the reference of the port budgets
     foreach clock [all_clocks] {
-        set period [get_property $clock period]
-        foreach corner {slow fast} {
-            set mean [mean_clock_arrival [get_name $clock] $corner]
-            puts $arrivals [join [list $mode $corner [get_name $clock] $period * mean * $mean] \t]
-        }
+        set mean [mean_clock_arrival [get_name $clock] $corner]
+        puts $arrivals [join [list $mode $corner [get_name $clock] [get_property $clock period] * mean * $mean] \t]
     }
 }
-close $arrivals
 
-# against each level timed alone, the top with its partitions as timing views
-puts ""
-foreach {check corner pattern} {setup slow {(?:setup worst slack|worst slack max) (-?[0-9.]+)} hold fast {hold worst slack (-?[0-9.]+)}} {
-    set alone {}
-    foreach level $levels {
-        set report $build/$level/reports/${stage}_slack.txt
-        set value "no report"
-        if {[file exists $report]} {
-            set handle [open $report]
-            set text [read $handle]
-            close $handle
-            set value [expr {[regexp $pattern $text -> found] ? [format "%.1f ps" $found] : "not reported"}]
-        }
-        lappend alone "$level $value"
-    }
-    puts [format "func %s %s: flat %.1f ps, alone %s" $check $corner $slack(func,$corner,$check) [join $alone ", "]]
+if {$session eq "flat"} {
+    close $arrivals
 }
-
-puts "$passed passed, $failed failed"
-exit [expr {$failed ? 1 : 0}]
+row end
+close $table
+puts "wrote $out/$prefix.tsv"
