@@ -5,6 +5,7 @@ export CORE_MARGIN = 0.54
 export TOP_STRIP = 10.8
 export TOP_CHANNEL = 10.8
 export TOP_SPINE = 10.8
+export TOP_EAST_COLUMN = 10.8
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_DISTANCE = 25
