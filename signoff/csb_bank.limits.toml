@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: a 2:1 bank at 52% utilization of its synthesized cells (flip-flops at scan size) and macros
+[[goal]]
+figure = "die_area_um2"
+max = 9100

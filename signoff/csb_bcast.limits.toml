@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: a square broadcaster at 54% utilization of its synthesized cells (flip-flops at scan size) and macros
+[[goal]]
+figure = "die_area_um2"
+max = 4740

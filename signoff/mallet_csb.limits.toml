@@ -80,3 +80,8 @@ max = 9
 figure = "event_latency_spread_cycles"
 value = "bench_event_latency_max_cycles - bench_event_latency_min_cycles"
 max = 0
+
+# outline at RTL freeze: 1.3:1 around the four banks and the broadcaster, plain channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 80600
