@@ -14,8 +14,14 @@ export MAX_ROUTING_LAYER = M7
 export M7_RESERVED_WIDTH = 4.096
 export M7_RESERVED_PITCH = 12.288
 
-# power grid
+# power grid, derived in the plan
 export PDN_TCL = flow/mallet_csb.pdn.tcl
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_SPACING = 0.4
+export PDN_M8_WIDTH = 0.608
+export PDN_M8_PITCH = 3.24
+export PDN_M9_WIDTH = 1.8
+export PDN_M9_PITCH = 5.64
 
 # scan, chains 64 to 78 on clk and 79 on ring_clk
 export SCAN_CORE_CHAINS = 64 65 66 67 68 69 70 71 72 73 74 75 76 77 78
@@ -23,7 +29,8 @@ export SCAN_RING_CHAINS = 79
 
 # placement
 export PLACE_DENSITY = 0.40
-export SETUP_SLACK_MARGIN = 0
+export KEEP_PORT_BUFFERS = 1
+export SETUP_SLACK_MARGIN = 10
 
 # picture, one colour for each partition and for the channels and flit
 # stages of the top
@@ -33,7 +40,7 @@ export PICTURE_MODULES = u_bank0 u_bank1 u_bank2 u_bank3 u_bcast u_channel u_fli
 # latency of their views
 export LEAF_MACROS =
 export CTS_MAX_SKEW = 40
-export HOLD_SLACK_MARGIN = 3
+export HOLD_SLACK_MARGIN = 6
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
