@@ -24,7 +24,7 @@ export SCAN_RING_CHAINS = 13
 
 # placement
 export PLACE_DENSITY = 0.62
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 
 # picture, one colour for each module
 export PICTURE_MODULES = lanes[0] lanes[1] lanes[2] lanes[3] sources u_profiles u_ring_station u_registers

@@ -24,7 +24,7 @@ export SCAN_RING_CHAINS = 7
 
 # placement
 export PLACE_DENSITY = 0.64
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 
 # picture, one colour for each module
 export PICTURE_MODULES = port u_scanner u_packer u_framer u_station u_registers
