@@ -24,11 +24,26 @@ global_route -start_incremental
 # extraction at the end.
 repair_design -slew_margin 5
 
-# input buffer on enq2_valid
-# The placement's buffer_ports passed over this port, and every input must
-# drive a buffer of the same kind as the others get.
-insert_buffer -net enq2_valid -buffer_cell BUFx2_ASAP7_75t_R \
-    -buffer_name input_enq2_valid -net_name enq2_valid_buffered
+# input buffers
+# Every data input must drive a buffer alone. Placement holds the port nets,
+# so this normally finds none.
+set unbuffered {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$port getName] in {clk ring_clk scan_en}} continue
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend unbuffered [$port getName]
+            break
+        }
+    }
+}
+foreach name $unbuffered {
+    insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name input_$name -net_name ${name}_buffered
+}
+puts "inputs buffered by the eco: [llength $unbuffered] $unbuffered"
 
 # legalize new and resized cells only
 set changed {}
@@ -104,12 +119,6 @@ foreach corner $::env(CORNERS) {
 report_stage eco
 report_check_types -max_slew -violators
 
-# enq2_valid must reach its logic through the new buffer alone
-set port_loads {}
-foreach iterm [[$block findNet enq2_valid] getITerms] {
-    lappend port_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]"
-}
-puts "enq2_valid loads: [join $port_loads {, }]"
 
 set out [open $::env(REPORTS_DIR)/eco_slack.txt a]
 puts $out "router violations $violations"

@@ -3,6 +3,28 @@ source flow/open.tcl
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
+
+# Timing repair may take a port's buffer out again and leave the port on
+# logic, which the top's ports must never meet. The top holds the wire between
+# each port and its buffer.
+if {[info exists ::env(KEEP_PORT_BUFFERS)]} {
+    set kept 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+        if {$buffers == [llength [$net getITerms]] && $buffers > 0} {
+            set_dont_touch [get_nets [$net getName]]
+            incr kept
+        }
+    }
+    puts "port nets held: $kept"
+}
 repair_design
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
     lassign $tie cell port
