@@ -302,19 +302,31 @@ measure-cases:
 # step does not stop the others, and the target fails if any step failed.
 LEVELS = csb_bank csb_bcast mallet_csb
 
+# The three sign-off runs go side by side, each in its own folder. A release
+# run adds SIGNOFF_ARGS="--release --record".
+SIGNOFF_ARGS =
+SIGNOFF_JOBS = 5
+
 signoff:
 	$(MAKE) LEVEL=mallet_csb final
 	$(MAKE) LEVEL=mallet_csb views
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level gds || exit 1; done
 	$(MAKE) LEVEL=mallet_csb eco eco-gds
 	scripts/bump_sources.py build/mallet_csb/eco.def signoff/mallet_csb.power.toml
-	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	@mkdir -p build/signoff; status=0; pids=; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
 	$(MAKE) RESET_STAGE=final reset-check || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) measure-cases || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) LEVEL=csb_bank picture || status=1; \
+	$(MAKE) LEVEL=csb_bcast picture || status=1; \
+	$(MAKE) LEVEL=mallet_csb PICTURE_STAGE=eco picture || status=1; \
 	exit $$status
 
 # Views a chip team takes for each level, in build/handoff/<level>, as the
@@ -362,7 +374,7 @@ $(HANDOFF_DIR)/$(LEVEL)_typical.lib: $(BUILD)/handoff_views.stamp
 # than a partition's layout is stale.
 HANDOFF_GDS = $(BUILD)/$(VIEWS_STAGE).gds
 HANDOFF_MODES = $(LEVEL).func.sdc $(LEVEL).shift.sdc
-HANDOFF_COPIES = $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).spef \
+HANDOFF_COPIES = $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL)_slow.spef $(HANDOFF_DIR)/$(LEVEL)_fast.spef \
     $(HANDOFF_DIR)/pin_order.txt $(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_MODES) csb_clocks.tcl)
 
 $(BUILD)/handoff_files.stamp: FORCE
@@ -375,7 +387,8 @@ $(HANDOFF_COPIES) &: $(BUILD)/handoff_files.stamp
 	@mkdir -p $(HANDOFF_DIR)/constraints
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(BUILD)/$(VIEWS_STAGE).v $(HANDOFF_DIR)/$(LEVEL).v
-	cp $(BUILD)/$(VIEWS_STAGE).spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp $(BUILD)/$(VIEWS_STAGE).spef $(HANDOFF_DIR)/$(LEVEL)_slow.spef
+	cp $(BUILD)/$(VIEWS_STAGE).spef $(HANDOFF_DIR)/$(LEVEL)_fast.spef
 	cp $(BUILD)/pin_order.txt $(HANDOFF_DIR)/
 	cp $(addprefix constraints/,$(HANDOFF_MODES) csb_clocks.tcl) $(HANDOFF_DIR)/constraints/
 

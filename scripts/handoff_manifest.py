@@ -120,7 +120,7 @@ def main():
     rows += [[f"{level}_{corner}.lib", "Liberty", f"{stage}.odb, {stage}.spef", stage, corner, "estimate"] for corner in CORNERS]
     rows += [
         [f"{level}.v", "netlist", f"{stage}.v", stage, "all", ""],
-        [f"{level}.spef", "parasitics", f"{stage}.spef", stage, "all", ""],
+        *[[f"{level}_{corner}.spef", "parasitics", f"{stage}.spef", stage, corner, ""] for corner in ("slow", "fast")],
         [f"constraints/{level}.func.sdc", "SDC, mode func", f"constraints/{level}.func.sdc", "", "all", ""],
         [f"constraints/{level}.shift.sdc", "SDC, mode shift", f"constraints/{level}.shift.sdc", "", "all", ""],
         ["constraints/csb_clocks.tcl", "clocks of both modes", "constraints/csb_clocks.tcl", "", "all", ""],
@@ -148,8 +148,10 @@ def main():
         failures.append(f"{level}.gds: no GDSII header")
     if f"{level}.v" in paths and not re.search(r"^module %s\b" % re.escape(level), read(paths[f"{level}.v"]), re.M):
         failures.append(f"{level}.v: no module {level}")
-    if f"{level}.spef" in paths and f'*DESIGN "{level}"' not in head(paths[f"{level}.spef"]):
-        failures.append(f"{level}.spef: not the parasitics of {level}")
+    for corner in ("slow", "fast"):
+        name = f"{level}_{corner}.spef"
+        if name in paths and f'*DESIGN "{level}"' not in head(paths[name]):
+            failures.append(f"{name}: not the parasitics of {level}")
     if failures:
         for failure in failures:
             print(f"FAIL {level}/{failure}")
@@ -208,7 +210,7 @@ def main():
         "reads with a derate of 10% (constraints/csb_clocks.tcl). Every Liberty view here rests on them and is an",
         "estimate.",
         "",
-        "The kit has one set of extraction rules, so one extraction serves every corner and the SPEF is shipped once.",
+        "The kit has one set of extraction rules, so one extraction serves every corner and the two SPEF files are the same.",
         "",
         "Layout and netlist",
         "------------------",
