@@ -10,27 +10,31 @@ floorplan is derived in *Mallet-CSB design plan*, section "Floorplan".
 Outline and orientation
 -----------------------
 
-The outlines and positions below are those of the layouts of commit 7891284.
-A position is the lower-left corner of the placed partition, in um from the
+The outlines and positions below are those of the layouts of release 1.0. A
+position is the lower-left corner of the placed partition, in um from the
 lower-left corner of the top.
 
 ============== ============ ================== ================= ============
 Level          Instance     Outline (um)       Position (um)     Orientation
 ============== ============ ================== ================= ============
 ``mallet_csb`` top          322.056 x 247.86   set by the chip   R0
-``csb_bank``   ``u_bank0``  133.488 x 67.5     22.176, 169.056   R0
-``csb_bank``   ``u_bank1``  133.488 x 67.5     166.464, 169.056  R0
-``csb_bank``   ``u_bank2``  133.488 x 67.5     22.176, 11.34     MX (DEF FS)
-``csb_bank``   ``u_bank3``  133.488 x 67.5     166.464, 11.34    MX (DEF FS)
-``csb_bcast``  ``u_bcast``  68.364 x 68.58     126.864, 89.664   R0
+``csb_bank``   ``u_bank0``  133.488 x 67.5     32.976, 169.056   R0
+``csb_bank``   ``u_bank1``  133.488 x 67.5     177.264, 169.056  R0
+``csb_bank``   ``u_bank2``  133.488 x 67.5     32.976, 11.34     MX (DEF FS)
+``csb_bank``   ``u_bank3``  133.488 x 67.5     177.264, 11.34    MX (DEF FS)
+``csb_bcast``  ``u_bcast``  68.364 x 68.58     242.352, 89.376   R0
 ============== ============ ================== ================= ============
 
 Banks 2 and 3 are mirrored about the x-axis, so the pin edge of every bank
-faces the horizontal band through the middle of the die, where the broadcaster
-sits. The channels between the partitions and the port register strips along
-the north and south edges are about 10.8 um wide, and the columns of top logic
-along the west and east edges about 21.6 um. The core is inset 0.54 um from the
-die edge.
+faces the horizontal band through the middle of the die. The broadcaster is
+placed in that band under bank 1, with its east edge in line with the east
+edge of the bank column and its centre one placement row (0.27 um) below the
+middle of the band. The band is therefore open from the west column to the
+spine. The port register strips along the north and south edges, the spine
+between the bank columns, the channels above and below the broadcaster and
+the east column are about 10.8 um wide. The west column, which holds ring
+station 0 and the ring and scan wiring of the west edge, is 32.4 um wide. The
+core is inset 0.54 um from the die edge.
 
 Pins
 ----
@@ -42,7 +46,7 @@ edge and its position along that edge in um. Positions count from the west end
 of the north and south edges and from the south end of the west and east edges.
 The file is shipped with the views and is the reference for pin and bump
 planning. Bus bits run from bit 0 upwards, west to east or south to north. The
-positions below are those of the layouts of commit 7891284.
+positions below are those of the layouts of release 1.0.
 
 In the tables, an event link group is ``valid``, ``queue``, ``delta``,
 ``credit`` and ``ready`` of that link, in this order.
@@ -53,20 +57,35 @@ Top (``mallet_csb``)
 ======== ========= ========= ===========================================================
 Edge     From (um) To (um)   Pins, in order
 ======== ========= ========= ===========================================================
-north    24.108    153.708   pipe 0: ``enq0_*``, ``deq0_*``, ``upd0_valid``, ``upd0_flit``
-north    168.396   297.996   pipe 1: ``enq1_*``, ``deq1_*``, ``upd1_valid``, ``upd1_flit``
-south    24.108    153.708   pipe 2: ``enq2_*``, ``deq2_*``, ``upd2_valid``, ``upd2_flit``
-south    157.836   164.268   ``clk``, ``rst_n``
-south    168.396   297.996   pipe 3: ``enq3_*``, ``deq3_*``, ``upd3_valid``, ``upd3_flit``
-west     18.828    229.068   ``ring_in_valid``, ``ring_in_data``, ``ring_clk``,
-                             ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data``,
-                             ``scan_en``, ``scan_in``, ``scan_out``
+north    36.492    157.452   pipe 0: ``enq0_*``, ``deq0_*``, ``upd0_valid``, ``upd0_flit``
+north    179.196   308.796   pipe 1: ``enq1_*``, ``deq1_*``, ``upd1_valid``, ``upd1_flit``
+south    36.492    157.452   pipe 2: ``enq2_*``, ``deq2_*``, ``upd2_valid``, ``upd2_flit``
+south    168.636   175.068   ``clk``, ``rst_n``
+south    179.196   308.796   pipe 3: ``enq3_*``, ``deq3_*``, ``upd3_valid``, ``upd3_flit``
+west     0.780     11.148    scan chains 42 to 55 (``u_bank3``)
+west     15.228    24.300    scan chains 28 to 41 (``u_bank2``)
+west     80.460    120.396   scan chains 64 to 71 (top), ``scan_en``
+west     123.516   135.804   ``ring_out_valid``, ``ring_out_data``
+west     138.060   140.940   scan chains 56 to 63 (``u_bcast``)
+west     142.620   167.820   scan chains 72 to 79 (top)
+west     173.676   195.852   ``ring_in_valid``, ``ring_in_data``, ``ring_clk``,
+                             ``ring_rst_n``
+west     222.972   233.340   scan chains 0 to 13 (``u_bank0``)
+west     236.748   247.116   scan chains 14 to 27 (``u_bank1``)
 east                         none
 ======== ========= ========= ===========================================================
 
 The pins of each pipe lie over the bank of that pipe, so its links and update
-output run straight into the block. The north edge carries 362 pins, the south
-edge 364 and the west edge 293.
+output run straight into the block. ``clk`` and ``rst_n`` enter at the foot of
+the spine. The west edge is listed from south to north. Each scan chain takes
+two neighbouring pins, ``scan_in[k]`` and then ``scan_out[k]``, in the order
+of the chains. Each ring and scan group stands level with the partition pins
+that it feeds: the ring outputs with those of the broadcaster, the ring inputs
+with those of bank 0, and the chains of banks 0 and 2 and of the broadcaster
+with their scan pins. Banks 1 and 3 have their ring and scan pins on the spine,
+so their chains stand level with the port strips, along which their wires run
+east. The top's own chains take the rest of the band. The north edge carries
+362 pins, the south edge 364 and the west edge 293.
 
 Bank (``csb_bank``)
 ^^^^^^^^^^^^^^^^^^^
@@ -111,26 +130,34 @@ separate source with no fixed phase to ``clk``. In mode ``shift`` both run at
 ============== ============================== ==============================
 Level          ``clk`` pin                    ``ring_clk`` pin
 ============== ============================== ==============================
-``mallet_csb`` south edge at 157.836 um, M5   west edge at 65.628 um, M4
+``mallet_csb`` south edge at 168.636 um, M5   west edge at 195.516 um, M4
 ``csb_bank``   south edge at 69.996 um, M5    west edge at 27.996 um, M4
 ``csb_bcast``  south edge at 32.460 um, M5    west edge at 32.124 um, M4
 ============== ============================== ==============================
 
 The top builds one tree for each clock from its pin and balances the
 partitions on the clock latency of their timing views. The figures below come
-from ``make measure`` on the layouts of commit 7891284, with the top before its
-ECO stage. They are taken in flat timing of all levels with extracted
-parasitics, in mode ``func``, from the top's clock pins. The run writes
-``build/measure/clock_arrival.log`` and ``clock_arrivals.tsv``. The insertion
-delay is the mean arrival over every register of the block, and the port
-budgets count from it.
+from ``make measure`` on the layouts of release 1.0. They are taken in flat
+timing of all levels with extracted parasitics, the top after its ECO stage, in
+mode ``func``, from the top's clock pins. The run writes
+``build/measure/clock_arrival.log``, ``clock_arrivals_slow.tsv`` and
+``clock_arrivals_fast.tsv``. The flat timing report of the same run
+(``flat_timing.txt``) gives the means over the top's own registers.
 
-============ ====================== ===============
-Clock        Slow (SS 0.63 V 100 C) Fast (FF)
-============ ====================== ===============
-``clk``      277.3 ps               170.7 ps
-``ring_clk`` 218.4 ps               139.0 ps
-============ ====================== ===============
+The insertion delay is the mean arrival over every register of the block. The
+top's sign-off and its hand-off views see only the top's own registers, so its
+port budgets count from the register nearest the mean over those, which lies
+within 7 ps of the insertion delay.
+
+============ ============= ============= ============= =============
+Clock        Slow, every   Slow, top's   Fast, every   Fast, top's
+             register      registers     register      registers
+============ ============= ============= ============= =============
+``clk``      261.1 ps      258.4 ps      160.1 ps      158.4 ps
+``ring_clk`` 205.3 ps      212.2 ps      131.1 ps      133.3 ps
+============ ============= ============= ============= =============
+
+The slow corner is SS at 0.63 V and 100 C, the fast corner FF.
 
 Arrival at the port registers, in ps:
 
@@ -146,48 +173,50 @@ Arrival at the port registers, in ps:
      - Fast offset
    * - top, all ports
      - ``clk``
-     - 264.4 to 288.9
-     - 12.9
-     - 158.0 to 180.2
-     - 12.7
+     - 251.3 to 278.0
+     - 17.0
+     - 151.0 to 175.7
+     - 15.6
    * - top, all ports
      - ``ring_clk``
-     - 206.7 to 230.3
-     - 11.9
-     - 129.6 to 147.6
-     - 9.4
+     - 194.8 to 213.3
+     - 10.4
+     - 122.6 to 138.3
+     - 8.5
    * - ``u_bank0`` to ``u_bank3``
      - ``clk``
-     - 275.0 to 288.4
+     - 252.7 to 278.0
+     - 17.0
+     - 153.4 to 175.7
+     - 15.6
+   * - ``u_bank0`` to ``u_bank3``
+     - ``ring_clk``
+     - 194.2 to 212.8
      - 11.1
-     - 168.4 to 181.6
-     - 10.9
-   * - ``u_bank0`` to ``u_bank3``
-     - ``ring_clk``
-     - 208.6 to 227.8
-     - 9.8
-     - 131.5 to 148.1
-     - 9.1
+     - 121.9 to 139.0
+     - 9.2
    * - ``u_bcast``
      - ``clk``
-     - 267.2 to 278.4
-     - 10.1
-     - 163.4 to 173.8
-     - 7.2
+     - 258.1 to 265.9
+     - 4.9
+     - 156.5 to 163.3
+     - 3.6
    * - ``u_bcast``
      - ``ring_clk``
-     - 205.4 to 209.7
-     - 13.0
-     - 129.5 to 132.5
-     - 9.5
+     - 204.9 to 206.9
+     - 1.6
+     - 132.1 to 134.1
+     - 3.0
 
 The offset is the largest distance of a port register's arrival from the
-insertion delay. Every port register, and every top register at a partition
-pin, must lie within 5% of the period or 30 ps of the insertion delay,
-whichever is larger (47.1 ps for ``clk`` and 200 ps for ``ring_clk``). All 404
-groups of that run, in both modes, pass. The chip's registers on the links, the
-update outputs and the ring must see their clock one insertion delay after the
-block's clock pin for the outside budgets below to hold as given.
+insertion delay. The registers behind the top's scan and reset ports include
+partition registers, which are counted with the top's ports. Every port
+register, and every top register at a partition pin, must lie within 5% of the
+period or 30 ps of the insertion delay, whichever is larger (47.1 ps for
+``clk`` and 200 ps for ``ring_clk``). All 404 groups of that run, in both
+modes, pass. The chip's registers on the links, the update outputs and the
+ring must see their clock one insertion delay after the block's clock pin for
+the outside budgets below to hold as given.
 
 Port budgets
 ------------
@@ -239,6 +268,34 @@ domains, which meet only in the ring stations, have a maximum delay of 941 ps
 with clock latency ignored and no hold check. ``bank_id`` is tied in the top
 and never changes, so its paths into ``ring_clk`` get one ring period
 (4,000 ps) with clock latency ignored.
+
+Flat timing
+^^^^^^^^^^^
+
+``make measure`` also links the routed netlists of every level, the top's
+after its ECO stage, each with its own extracted parasitics, and times both
+modes with the committed constraints and propagated clocks. The worst slacks
+on the layouts of release 1.0 are below, in ps, from
+``build/measure/flat_timing.txt``. No path has negative slack.
+
+===== ====== ===== =====
+Mode  Corner Setup Hold
+===== ====== ===== =====
+func  slow   36.1  25.1
+func  fast   222.2 4.5
+shift slow   663.7 25.1
+shift fast   802.9 4.5
+===== ====== ===== =====
+
+These figures count the port budgets from the mean over every register. The
+worst setup path lies inside ``u_bank0``, and the worst hold path runs from
+``ring_in_data`` into the top's ring station. That path reads 6.0 ps once the
+budgets count from the top's own registers, as the top's sign-off and its
+views count them. With that reference, the top timed on its partitions' views
+promises at most 2.1 ps of hold slack and 4.5 ps of setup slack beyond what
+flat timing finds on a port path. The top's flow repairs to 6 ps of hold and
+10 ps of setup slack to cover this, and the partitions are built with 20 ps of
+setup margin.
 
 Resets
 ------
@@ -352,7 +409,7 @@ Partitions
 ^^^^^^^^^^
 
 The supply pins of each partition are its horizontal M6 straps. The table
-gives them as built in the layouts of commit 7891284, with the lower edge of
+gives them as built in the layouts of release 1.0, with the lower edge of
 each strap in the partition as drawn.
 
 ============================== ============================ ============================
@@ -371,7 +428,8 @@ macro rails                    M4, joined to the M5 straps  M4, joined to the M5
 
 Each partition is analysed with ideal supplies on its own M6 pins, with 1.5 mW
 for each 128x64 macro and 1.0 mW for each 64x64 macro. Because the macros have
-typical views only, the drops are estimates.
+typical views only, the drops are estimates. They were taken by the sign-off
+runs below, on earlier layouts with the same grid.
 
 ============== ========= ========= ========= ===================================
 Level          Limit     ``VDD``   ``VSS``   Run
@@ -383,14 +441,49 @@ Level          Limit     ``VDD``   ``VSS``   Run
 Top
 ^^^
 
-The top's grid runs on M8 and M9, and its supply pins are its M9 straps. It
-reaches the partitions' M6 straps by via stacks down from its straps, placed
-between the reserved M7 stripes so that no stack enters a stripe. The chip
-feeds it from bumps of each rail 50 um apart over the outline. Each bump enters
+The top's grid carries the power of the whole block on M8 and M9, and its
+supply pins are its M9 straps. Over each partition, M7 stripes join the top's
+M8 straps to every M6 supply strap of the partition that they cross. The table
+gives the grid as built in the layouts of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Layer
+     - Straps
+     - Extent and joints
+   * - M9
+     - vertical, 1.8 um, 5.64 um pair pitch
+     - over the whole core, supply pins of the block. Joined to every M8
+       strap that they cross by V8 arrays of 5 x 16 cuts.
+   * - M8
+     - horizontal, 0.608 um, 3.24 um pair pitch
+     - every pair over the partitions, every other pair (6.48 um) outside
+       them
+   * - M7
+     - vertical, 0.544 um, VDD and VSS 0.4 um apart
+     - over the partitions only, a pair at both edges of each free M7 band,
+       0.2 um from the reserved stripes. Joined to every crossing partition
+       M6 strap of the same rail by V6 arrays of 7 x 7 cuts, and to the M8
+       straps by V7 arrays of 8 x 7 cuts.
+   * - M5
+     - vertical, 0.12 um, 2.16 um pair pitch
+     - outside the partitions, for the top's cells. Joined to the M8 straps by
+       via stacks, except where the M7 pad of a stack would touch a reserved
+       stripe.
+   * - M1, M2
+     - cell rails, 0.018 um
+     - joined to the M5 straps
+
+With pairs at both edges of every free band, no point of a partition's M6
+straps lies more than about 2.5 um from a joint of its rail. The chip feeds the
+grid from bumps of each rail 50 um apart over the outline. Each bump enters
 the static analysis as a pad group of feed points 16 um long on the top's M9
 straps, which ``scripts/bump_sources.py`` writes from the routed top into
-``signoff/mallet_csb.power.toml``. The sum of the top's drop and that of each
-partition is taken by ``make measure`` for each rail.
+``signoff/mallet_csb.power.toml``. The drop of the top, and its sum with the
+drop of each partition, which ``make measure`` takes for each rail, are given
+with their runs in the README and in the run records (``runs/``).
 
 M7 reservation
 --------------
@@ -399,24 +492,30 @@ The chip keeps a third of the M7 tracks over the whole outline for its own
 pipe-to-pipe buses. They lie in 26 vertical stripes, each 4.096 um wide at a
 pitch of 12.288 um, over the full height of the top. Stripe k (0 to 25) starts
 at x = 1.284 + 12.288 k um, so the last one ends at x = 312.580 um. Routing
-blockages keep the top's M7 wires out of the stripes, and the via stacks of its
-grid stand between them. The chip may route over the block on M7 in the
-stripes only, and on no layer below. M8 and M9 carry the grid of the block.
+blockages keep the top's M7 wires out of the stripes. The M7 joint stripes of
+the top's grid stand 0.2 um from them, and the via stacks from the top's M5
+straps are left out where their M7 pad would touch a stripe. The chip may
+route over the block on M7 in the stripes only, and on no layer below. M8 and
+M9 carry the grid of the block.
 
-Note that the abstract of the top at commit 7891284 covers M7 over the whole
-outline, because it is written with every occupied layer obstructed. With that
-abstract the stripes must be opened for the chip's router from the positions
-above.
+The LEF abstract of the top obstructs M7 only in the 27 bands between and
+beside the stripes, so the stripes are open to the chip's router as shipped.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level from its routed database into
-``build/handoff/<level>/``. ``make signoff`` rebuilds every level from a clean
-checkout to GDS and views, runs the checks and ends with ``make handoff``. A
-single level is rebuilt with ``make LEVEL=<level> gds views``, and the top
-also needs ``make LEVEL=mallet_csb eco eco-gds``. The chip needs the views of
-``mallet_csb``. Those of the partitions allow flat timing across the hierarchy.
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/``. It takes the routed databases as they stand in
+``build/<level>/`` and starts no stage of the flow. A missing or empty input
+stops it, and so does a GDS older than its DEF or than the layout of a
+partition. The LEF and Liberty views are written again from the database, and
+every other file is copied. The top's views all come from its database after
+the ECO stage, and those of the partitions from their final stage. ``make
+signoff`` rebuilds every level from a clean checkout to GDS and views, runs
+the checks and writes the hand-off. A single level is rebuilt with ``make
+LEVEL=<level> gds views``, and the top also needs ``make LEVEL=mallet_csb eco
+eco-gds``. The chip needs the views of ``mallet_csb``. Those of the partitions
+allow flat timing across the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -427,34 +526,49 @@ also needs ``make LEVEL=mallet_csb eco eco-gds``. The chip needs the views of
      - Contents
    * - GDS
      - ``<level>.gds``
-     - routed layout merged with the layouts of the cells and partitions (the
-       top after its ECO stage). The register-file macros have no layout and
-       stay empty cells.
+     - routed layout merged with the layouts of the cells and partitions. The
+       register-file macros have no layout and stay empty cells.
    * - LEF
      - ``<level>.lef``
-     - abstract with pins, supply pins and obstructions
+     - abstract with signal and supply pins. It obstructs the layers that the
+       level uses over its whole outline (M1 to M6 for a partition, M1 to M9
+       for the top), except the top's M7, which is obstructed only between
+       the reserved stripes.
    * - Liberty
      - ``<level>_slow.lib``, ``<level>_fast.lib``, ``<level>_typical.lib``
      - timing model of the routed level with its parasitics, written with one
        corner loaded in each session, from the functional constraints without
-       the driving cells
+       the driving cells. The top's models are written on the partitions'
+       Liberty views of the same hand-off.
    * - netlist
      - ``<level>.v``
-     - routed gate netlist with scan, without fill cells
+     - routed gate netlist with scan, without fill cells and without supply
+       connections
    * - SPEF
-     - ``<level>.spef``
-     - one extraction with the kit's rules, read by every corner
+     - ``<level>_slow.spef``, ``<level>_fast.spef``
+     - parasitics of the routed level. The kit has one set of extraction
+       rules, so one extraction serves both corners and the two files are the
+       same.
    * - SDC
-     - ``<level>.func.sdc``, ``<level>.shift.sdc``, ``csb_clocks.tcl``
-     - constraints for modes ``func`` and ``shift``
+     - ``constraints/<level>.func.sdc``, ``constraints/<level>.shift.sdc``,
+       ``constraints/csb_clocks.tcl``
+     - constraints for modes ``func`` and ``shift``, and the clocks of both
    * - pin order
      - ``pin_order.txt``
      - pins of each edge in order, with their positions
+   * - manifest
+     - ``manifest.rst``
+     - every file with its source, stage, corner and size, the sha1 sum of
+       the database, and the notes on the views
 
-At commit 7891284 the LEF and Liberty of the top are written from its final
-database, before the ECO stage, while its GDS, netlist and SPEF come after it. The SDCs count their
-budgets from the mean clock arrival with a procedure of the sign-off command
-(``/opt/signoff/sdc.tcl``), which must be present where they are read. Every
-view and figure that rests on the register-file macros' typical-only timing
-models is an estimate, which covers the Liberty of every level, the slack of
-any path through a macro, and power and drop.
+Each SDC sources ``constraints/csb_clocks.tcl`` by that relative path, so it
+must be read with the level's hand-off folder as the working folder. It also sources a procedure of the
+sign-off command (``/opt/signoff/sdc.tcl``), which is not shipped and must be
+present where the SDCs are read. The procedure counts the port budgets from
+the register nearest the mean clock arrival over the level's registers once
+``::clock_tree_built`` is 1, as it was for the views, and from the clock alone
+otherwise. The Liberty views need neither file. The register-file macros have
+typical timing models only, which every corner reads with a derate of 10%.
+Every view and figure that rests on them is an estimate, which covers the
+Liberty of every level, the slack of any path through a macro, and power and
+drop.

@@ -489,10 +489,11 @@ derived again from the synthesized areas.
 The floorplan scripts size each partition from its synthesized cell area, with
 every flip-flop counted at the size of its scan flip-flop. The built outlines
 are below. The spine between the bank columns came out at 10.8 um, a plain
-channel, and the remaining width of the die went to columns of top logic along
-the west and east edges (21.6 um each). A wider spine (37.8 um) was tried and
-reduced the top's routing congestion, but broke the 12 um limit on plain
-channels.
+channel. The remaining width of the die goes to a west column of 32.4 um, which
+holds ring station 0 and the ring and scan wiring of the west edge, and an east
+column of 10.8 um, a plain channel for the broadcaster's east change inputs. A
+wider spine (37.8 um) was tried and reduced the top's routing congestion, but
+broke the 12 um limit on plain channels.
 
 .. list-table::
    :header-rows: 1
@@ -534,10 +535,14 @@ The floorplan follows the data flow:
   is 8.36 x 33.6 um with its pins on a long edge. Turned a quarter, four in a
   row would need 134 um, more than the 128 um of the bank, so they stand
   upright.
-* The broadcaster sits at the centre of the band. The change inputs of banks 0
-  and 2 are on its west edge and those of banks 1 and 3 on its east edge. Its
-  flit output is on its north edge, and its ring and scan pins on its west
-  edge.
+* The broadcaster sits in the band under bank 1, flush with the east edge of
+  that bank column and one placement row below the middle of the band. The
+  band is then open from the west column to the spine for the channels of
+  banks 1 and 3 and for the ring hops between the partitions, which
+  overflowed the two channels beside a broadcaster in the middle of the band.
+  The change inputs of banks 0 and 2 are on its west edge and those of banks 1
+  and 3 on its east edge. Its flit output is on its north edge, and its ring
+  and scan pins on its west edge.
 * The crossbar channels (``csb_top_channel``) and the change registers of each
   bank are placed in the band beside the pins of that bank.
 * Flit stage A sits beside the broadcaster's flit pins and the two stage B
@@ -545,8 +550,9 @@ The floorplan follows the data flow:
 * Port register strips run along the north edge (pipes 0 and 1) and the south
   edge (pipes 2 and 3), with the registers of each pipe over its bank.
 * The ring and scan ports and their registers are on the west edge, with
-  ``ring_clk`` and ``ring_rst_n``. ``clk`` and ``rst_n`` enter at the centre of
-  the south edge.
+  ``ring_clk`` and ``ring_rst_n``. Each ring and scan group stands level with
+  the partition pins that it feeds. ``clk`` and ``rst_n`` enter on the south
+  edge at the foot of the spine.
 
 About 240 signals run north and south in each half of the die (the event feeds
 of two pipes, their credit returns and one flit copy). The spine carries them
@@ -556,7 +562,8 @@ Layers
 ^^^^^^
 
 Partitions route signals and power on M1 to M6 and have their supply pins on
-M6. The top routes signals on M1 to M7 and uses M8 and M9 for power. The chip
+M6. The top routes signals on M1 to M7 and uses M8 and M9 for power, with
+joint stripes of M7 over the partitions. The chip
 keeps a third of the M7 tracks over the whole outline for its own buses. The
 top keeps them free with routing blockages in evenly spaced vertical stripes
 and uses the other two thirds, about 3,200 of 4,800 tracks at 64 nm, for its
@@ -565,18 +572,50 @@ north-south feeds and flit buses.
 Power grid and IR drop
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The grid of the top runs on M8 and M9 and reaches the partitions' M6 pins by
-via stacks, placed between the M7 stripes so that the reserved tracks stay
-free. The grid is fed from bumps of each rail 50 um apart, about 30 for each
-rail over the die. Each bump enters the analysis as a pad-sized group of feed
-points on the M9 straps.
-
 The static drop limit of 2.5% per rail is split into 2.0% for the top and 0.5%
 inside each partition, because the drops along the path from bump to cell add
 up. The analysis assumes 1.5 mW for each 128x64 macro and 1.0 mW for each 64x64
-macro, 28 mW for the 20 macros. At a first estimate of 1.7 to 2.0 W/mm2 over
-the banks, the top's drop is about 1.4 to 1.6% with pad-sized feed groups and
-near 3% with single feed points. The drop inside a partition is near 0.2%.
+macro, 28 mW for the 20 macros. The grid is fed from bumps of each rail 50 um
+apart, about 32 for each rail over the die. Each bump enters the analysis as a
+pad-sized group of feed points, 16 um long, on the M9 straps under it.
+
+The partitions' M6 supply straps are the contract between the levels. Each
+partition has horizontal straps of 0.576 um, VDD and VSS, at a pitch of 4.32 um
+for each net over its full width, and keeps its own drop within 0.5% from them.
+The top joins every strap at many points:
+
+* Over each partition, vertical M7 stripes of 0.544 um stand in pairs, VDD and
+  VSS, at both edges of every free M7 band, 0.2 um from the reserved stripes.
+  Each crosses every strap of its rail and joins it with a V6 array of 7 x 7
+  cuts.
+* M8 straps of 0.608 um at a pair pitch of 3.24 um run over the partitions and
+  join the M7 stripes with V7 arrays of 8 x 7 cuts. Outside the partitions
+  every other pair runs, because each stack from the top's M5 straps leaves an
+  M6 pad that blocks the top's M6 tracks.
+* M9 straps of 1.8 um at a pair pitch of 5.64 um cross every M8 strap with V8
+  arrays of 5 x 16 cuts. They carry the block's supply pins, and each bump pad
+  covers about three straps of its rail.
+
+M6 and M7 pads stay within the deck's 0.64 um because every stack lands on the
+crossing of two straps no wider than 0.608 um. Stacks from M5 to M8 whose M7
+pad would touch a reserved stripe are left out.
+
+A bank draws 38.8 mW at the workload, 55.4 mA on each rail at 0.7 V. Its 15 VDD
+straps are crossed by 21 joint stripes of each rail, which gives 315 VDD joints
+(352 for VSS). A V6 array of 49 cuts at 8.2 ohm a cut is 0.17 ohm, a V7 array of
+56 cuts 0.15 ohm and a V8 array of 80 cuts at 6.3 ohm 0.08 ohm. With the current
+spread over the joints, a stack carries about 0.18 mA and drops 0.05 mV, so the
+stacks no longer limit the drop. The static analysis of the top, however,
+draws each partition's current from the middle of each of its supply straps.
+A strap then carries 3.7 mA into its middle, and at 0.66 ohm for each um of M6
+strap the nearest joints must stand within a few um of the middle: with a
+joint pair at each edge of every free band, no point of a strap is more than
+about 2.5 um from a joint of its rail. The broadcaster (33.4 mW, 16 straps of
+each rail) is joined the same way.
+
+The earlier grid reached the straps only through stacks from M9 down to M6
+under the M9 straps, 12.3 um apart. The drop along the M6 straps to those
+stacks and the thin M9 mesh behind them gave 4.25% on VDD and 4.47% on VSS.
 
 Scan and threshold voltages
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
