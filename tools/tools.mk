@@ -3,7 +3,7 @@ LAYOUT = laypnr -no_init -no_splash -threads 8 -exit
 CHECK_LOGS = tools/check_logs.sh
 
 # options and settings of the layout tool beyond OpenROAD's
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) $(if $(CTS_NDR),-apply_ndr $(CTS_NDR))
 export CASE_PORT_REPAIR_ARGS = -case_ports
 export LAYOUT_SETUP = tools/layout_setup.tcl
 
