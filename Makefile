@@ -302,10 +302,12 @@ measure-cases:
 # step does not stop the others, and the target fails if any step failed.
 LEVELS = csb_bank csb_bcast mallet_csb
 
-# The three sign-off runs go side by side, each in its own folder. A release
-# run adds SIGNOFF_ARGS="--release --record".
+# The partitions' sign-off runs go side by side, each in its own folder, and
+# the top's follows them, since it takes each partition's power and verdict
+# from its run. A release run adds SIGNOFF_ARGS="--release --record".
 SIGNOFF_ARGS =
-SIGNOFF_JOBS = 5
+SIGNOFF_JOBS = 7
+SIGNOFF_JOBS_TOP = 14
 
 signoff:
 	$(MAKE) LEVEL=mallet_csb final
@@ -314,10 +316,11 @@ signoff:
 	$(MAKE) LEVEL=mallet_csb eco eco-gds
 	scripts/bump_sources.py build/mallet_csb/eco.def signoff/mallet_csb.power.toml
 	@mkdir -p build/signoff; status=0; pids=; \
-	for level in $(LEVELS); do \
+	for level in $(PARTITIONS_mallet_csb); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	signoff run signoff/mallet_csb.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) > build/signoff/mallet_csb.log 2>&1 || status=1; \
 	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
 	$(MAKE) RESET_STAGE=final reset-check || status=1; \

@@ -40,6 +40,10 @@ export PICTURE_MODULES = u_bank0 u_bank1 u_bank2 u_bank3 u_bcast u_channel u_fli
 # latency of their views
 export LEAF_MACROS =
 export CTS_MAX_SKEW = 40
+# Only the root nets of the tree take the double-spacing rule. With it on the
+# upper levels as well, clock nets crossing the band overflowed single global
+# routing cells by one track.
+export CTS_NDR = root_only
 export HOLD_SLACK_MARGIN = 6
 
 # routing

@@ -78,7 +78,8 @@ foreach inst [$block getInsts] {
         add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch \
             -offset [expr {fmod($joint + $m7_width / 2 - $left + 100 * $pitch, $pitch)}]
     }
-    add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset [expr {fmod($core_bottom + $m8_offset - $bottom + 100 * $m8_pitch, $m8_pitch)}]
+    add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+        -offset [expr {fmod($core_bottom + $m8_offset - $bottom + 100 * $m8_pitch, $m8_pitch)}]
     add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid $name -layers {M7 M8} -cut_pitch 0.078
     add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
@@ -88,7 +89,8 @@ pdngen
 
 # Stacks from M5 to M8 whose M7 pad falls on or beside a reserved stripe are
 # taken out, since the chip's wires own those tracks. The straps stay joined
-# by their other stacks.
+# by their other stacks. A stack is its vias and its M6 and M7 pads, found by
+# their common centre; a strap whose centre falls there stays.
 set spacing [$m7 getPitch]
 set crowded {}
 foreach net {VDD VSS} {
@@ -110,6 +112,7 @@ set removed 0
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] ni {M6 M7}} continue
             if {[dict exists $crowded [list [$sbox xCenter] [$sbox yCenter]]]} {
                 odb::dbSBox_destroy $sbox
                 incr removed
