@@ -354,7 +354,8 @@ def main():
     args = parser.parse_args()
 
     target = TARGETS[args.level]
-    lefs = sorted(glob.glob(os.path.expandvars("$FLOW_HOME/platforms/asap7/lef/*.lef"))) + args.lef
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    lefs = sorted(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/*.lef"))) + args.lef
     cells = read_lef(lefs)
     layout = read_def(args.def_file)
     settings = read_settings(args.settings)
