@@ -428,15 +428,20 @@ macro rails                    M4, joined to the M5 straps  M4, joined to the M5
 
 Each partition is analysed with ideal supplies on its own M6 pins, with 1.5 mW
 for each 128x64 macro and 1.0 mW for each 64x64 macro. Because the macros have
-typical views only, the drops are estimates. They were taken by the sign-off
-runs below, on earlier layouts with the same grid.
+typical views only, the drops are estimates. The table gives the sign-off runs
+of release 1.0 (commit f1539dc). The top is fed from the bumps described
+below, and its analysis loads each partition at the middle of its supply
+straps with the power of the partition's own run.
 
-============== ========= ========= ========= ===================================
-Level          Limit     ``VDD``   ``VSS``   Run
-============== ========= ========= ========= ===================================
-``csb_bank``   0.5%      0.341%    0.371%    sign-off of ``csb_bank``, aad5d36
-``csb_bcast``  0.5%      0.326%    0.285%    sign-off of ``csb_bcast``, 838c3eb
-============== ========= ========= ========= ===================================
+====================== ========= ========= =========
+Level                  Limit     ``VDD``   ``VSS``
+====================== ========= ========= =========
+``csb_bank``           0.5%      0.341%    0.370%
+``csb_bcast``          0.5%      0.326%    0.285%
+``mallet_csb``         2.0%      1.768%    1.285%
+top and bank           2.5%      2.109%    1.655%
+top and broadcaster    2.5%      2.094%    1.570%
+====================== ========= ========= =========
 
 Top
 ^^^
@@ -481,9 +486,8 @@ straps lies more than about 2.5 um from a joint of its rail. The chip feeds the
 grid from bumps of each rail 50 um apart over the outline. Each bump enters
 the static analysis as a pad group of feed points 16 um long on the top's M9
 straps, which ``scripts/bump_sources.py`` writes from the routed top into
-``signoff/mallet_csb.power.toml``. The drop of the top, and its sum with the
-drop of each partition, which ``make measure`` takes for each rail, are given
-with their runs in the README and in the run records (``runs/``).
+``signoff/mallet_csb.power.toml``. ``make measure`` takes the sum of the top's
+drop and each partition's for each rail.
 
 M7 reservation
 --------------

@@ -172,3 +172,83 @@ column.
      - n/a
      - 4 rules
      - 79,825 die
+   * - :doc:`r05_top_congestion`
+     - 7891284
+     - mallet_csb
+     - global route
+     - +36.9
+     - 0
+     - +6.4
+     - 3,355
+     - n/a
+     - n/a
+   * - :doc:`r05_top_congestion`
+     - b7aeea1
+     - mallet_csb
+     - global route
+     - +54.4
+     - 0
+     - +7.9
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`r08_release`
+     - f1539dc
+     - csb_bank
+     - global route
+     - +16.7
+     - 0
+     - +6.6
+     - 138
+     - n/a
+     - 4,834
+   * - :doc:`r08_release`
+     - f1539dc
+     - csb_bcast
+     - global route
+     - +28.8
+     - 0
+     - +6.2
+     - 18
+     - n/a
+     - 2,618
+   * - :doc:`r08_release`
+     - f1539dc
+     - mallet_csb
+     - global route
+     - +54.8
+     - 0
+     - +7.8
+     - 0
+     - n/a
+     - 45,453
+   * - :doc:`r08_release`
+     - f1539dc
+     - csb_bank
+     - sign-off
+     - +21.3
+     - 0
+     - +2.2
+     - n/a
+     - 0
+     - 9,010 die
+   * - :doc:`r08_release`
+     - f1539dc
+     - csb_bcast
+     - sign-off
+     - +31.5
+     - 0
+     - +4.3
+     - n/a
+     - 0
+     - 4,688 die
+   * - :doc:`r08_release`
+     - f1539dc
+     - mallet_csb
+     - sign-off
+     - +68.3
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 79,825 die
