@@ -29,8 +29,8 @@ The recorded runs printed::
 The release runs printed::
 
     SIGNOFF PASS csb_bcast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    @BANK_RELEASE@
-    @TOP_RELEASE@
+    SIGNOFF PASS csb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mallet_csb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Under ``--release`` the record is compared (every figure within 2% of
 ``runs/signoff.csv``) and ``rtl`` holds one item more.
