@@ -128,6 +128,26 @@ The partitions' global routes end with tracks over their derated capacity (138
 and 18), which detailed routing resolves with no violation; the requirement of
 no overflow before detailed routing was set for the top and is met there.
 
+Surviving mutants
+-----------------
+
+The mutants check passed at every level, with these survivors of its samples
+(as the runs printed them, shortened)::
+
+    csb_bank    99  csb_ring_station.v:241  request_sync stage2 stuck at 1 in the capture condition
+    csb_bank    107 csb_ring_station.v:244  capture stuck at 1 (access_wdata)
+    csb_bcast   94  csb_ring_station.v:256  'core_state == CORE_BUSY && access_done' inverted (result_rdata)
+    csb_bcast   96  csb_ring_station.v:241  capture inverted
+    csb_bcast   107 csb_ring_station.v:173  'ring_state == RING_WAIT_ACK && acknowledge_sync' stuck at 1 (done_error)
+    mallet_csb  13  csb_bank_reset_sweep.v:10  address[3] inverted
+    mallet_csb  27  csb_sram_64x64.v:12  write clock of a mirror macro inverted
+    mallet_csb  29  csb_top_channel.v:43  bit 1 of a constant inverted in entry_queue[index] (lane_waiting)
+    mallet_csb  100 csb_bank_registers.v:159  profile write condition inverted (profile_register)
+
+None has yet been given a better test. On reading, the sweep order (every word
+is still cleared) and the write clock edge (zero-delay simulation) look
+equivalent; that was not shown.
+
 Not run or not checked
 ----------------------
 
