@@ -31,13 +31,13 @@ done
 
 # bank through global placement, with its equivalence proof
 make ci-flow
-make LEVEL=csb_bank SCAN_STAGE=gplace scan-check
+make LEVEL=csb_bank LAYOUT_FROM=sources BUILD=build/ci/csb_bank SCAN_STAGE=gplace scan-check
 make reset-check
 make LEVEL=csb_bcast synth
 make LEVEL=mallet_csb synth
 
 # constraints of every level before routing
-start csb_bank.early signoff run signoff/csb_bank.toml --early build/csb_bank/gplace.def
+start csb_bank.early signoff run signoff/csb_bank.toml --early build/ci/csb_bank/gplace.def
 start csb_bcast.early signoff run signoff/csb_bcast.toml --early build/csb_bcast/synth.v
 start mallet_csb.early signoff run signoff/mallet_csb.toml --early build/mallet_csb/synth.v
 
@@ -55,7 +55,7 @@ while read -r name; do
         failed=1
     fi
 done < $bad.expected
-python3 scripts/check_floorplan.py csb_bank build/csb_bank/gplace.def flow/csb_bank.mk || failed=1
+python3 scripts/check_floorplan.py csb_bank build/ci/csb_bank/gplace.def flow/csb_bank.mk || failed=1
 
 # results of the sign-off runs
 for job in "${running[@]}"; do

@@ -394,10 +394,14 @@ def describe(kind, target):
 
 def read_reports(build, level):
     reports = {}
+    # an ECO that adds flip-flops to the chains reports them again
     for name in [level] + PARTITIONS.get(level, []):
-        log = Path(build) / name / "logs" / "gplace.log"
-        if log.exists():
-            reports[name] = {int(chain): int(length) for chain, length in REPORT_LINE.findall(log.read_text())}
+        for stage in ("eco", "gplace"):
+            log = Path(build) / name / "logs" / f"{stage}.log"
+            lengths = REPORT_LINE.findall(log.read_text()) if log.exists() else []
+            if lengths:
+                reports[name] = {int(chain): int(length) for chain, length in lengths}
+                break
     return reports
 
 
