@@ -423,11 +423,14 @@ signoff:
 
 # Views a chip team takes for each level, in build/handoff/<level>, as the
 # manifest there lists them. They are written from the databases as they
-# stand in HANDOFF_FROM/<level>, so a missing or empty one stops the hand-off
-# and no stage of the flow is started. Liberty and LEF are written again,
-# everything else is copied.
+# stand in HANDOFF_FROM/<level> and from the sign-off runs in
+# HANDOFF_FROM/signoff, so a missing or empty one stops the hand-off and no
+# stage of the flow is started. Liberty, LEF and SDC are written again,
+# everything else is copied. The files of each level must then time to the
+# slack of its sign-off run, and the check of that must fail on its bad case.
 HANDOFF = build/handoff
 HANDOFF_FROM = build
+HANDOFF_SIGNOFF = $(HANDOFF_FROM)/signoff
 HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
 
 handoff:
@@ -435,6 +438,7 @@ handoff:
 	for level in $(LEVELS); do \
 	    $(MAKE) LEVEL=$$level BUILD=$(HANDOFF_FROM)/$$level handoff-level || status=1; \
 	done; \
+	$(MAKE) LEVEL=csb_bank handoff-cases || status=1; \
 	exit $$status
 
 define handoff_stamp
@@ -463,35 +467,83 @@ $(HANDOFF_DIR)/$(LEVEL)_typical.lib: $(BUILD)/handoff_views.stamp
 	$(call write_view,typical,$(HANDOFF_DIR),handoff)
 
 # The layout was merged by the gds or eco-gds step. One older than its DEF or
-# than a partition's layout is stale.
+# than a partition's layout is stale. The parasitics are those that the
+# sign-off run extracted and timed, which count the resistance of the vias,
+# unlike the flow's own extraction. They are stale if older than the DEF.
 HANDOFF_GDS = $(BUILD)/$(VIEWS_STAGE).gds
-HANDOFF_MODES = $(LEVEL).func.sdc $(LEVEL).shift.sdc
+HANDOFF_PARASITICS = $(HANDOFF_SIGNOFF)/$(LEVEL)/parasitics
 HANDOFF_COPIES = $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL)_slow.spef $(HANDOFF_DIR)/$(LEVEL)_fast.spef \
-    $(HANDOFF_DIR)/pin_order.txt $(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_MODES) csb_clocks.tcl)
+    $(HANDOFF_DIR)/pin_order.txt
 
 $(BUILD)/handoff_files.stamp: FORCE
 	@for file in $(BUILD)/$(VIEWS_STAGE).def $(foreach part,$(PARTITIONS),$(HANDOFF_FROM)/$(part)/final.gds); do \
 	    if [ -e $$file ] && [ $$file -nt $(HANDOFF_GDS) ]; then echo "$(HANDOFF_GDS) is older than $$file"; exit 1; fi; \
 	done
-	$(call handoff_stamp,$(HANDOFF_GDS) $(BUILD)/$(VIEWS_STAGE).v $(BUILD)/$(VIEWS_STAGE).spef $(BUILD)/pin_order.txt \
-	    $(addprefix constraints/,$(HANDOFF_MODES) csb_clocks.tcl))
+	@for file in $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef; do \
+	    if [ -e $$file ] && [ $(BUILD)/$(VIEWS_STAGE).def -nt $$file ]; then echo "$$file is older than $(BUILD)/$(VIEWS_STAGE).def"; exit 1; fi; \
+	done
+	$(call handoff_stamp,$(HANDOFF_GDS) $(BUILD)/$(VIEWS_STAGE).v $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef \
+	    $(BUILD)/pin_order.txt)
 $(HANDOFF_COPIES) &: $(BUILD)/handoff_files.stamp
-	@mkdir -p $(HANDOFF_DIR)/constraints
+	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(BUILD)/$(VIEWS_STAGE).v $(HANDOFF_DIR)/$(LEVEL).v
-	cp $(BUILD)/$(VIEWS_STAGE).spef $(HANDOFF_DIR)/$(LEVEL)_slow.spef
-	cp $(BUILD)/$(VIEWS_STAGE).spef $(HANDOFF_DIR)/$(LEVEL)_fast.spef
+	cp $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_DIR)/$(LEVEL)_slow.spef
+	cp $(HANDOFF_PARASITICS)/FF.spef $(HANDOFF_DIR)/$(LEVEL)_fast.spef
 	cp $(BUILD)/pin_order.txt $(HANDOFF_DIR)/
-	cp $(addprefix constraints/,$(HANDOFF_MODES) csb_clocks.tcl) $(HANDOFF_DIR)/constraints/
 
-$(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) scripts/handoff_manifest.py
+# The constraints of each corner and mode, one self-contained file each. The
+# port delays take in the clock's arrival at the register that the sign-off
+# run counted each clock's budgets from at that corner. The sessions read the
+# kit and the hand-off's own files, the partitions' views among them.
+HANDOFF_SDCS = $(foreach corner,slow fast,$(foreach mode,func shift,$(HANDOFF_DIR)/constraints/$(LEVEL)_$(corner).$(mode).sdc))
+HANDOFF_TIMING = $(HANDOFF_SIGNOFF)/$(LEVEL)/timing
+HANDOFF_KIT = SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIB_FILES) $(MACRO_LIBS)" \
+    ADDITIONAL_LEFS="$(filter-out $(PARTITION_VIEWS),$(ADDITIONAL_LEFS))"
+HANDOFF_SDC_INPUTS = $(HANDOFF_COPIES) $(BUILD)/handoff_signoff.stamp $(SDC) constraints/$(LEVEL).shift.sdc \
+    scripts/handoff_sdc.tcl $(foreach part,$(PARTITIONS),$(HANDOFF)/$(part)/$(part).lef)
+handoff_sdc = $(HANDOFF_KIT) LEVEL=$(LEVEL) CORNER=$(1) HANDOFF=$(HANDOFF) PARTITIONS="$(PARTITIONS)" \
+    SIGNOFF_TIMING=$(HANDOFF_TIMING) $(LAYOUT) scripts/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$(1).log
+
+$(BUILD)/handoff_signoff.stamp: FORCE
+	$(call handoff_stamp,$(HANDOFF_SIGNOFF)/$(LEVEL)/report.json $(foreach mode,func shift,$(foreach corner,SS FF, \
+	    $(addprefix $(HANDOFF_TIMING)/$(mode)/$(corner)/,effective.sdc setup.rpt hold.rpt))))
+$(HANDOFF_DIR)/constraints/$(LEVEL)_slow.func.sdc $(HANDOFF_DIR)/constraints/$(LEVEL)_slow.shift.sdc &: \
+    $(HANDOFF_SDC_INPUTS) $(call handoff_libs,slow)
+	$(call handoff_sdc,slow)
+$(HANDOFF_DIR)/constraints/$(LEVEL)_fast.func.sdc $(HANDOFF_DIR)/constraints/$(LEVEL)_fast.shift.sdc &: \
+    $(HANDOFF_SDC_INPUTS) $(call handoff_libs,fast)
+	$(call handoff_sdc,fast)
+
+# The hand-off's own files must time to the sign-off run's worst slack of each
+# mode, corner, check and path group.
+HANDOFF_CHECK = $(BUILD)/handoff_timing
+HANDOFF_TIMING_RUN = --signoff $(HANDOFF_SIGNOFF) --handoff $(HANDOFF) --run '$(LAYOUT) scripts/handoff_timing.tcl'
+
+$(HANDOFF_CHECK)/handoff_timing.tsv: $(HANDOFF_SDCS) $(BUILD)/handoff_signoff.stamp scripts/handoff_timing.py scripts/handoff_timing.tcl
+	$(HANDOFF_KIT) scripts/handoff_timing.py $(LEVEL) --work $(@D) $(addprefix --partition ,$(PARTITIONS)) $(HANDOFF_TIMING_RUN) \
+	    2>&1 | tee $(LOGS)/handoff_timing.log
+
+# The check must fail on the bank's hand-off read with one uncertainty
+# changed, with every failure that the case lists.
+handoff-cases:
+	@mkdir -p $(MEASURE_DIR)/cases
+	$(call measure_case,handoff_timing_bad,$(HANDOFF_KIT) scripts/handoff_timing.py csb_bank \
+	    --work $(MEASURE_DIR)/cases/handoff_timing_bad --extra-sdc tests/cases/handoff_timing_bad.sdc $(HANDOFF_TIMING_RUN))
+
+$(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_CHECK)/handoff_timing.tsv \
+    scripts/handoff_manifest.py
 	scripts/handoff_manifest.py $(LEVEL) --stage $(VIEWS_STAGE) --build $(BUILD) --handoff $(HANDOFF) \
+	    --signoff $(HANDOFF_SIGNOFF) --timing $(HANDOFF_CHECK)/handoff_timing.tsv \
 	    $(addprefix --partition ,$(PARTITIONS)) $(addprefix --macro ,$(basename $(notdir $(MACRO_LIBS))))
 
+# Files that an earlier hand-off left in constraints/, such as the project's
+# SDC and the clocks they source, are removed.
 handoff-level: $(HANDOFF_DIR)/manifest.rst
-	@for file in $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $<; do \
+	@for file in $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_SDCS) $<; do \
 	    [ -s $$file ] || { echo "hand-off of $(LEVEL): $$file is missing or empty"; exit 1; }; \
 	done
+	@rm -f $(filter-out $(HANDOFF_SDCS),$(wildcard $(HANDOFF_DIR)/constraints/*))
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
-.PHONY: signoff handoff handoff-level
+.PHONY: signoff handoff handoff-level handoff-cases
