@@ -22,10 +22,12 @@ report_stage eco_start
 
 # cells of the released layout
 set start_masters [dict create]
+set start_places [dict create]
 set registers [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set start_masters $name [[$inst getMaster] getName]
+    dict set start_places $name [list {*}[$inst getLocation] [$inst getOrient]]
     if {[regexp {^(.+)\$_[A-Z0-9_]+$} $name -> register]} {
         dict set registers [string map {\\ {}} $register] $inst
     }
@@ -266,6 +268,28 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
+# A released cell that a step moved goes back to its place before each
+# legalization, which then moves only new cells out of its way.
+proc restore_start_places {step {fix 1}} {
+    set moved {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_places $name]} continue
+        lassign [dict get $::start_places $name] x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            if {$fix} {
+                $inst setOrient $orient
+                $inst setLocation $x $y
+            }
+            lappend moved $name
+        }
+    }
+    if {!$fix && [llength $moved]} {
+        error "released cells moved by $step: $moved"
+    }
+    puts "released cells put back after $step: [llength $moved] $moved"
+}
+
 proc lock_start_cells {} {
     set held {}
     foreach inst [$::block getInsts] {
@@ -284,6 +308,7 @@ proc release_start_cells {held} {
     }
 }
 
+restore_start_places patch
 set held [lock_start_cells]
 detailed_placement
 release_start_cells $held
@@ -489,6 +514,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_RE
 foreach inst $start_insts {
     $inst setDoNotTouch 0
 }
+restore_start_places repair
 set held [lock_start_cells]
 detailed_placement
 release_start_cells $held
@@ -510,6 +536,7 @@ detailed_route \
     -verbose 1
 set violations [detailed_route_num_drvs]
 
+restore_start_places routing 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
