@@ -147,10 +147,9 @@ $(PATCH)/patch.tcl: $(PATCH)/synth.v scripts/eco_patch.py
 $(BUILD)/eco.stamp: $(ECO_START)/final.odb $(ECO_START)/final.spef $(PATCH)/patch.tcl flow/csb_bcast.eco.tcl \
     flow/report.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/eco.stamp
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/pin_order.txt &: $(BUILD)/eco.stamp
 	CORNERS="$(CORNERS)" ECO_START=$(ECO_START) PATCH_TCL=$(PATCH)/patch.tcl $(LAYOUT) flow/csb_bcast.eco.tcl 2>&1 | tee $(LOGS)/eco.log
-$(BUILD)/pin_order.txt: $(ECO_START)/pin_order.txt
-	cp $< $@
+	cp $(ECO_START)/pin_order.txt $(BUILD)/pin_order.txt
 
 eco: $(BUILD)/final.odb
 
@@ -248,6 +247,10 @@ build/%/final.gds: FORCE
 
 build/%_slow.lib build/%_fast.lib build/%_typical.lib build/%.lef: FORCE
 	$(MAKE) LEVEL=$(word 1,$(subst /, ,$*)) abstract
+
+# The partitions' hand-off views are written by their own hand-off, ahead of
+# the top's, which only reads them.
+build/handoff/%.lib build/handoff/%.lef: ;
 
 .PRECIOUS: $(PARTITION_VIEWS) $(PARTITION_GDS)
 
