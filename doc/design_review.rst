@@ -4,7 +4,8 @@ Mallet-CSB design review
 The plan was reviewed before design work by people who had no part in it. They
 had only the requirements and the plan, worked concrete cases through it step
 by step, and reported only the faults that they could show with a failing case.
-A second reading added five cases (S1 to S5), and the first workload run one more (W1). Each finding led to the fix
+A second reading added five cases (S1 to S5), and the first workload run one more (W1).
+The change review of refresh pacing, after release 1.0, added the P rows. Each finding led to the fix
 shown, which *Mallet-CSB design plan* now states as a rule of the design, and
 the testbench run or check named with it covers it. Smaller findings went into
 the plan directly: the threshold select moved to the add stage, the first
@@ -155,3 +156,147 @@ spans the 64 groups of one mirror macro.
      - A channel sends its oldest entry whose lane holds a credit, in order
        within each lane (7.984 events per cycle).
      - ``workload``
+   * - P1
+     - One refresh count over all flits starves mirror macros
+     - With one count of flits since the last refresh and a gap of 3, a
+       refresh is allowed in every fourth flit. Every fourth flit is a slot of
+       the same macro, so the groups of the other three banks are never
+       refreshed. At a gap of 1 two macros are never refreshed.
+     - high
+     - Each mirror macro counts its own slots since its own last refresh
+       read, and a refresh read clears only that count.
+     - ``scanner`` (each macro's spacing at gaps 1 and 255), the slot check
+       of every run
+   * - P2
+     - Refresh records come in bursts
+     - With a gap of 1 on an idle switch, the four macros count from the same
+       slot, send refresh records in four consecutive flits and then four
+       flits with no record. A pipe that plans for one table write in every
+       second flit gets four writes in four cycles.
+     - medium
+     - The interface bounds refresh records at four in any
+       4 x (``REFRESH_GAP`` + 1) consecutive flits and states that the four
+       can be consecutive, and the pipes budget for a burst of four.
+     - ``scanner`` (bursts of four at a gap of 1)
+   * - P3
+     - Empty flits contradict the interface and the testbench
+     - With a gap of 1 and nothing pending, every other slot of a macro
+       carries no record while refresh is enabled. The interface said that
+       such a flit is sent only with refresh disabled, and the testbench
+       failed every empty flit while refresh was enabled.
+     - medium
+     - The interface allows a flit with no record in a slot whose refresh is
+       disabled or held back by the gap. The testbench follows the count of
+       each macro and fails an empty flit only in a slot that may refresh,
+       and a refresh record only in one that may not.
+     - the slot check of every run, ``registers``, ``scanner``
+   * - P4
+     - An ECO by whole fan-in cones, in a flow that lays every level out
+       again
+     - A new synthesis names its cells afresh, and the cones of the scanner's
+       pending bits and pointers hold most of the scanner, so copying the
+       changed registers' cones replaces the scanner. A flow that runs every
+       stage from synthesis lays out the bank and the top again, although
+       only the broadcaster changed.
+     - high
+     - The bank's and the top's layouts are taken from release 1.0 as built
+       from its commit. The broadcaster's patch adds only the new registers
+       and their logic, gates the refresh read where the scanner decides it
+       and patches the read data and status of 0x2004 at their registers.
+     - ``[frozen]`` and ``equiv`` in the broadcaster's sign-off (run 9)
+   * - P5
+     - Hold after the ECO
+     - New flip-flops on clock leaves next to released ones, and rerouted
+       nets, can take a released path under the hold margin, and a repair of
+       the whole design pads and resizes paths that met it.
+     - medium
+     - Released cells stay dont-touch, and hold repair pads only the ends
+       under 6 ps. The sign-off reads +4.4 ps at FF against +4.3 ps in
+       release 1.0, on the same port path of the ring input.
+     - sign-off timing of the broadcaster and flat timing (run 9)
+
+Surviving mutants of release 1.0
+--------------------------------
+
+The mutants check of release 1.0 left nine mutants that no testbench run told
+from the design. Five of them now fail a run. Four change no output of the
+block, and ``tests/surviving_mutants_equivalent.py`` proves them equivalent to the
+design. Mutants 96 and 107 of the broadcaster are numbered 97 and 108 in the
+draw after the refresh pacing change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 40 14
+
+   * - Mutant
+     - Change
+     - Sequence or proof
+     - Run
+   * - csb_bcast 94
+     - Station 5 loads the access read data into its result in every cycle
+       but the one that ends an access.
+     - Reads of ``CONTROL``, each crossed by a core reset 52 to 66 cycles
+       after the send, at four phases of ``ring_clk`` against ``clk``. A read
+       that ends in error must carry data 0, and the mutant returns the data
+       of the read before.
+     - ``core_reset``
+   * - csb_bcast 96
+     - Station 5 inverts its capture, so a result taken just before a core
+       reset survives it.
+     - The same reads. A reset within 58 cycles of the send comes before the
+       ring side takes the result (61 cycles at the earliest phase), so the
+       read must end in error.
+     - ``core_reset``
+   * - csb_bcast 107
+     - Station 5 takes the error bit of the result in every ring cycle.
+     - The same reads. A reset just after the ring side has taken a good
+       result turns it into an error that carries the read data.
+     - ``core_reset``
+   * - mallet_csb 13
+     - The reset sweep of bank 2 visits its words as 8, 1, 10, 3 and so on,
+       and still clears all 128.
+     - Every reset sweep must write the words of each macro in rising
+       address order.
+     - every run
+   * - mallet_csb 27
+     - The mirror macro of bank 3 in the broadcaster is written on the
+       falling edge of ``clk``.
+     - Every macro write must carry the time of the last rising edge of
+       ``clk``.
+     - every run
+   * - csb_bank 99
+     - The station of bank 0 captures in every idle cycle, without waiting
+       for the request.
+     - Proof that the station drives the ring and ``access_valid`` as the
+       design does, and the same access fields while ``access_valid`` is high,
+       that the design holds the fields until ``access_done``, and that the
+       bank registers read them only then.
+     - proof
+   * - csb_bank 107
+     - The station of bank 0 loads its write data register in every cycle.
+     - As for csb_bank 99.
+     - proof
+   * - mallet_csb 29
+     - The enqueue channel of pipe 3 to bank 1 marks the lane of entry 0
+       instead of entry 2 as waiting. Entry 0 is valid whenever entry 2 is,
+       and a bypass needs an open lane, which no waiting entry can have.
+     - Proof on ``csb_top_channel`` alone.
+     - proof
+   * - mallet_csb 100
+     - The registers of bank 3 load the profile register number in every
+       cycle but the one of a profile write.
+     - Proof that the registers write the same profile values for every
+       access that the station can present, with the proof that the station
+       holds the fields and ``access_valid`` until ``access_done``.
+     - proof
+
+The station proofs assume 4 or 5 rising edges of ``clk`` between two of
+``ring_clk``, as 941 ps and 4.0 ns give. With free clocks they fail for both
+csb_bank mutants, on runs in which ring resets follow each other within a few
+cycles of a fast ``ring_clk``. The equivalence checker ended these station
+and register proofs after 15 minutes without a relation between the
+registers, so they run in Yosys and ABC (signal correspondence, then
+reachability) from a start of zeros. The channel proof runs in the
+equivalence checker. The script also takes two mutants that are not
+equivalent, ``capture_inverted`` and ``lane_waiting_entry0_reads_entry2``,
+and fails on each.

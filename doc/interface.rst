@@ -178,8 +178,9 @@ ends the list, so the receiver reads records until the mask is 0 or fewer than
 
 An update record carries the levels of the queues of its group that changed
 since the group was last sent. A refresh record has the mask 0xFFFF and carries
-all 16 levels of its group. A flit with no record (mask 0) is sent only when
-refresh is disabled and nothing is pending. It has the kind bit set.
+all 16 levels of its group. A flit with no record (mask 0) is sent in a slot
+whose bank has nothing pending and whose refresh is disabled or held back by
+``REFRESH_GAP`` (section "Refresh"). It has the kind bit set.
 
 CRC
 ^^^
@@ -195,7 +196,54 @@ Staleness
 A level change reaches all four update outputs within 320 cycles of the counter
 write that made it, while the bank's change rate stays within the broadcaster's
 ceiling of 0.75 changes per cycle. Above the ceiling the bank's lanes stall and
-the event links stall through their credits, and no change is lost.
+the event links stall through their credits, and no change is lost. The bound
+holds for every value of ``CONTROL`` and ``REFRESH_GAP``.
+
+Refresh
+^^^^^^^
+
+Flits serve the four banks in turn. The flit with sequence number s is a slot
+of bank (s + 1) mod 4, and a record in it is always of a group of that bank.
+The slot is decided 12 cycles before its flit reaches the update outputs, one
+slot in each cycle. A slot carries an update record when a group of its bank
+holds level changes not yet sent, except that a group sent in the bank's
+previous slot waits one slot more. Otherwise it carries a refresh record of the
+bank's next group in order, which walks the 64 groups of the bank round and
+round, or no record.
+
+Refresh is paced for each bank by ``REFRESH_GAP`` (G below). After a slot of
+bank b that carries a refresh record, the next G slots of bank b carry no
+refresh record. These slots carry an update record where one is pending,
+exactly as with G = 0, so update records keep their priority. A slot with
+nothing pending carries a refresh record when refresh is enabled
+(``CONTROL[0]`` = 1) and the bank's last refresh record came G + 1 or more of
+its slots earlier, and no record otherwise. With G = 0 every slot with nothing
+pending carries a refresh record, as in release 1.0. A core reset sets G to 0
+and counts every bank as refreshed in the slot before its first.
+
+While G keeps one value, a pipe sees the following:
+
+* Each bank's slots carry at most one refresh record in any G + 1 of them, so
+  at most four of any 4 x (G + 1) consecutive flits carry a refresh record.
+  The four can be consecutive. After a core reset, for example, the four banks
+  count from the same turn of slots, and while nothing is pending they refresh
+  in four consecutive flits out of every 4 x (G + 1).
+* With no level change pending, each bank refreshes in every (G + 1)-th of its
+  slots, and the refresh records of one group leave 256 x (G + 1) cycles apart.
+  From any moment, every group is read for a refresh within 256 x (G + 1)
+  cycles and reaches the update outputs after the path from its slot.
+  A table entry that a lost flit left wrong is put right within 256 x (G + 1)
+  cycles of that flit, which is 65,536 cycles at G = 255.
+
+Across a write of G, the spacing between two refresh records of one bank
+follows the value in force at the slot of the second.
+
+A write of ``CONTROL`` or ``REFRESH_GAP`` that station 5 executes in cycle t
+acts on the slots decided from cycle t + 1. The slot decided in cycle t,
+whichever bank it serves, still uses the old value. Each bank compares its
+count with the value in force at each of its slots, so a new G takes effect
+from the next slot of every bank, and a lower G can allow a refresh record at
+once.
 
 Register ring
 -------------
@@ -291,14 +339,21 @@ unmapped.
 Station 5 registers (``csb_bcast``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-=========== ============= ====== ======= ============================================
-Address     Name          Access Reset   Contents
-=========== ============= ====== ======= ============================================
-0x2000      ``CONTROL``   RW     0x1     [0] refresh enable
-0x2001      ``STATUS``    RO     0       [0] reset sweep done
-0x2002      ``CHANGES``   RO     0       level changes received, 32 bits, wraps
-0x2003      ``FLITS``     RO     0       flits sent, 32 bits, wraps
-=========== ============= ====== ======= ============================================
+=========== =============== ====== ======= ============================================
+Address     Name            Access Reset   Contents
+=========== =============== ====== ======= ============================================
+0x2000      ``CONTROL``     RW     0x1     [0] refresh enable
+0x2001      ``STATUS``      RO     0       [0] reset sweep done
+0x2002      ``CHANGES``     RO     0       level changes received, 32 bits, wraps
+0x2003      ``FLITS``       RO     0       flits sent, 32 bits, wraps
+0x2004      ``REFRESH_GAP`` RW     0       [7:0] slots of a bank without refresh after
+                                           each of its refresh records
+=========== =============== ====== ======= ============================================
+
+A write of ``REFRESH_GAP`` with any of bits [31:8] set, a value above 255,
+completes with status 2 and changes nothing. A read returns the value in bits
+[7:0] and zeros above. Section "Refresh" gives the use of both refresh
+registers.
 
 Resets
 ------
@@ -346,29 +401,29 @@ In the table, s is the source, 0 to 3 for the enqueues of pipe s and 4 for
 the dequeues of the bank's own pipe. The parameter ``PROFILES`` (4 to 16) sets
 the number of threshold profiles.
 
-=========================== ====== ====== ==================================================
-Port                        Dir    Width  Description
-=========================== ====== ====== ==================================================
-``clk``, ``rst_n``          in     1      core clock and reset
-``ring_clk``, ``ring_rst_n`` in    1      ring clock and reset
-``bank_id``                 in     2      bank number, tied in the top
-``in<s>_valid``             in     1      event valid
-``in<s>_queue``             in     10     queue within the bank
-``in<s>_delta``             in     12     signed depth change
-``in<s>_credit``            out    4      one pulse for each entry freed in lane queue m
-``chg_valid``               out    1      level change valid
-``chg_queue``               out    10     queue within the bank
-``chg_level``               out    3      new level
-``chg_credit``              in     1      one pulse for each change credit returned
-``ready``                   out    1      reset sweep done
-``ring_in_valid``           in     1      ring word valid
-``ring_in_data``            in     64     ring word
-``ring_out_valid``          out    1      ring word valid
-``ring_out_data``           out    64     ring word
-``scan_en``                 in     1      scan shift enable
-``scan_in``                 in     14     chains 0 to 12 core, chain 13 ring
-``scan_out``                out    14     as ``scan_in``
-=========================== ====== ====== ==================================================
+============================= ====== ====== ==================================================
+Port                          Dir    Width  Description
+============================= ====== ====== ==================================================
+``clk``, ``rst_n``            in     1      core clock and reset
+``ring_clk``, ``ring_rst_n``  in     1      ring clock and reset
+``bank_id``                   in     2      bank number, tied in the top
+``in<s>_valid``               in     1      event valid
+``in<s>_queue``               in     10     queue within the bank
+``in<s>_delta``               in     12     signed depth change
+``in<s>_credit``              out    4      one pulse for each entry freed in lane queue m
+``chg_valid``                 out    1      level change valid
+``chg_queue``                 out    10     queue within the bank
+``chg_level``                 out    3      new level
+``chg_credit``                in     1      one pulse for each change credit returned
+``ready``                     out    1      reset sweep done
+``ring_in_valid``             in     1      ring word valid
+``ring_in_data``              in     64     ring word
+``ring_out_valid``            out    1      ring word valid
+``ring_out_data``             out    64     ring word
+``scan_en``                   in     1      scan shift enable
+``scan_in``                   in     14     chains 0 to 12 core, chain 13 ring
+``scan_out``                  out    14     as ``scan_in``
+============================= ====== ====== ==================================================
 
 Each source has one queue of 4 entries for each lane, and the lane of an event
 is bits [1:0] of its queue number. The top holds 4 credits for each source and
@@ -381,26 +436,26 @@ a credit.
 
 In the table, b is the bank, 0 to 3.
 
-=========================== ====== ====== ==================================================
-Port                        Dir    Width  Description
-=========================== ====== ====== ==================================================
-``clk``, ``rst_n``          in     1      core clock and reset
-``ring_clk``, ``ring_rst_n`` in    1      ring clock and reset
-``chg<b>_valid``            in     1      level change valid
-``chg<b>_queue``            in     10     queue within bank b
-``chg<b>_level``            in     3      new level
-``chg<b>_credit``           out    1      one pulse for each change entry freed
-``flit_valid``              out    1      update flit valid
-``flit_data``               out    128    update flit
-``ready``                   out    1      reset sweep done
-``ring_in_valid``           in     1      ring word valid
-``ring_in_data``            in     64     ring word
-``ring_out_valid``          out    1      ring word valid
-``ring_out_data``           out    64     ring word
-``scan_en``                 in     1      scan shift enable
-``scan_in``                 in     8      chains 0 to 6 core, chain 7 ring
-``scan_out``                out    8      as ``scan_in``
-=========================== ====== ====== ==================================================
+============================= ====== ====== ==================================================
+Port                          Dir    Width  Description
+============================= ====== ====== ==================================================
+``clk``, ``rst_n``            in     1      core clock and reset
+``ring_clk``, ``ring_rst_n``  in     1      ring clock and reset
+``chg<b>_valid``              in     1      level change valid
+``chg<b>_queue``              in     10     queue within bank b
+``chg<b>_level``              in     3      new level
+``chg<b>_credit``             out    1      one pulse for each change entry freed
+``flit_valid``                out    1      update flit valid
+``flit_data``                 out    128    update flit
+``ready``                     out    1      reset sweep done
+``ring_in_valid``             in     1      ring word valid
+``ring_in_data``              in     64     ring word
+``ring_out_valid``            out    1      ring word valid
+``ring_out_data``             out    64     ring word
+``scan_en``                   in     1      scan shift enable
+``scan_in``                   in     8      chains 0 to 6 core, chain 7 ring
+``scan_out``                  out    8      as ``scan_in``
+============================= ====== ====== ==================================================
 
 Each bank input has an 8-entry change buffer.
 

@@ -20,6 +20,7 @@ SLOT_PERIOD = BANKS
 CHANGE_CEILING = Fraction(SLOT_PERIOD - 1, SLOT_PERIOD)
 STALENESS_SLOTS = GROUPS_PER_MACRO
 STALENESS_CYCLES = STALENESS_SLOTS * SLOT_PERIOD
+REFRESH_GAP_MAX = 255
 
 KIND_UPDATE = 0
 KIND_REFRESH = 1
@@ -232,6 +233,8 @@ class Broadcaster:
         self.written_since_read = [0] * BANKS
         self.inputs = [deque() for _ in range(BANKS)]
         self.refresh_enable = True
+        self.refresh_gap = 0
+        self.refresh_count = [0] * BANKS
         self.cycle = 0
         self.sequence = 0
         self.changes = 0
@@ -279,13 +282,16 @@ class Broadcaster:
                 self.pick_pointer[bank] = (group + 1) % GROUPS_PER_MACRO
                 self.last_read[bank] = (group, flags_read)
                 self.written_since_read[bank] = 0
+                self.count_slot(bank)
                 record = Record(bank << 6 | group, flags_read, self.group_levels(bank, group, flags_read))
                 return KIND_UPDATE, record
 
-        # refresh in an idle slot
-        if not self.refresh_enable:
+        # refresh in an idle slot, paced by the count of this macro
+        if not self.refresh_enable or self.refresh_count[bank] < self.refresh_gap:
             self.last_read[bank] = None
+            self.count_slot(bank)
             return KIND_REFRESH, None
+        self.refresh_count[bank] = 0
         group = self.refresh_pointer[bank]
         if group == excluded:
             group = (group + 1) % GROUPS_PER_MACRO
@@ -293,6 +299,9 @@ class Broadcaster:
         self.last_read[bank] = (group, self.flags[bank][group])
         self.written_since_read[bank] = 0
         return KIND_REFRESH, Record(bank << 6 | group, FULL_MASK, self.group_levels(bank, group, FULL_MASK))
+
+    def count_slot(self, bank):
+        self.refresh_count[bank] = min(self.refresh_count[bank] + 1, REFRESH_GAP_MAX)
 
     def step(self):
         self.writes = []
@@ -310,10 +319,18 @@ class Broadcaster:
         return flit
 
     def access(self, write, address, data):
+        # an access between two steps stands for one executed in the cycle of the earlier step, whose slot
+        # kept the old value, so the write acts from the next step
         if address == 0x2000:
             if write:
                 self.refresh_enable = bool(data & 1)
             return DONE, int(self.refresh_enable)
+        if address == 0x2004:
+            if write and data > REFRESH_GAP_MAX:
+                return ERROR, 0
+            if write:
+                self.refresh_gap = data
+            return DONE, self.refresh_gap
         if write:
             return ERROR, 0
         if address == 0x2001:

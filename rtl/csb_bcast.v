@@ -120,6 +120,7 @@ module csb_bcast (
 
     // scanner
     wire       refresh_enable;
+    wire [7:0] refresh_gap;
     wire       slot_valid;
     wire       slot_read;
     wire       slot_update;
@@ -129,6 +130,7 @@ module csb_bcast (
         .clk             (clk),
         .reset_n         (core_reset_n),
         .refresh_enable  (refresh_enable),
+        .refresh_gap     (refresh_gap),
         .running         (running),
         .sweep_write     (sweep_write),
         .sweep_address   (sweep_address),
@@ -211,19 +213,20 @@ module csb_bcast (
     );
 
     csb_bcast_registers u_registers (
-        .clk            (clk),
-        .reset_n        (core_reset_n),
-        .running        (running),
-        .change_credit  (change_credit),
-        .flit_valid     (flit_valid),
-        .access_valid   (access_valid),
-        .access_write   (access_write),
-        .access_address (access_address),
-        .access_wdata   (access_wdata),
-        .access_done    (access_done),
-        .access_error   (access_error),
-        .access_rdata   (access_rdata),
-        .refresh_enable (refresh_enable)
+        .clk              (clk),
+        .reset_n          (core_reset_n),
+        .running          (running),
+        .change_credit    (change_credit),
+        .flit_valid       (flit_valid),
+        .access_valid     (access_valid),
+        .access_write     (access_write),
+        .access_address   (access_address),
+        .access_wdata     (access_wdata),
+        .access_done      (access_done),
+        .access_error     (access_error),
+        .access_rdata     (access_rdata),
+        .refresh_enable   (refresh_enable),
+        .refresh_gap_next (refresh_gap)
     );
 
     // scan chains are stitched after placement

@@ -7,19 +7,19 @@ module csb_bcast_registers (
     input  wire        access_valid,
     input  wire        access_write,
     input  wire [15:0] access_address,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] access_wdata,
-    /* verilator lint_on UNUSEDSIGNAL */
     output reg         access_done,
     output reg         access_error,
     output reg  [31:0] access_rdata,
-    output reg         refresh_enable
+    output reg         refresh_enable,
+    output wire [7:0]  refresh_gap_next
 );
 
     localparam [15:0] CONTROL = 16'h2000;
     localparam [15:0] STATUS  = 16'h2001;
     localparam [15:0] CHANGES = 16'h2002;
     localparam [15:0] FLITS   = 16'h2003;
+    localparam [15:0] REFRESH_GAP = 16'h2004;
 
     // change and flit counters
     // each is split into halves joined by a registered carry, so the upper half lags the lower one by a cycle
@@ -60,6 +60,22 @@ module csb_bcast_registers (
     reg        result_error;
     reg [31:0] result_value;
 
+    // refresh gap
+    // the scanner takes the value being written in the same cycle, so a write counts from the next decision
+    reg  [7:0] refresh_gap;
+    wire       gap_out_of_range = access_wdata[31:8] != 24'd0;
+    wire       gap_write = start && access_write && access_address == REFRESH_GAP && !gap_out_of_range;
+
+    assign refresh_gap_next = gap_write ? access_wdata[7:0] : refresh_gap;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            refresh_gap <= 8'd0;
+        end else begin
+            refresh_gap <= refresh_gap_next;
+        end
+    end
+
     always @(*) begin
         result_error = 1'b0;
         result_value = 32'd0;
@@ -78,6 +94,10 @@ module csb_bcast_registers (
             FLITS: begin
                 result_error = access_write;
                 result_value = {flit_high, flit_low};
+            end
+            REFRESH_GAP: begin
+                result_error = access_write && gap_out_of_range;
+                result_value = {24'd0, refresh_gap};
             end
             default: begin
                 result_error = 1'b1;

@@ -2,6 +2,7 @@ module csb_bcast_scanner (
     input  wire        clk,
     input  wire        reset_n,
     input  wire        refresh_enable,
+    input  wire [7:0]  refresh_gap,
     output reg         running,
     output wire        sweep_write,
     output reg  [5:0]  sweep_address,
@@ -22,6 +23,8 @@ module csb_bcast_scanner (
     reg [255:0] pending;
     reg [23:0]  pick_pointer;
     reg [23:0]  refresh_pointer;
+    reg [31:0]  refresh_count;
+    reg [3:0]   refresh_allowed;
 
     reg [63:0]  snapshot_all;
     reg [63:0]  snapshot_ahead;
@@ -123,9 +126,10 @@ module csb_bcast_scanner (
     wire [5:0] refresh_next = refresh_pointer[6*target +: 6];
     wire       refresh_skip = clear_due[target] && clear_address[6*target +: 6] == refresh_next;
     wire [5:0] refresh_group = refresh_next + {5'd0, refresh_skip};
-    wire       refresh_read = !pick_found && refresh_enable;
+    wire       refresh_permit = refresh_enable && refresh_allowed[target];
+    wire       refresh_read = !pick_found && refresh_permit;
 
-    assign command_read = pick_found || refresh_enable;
+    assign command_read = pick_found || refresh_permit;
     assign command_address = pick_found ? pick_group : refresh_group;
 
     // round-robin pointers
@@ -145,6 +149,26 @@ module csb_bcast_scanner (
                 end
                 if (decide[macro] && refresh_read) begin
                     refresh_pointer[6*macro +: 6] <= refresh_group + 6'd1;
+                end
+            end
+        end
+    end
+
+    // refresh pacing
+    // each macro counts its own slots since its last refresh read, saturating at 255. the allowed bit is
+    // registered from the count and the gap that the registers will hold next, so a decision uses the
+    // gap as written up to the cycle before it, and no compare sits on the decision path.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            refresh_count <= 32'd0;
+            refresh_allowed <= 4'b1111;
+        end else begin
+            for (macro = 0; macro < 4; macro = macro + 1) begin
+                refresh_allowed[macro] <= refresh_count[8*macro +: 8] >= refresh_gap;
+                if (decide[macro] && refresh_read) begin
+                    refresh_count[8*macro +: 8] <= 8'd0;
+                end else if (decide[macro] && refresh_count[8*macro +: 8] != 8'd255) begin
+                    refresh_count[8*macro +: 8] <= refresh_count[8*macro +: 8] + 8'd1;
                 end
             end
         end

@@ -214,6 +214,14 @@ module csb_tb;
     longint backlog_edge [$];
     bit  swept [64][128];
 
+    // every macro is written on a rising edge of clk
+    // The macro models stamp whole nanoseconds, so a write on the falling edge shows only in cycles whose
+    // two edges round apart, about every other cycle.
+    longint rise_time = 0;
+
+    always @(posedge clk)
+        rise_time = $time;
+
     // measurement window
     bit     window_open = 1'b0;
     longint window_events = 0;
@@ -237,9 +245,21 @@ module csb_tb;
     longint empty_flits = 0;
     longint refresh_flits = 0;
     longint update_flits = 0;
-    int     slot_macro = -1;
     int     refresh_next [4] = '{default: 0};
     int     slot_update [4] = '{default: -1};
+
+    // refresh pacing, with the gap bounded by the ring writes that may have acted
+    int     refresh_count [4] = '{default: 0};
+    int     refresh_interval [4] = '{default: 0};
+    longint refresh_last [4] = '{default: 0};
+    int     gap_value = 0;
+    int     gap_low = 0;
+    int     gap_high = 0;
+    bit     gap_known = 1'b1;
+    int     gap_writes = 0;
+    longint gap_settle = 0;
+    bit     kind_log_on = 1'b0;
+    int     kind_log [$];
 
     // ring master
     ring_request_t requests [$];
@@ -377,11 +397,15 @@ module csb_tb;
         end
         changes_since_reset = 0;
         flits_since_reset = 0;
-        slot_macro = -1;
         refresh_next = '{default: 0};
         slot_update = '{default: -1};
         refresh_mode = 1;
         refresh_settle = 0;
+        refresh_count = '{default: 0};
+        gap_value = 0;
+        gap_low = 0;
+        gap_high = gap_writes == 0 ? 0 : REFRESH_GAP_MAX;
+        gap_known = gap_writes == 0;
         core_generation++;
     endfunction
 
@@ -455,9 +479,16 @@ module csb_tb;
         if (w.macro < 0 || w.macro >= 64 || w.address < 0 || w.address >= 128)
             return;
         macro_words[w.macro] = w.words;
-        if ((w.data & w.mask) == '0 && (w.words == 64 ? w.mask == '1 : (w.mask[25:0] == '1 && w.mask[57:32] == '1)))
+        if ((w.data & w.mask) == '0 && (w.words == 64 ? w.mask == '1 : (w.mask[25:0] == '1 && w.mask[57:32] == '1))) begin
+            // the sweep runs up from address 0 once the reset has ended
+            for (int a = 0; a < w.address && !in_reset; a++)
+                if (!swept[w.macro][a]) begin
+                    fail($sformatf("reset sweep wrote address %0d of macro %0d before address %0d",
+                                   w.address, w.macro, a));
+                    break;
+                end
             swept[w.macro][w.address] = 1'b1;
-        else if (swept[w.macro][w.address] && (w.data & w.mask) != '0)
+        end else if (swept[w.macro][w.address] && (w.data & w.mask) != '0)
             fail($sformatf("macro %0d address %0d written with %h after its reset sweep",
                            w.macro, w.address, w.data & w.mask));
     endfunction
@@ -779,6 +810,9 @@ module csb_tb;
             w = csb_mem_pkg::writes.pop_front();
             if (!started)
                 continue;
+            if (w.stamp != rise_time)
+                fail($sformatf("macro %0d written at %0d ns, the last rising edge of clk was at %0d ns",
+                               w.macro, w.stamp, rise_time));
             if (sweep_window) begin
                 note_sweep_write(w);
             end else if (w.words == 128) begin
@@ -960,11 +994,8 @@ module csb_tb;
             fail($sformatf("update flit %h holds no record", flit));
         if (kind && records != 0 && first_mask != 16'hFFFF)
             fail($sformatf("refresh flit %h has mask %h", flit, first_mask));
-        if (kind && records == 0) begin
+        if (kind && records == 0)
             empty_flits++;
-            if (refresh_mode == 1 && cycle > refresh_settle)
-                fail("empty flit while refresh is enabled");
-        end
         if (kind && records != 0) begin
             refresh_flits++;
             if (refresh_mode == 0 && cycle > refresh_settle)
@@ -972,23 +1003,42 @@ module csb_tb;
         end
         if (!kind)
             update_flits++;
-        follow_slots(records != 0, kind, first_group);
+        if (kind_log_on)
+            kind_log.push_back(records == 0 ? 0 : (kind ? 2 : 1));
+        follow_slots(records != 0, kind, first_group, (int'(flit[127:120]) + 1) % 4);
+    endfunction
+
+    // a macro refreshes only once its count of slots since its last refresh has reached the gap, and then in
+    // its first slot with nothing pending
+    function automatic void pace_slot(input int macro, input bit has_record, input bit kind);
+        bit checked;
+        if (gap_writes == 0 && cycle > gap_settle) begin
+            gap_low = gap_value;
+            gap_high = gap_value;
+        end
+        checked = gap_known && refresh_mode == 1 && cycle > refresh_settle;
+        if (checked && has_record && kind && refresh_count[macro] < gap_low)
+            fail($sformatf("refresh of macro %0d in its slot %0d after the last, with a gap of %0d",
+                           macro, refresh_count[macro] + 1, gap_low));
+        if (checked && !has_record && refresh_count[macro] >= gap_high)
+            fail($sformatf("empty flit in slot %0d of macro %0d after its last refresh, with a gap of %0d",
+                           refresh_count[macro] + 1, macro, gap_high));
+        if (has_record && kind) begin
+            refresh_interval[macro] = refresh_count[macro] + 1;
+            refresh_last[macro] = cycle;
+            refresh_count[macro] = 0;
+        end else if (refresh_count[macro] < REFRESH_GAP_MAX) begin
+            refresh_count[macro]++;
+        end
     endfunction
 
     // slots rotate over the four mirror macros, and each macro walks its refresh groups in order
-    function automatic void follow_slots(input bit has_record, input bit kind, input logic [7:0] group);
-        int macro;
+    function automatic void follow_slots(input bit has_record, input bit kind, input logic [7:0] group, input int macro);
         int index;
-        macro = slot_macro < 0 ? -1 : (slot_macro + 1) % 4;
         index = int'(group[5:0]);
-        if (has_record) begin
-            if (macro >= 0 && int'(group[7:6]) != macro)
-                fail($sformatf("record of group %0d in a slot of macro %0d", group, macro));
-            macro = int'(group[7:6]);
-        end
-        slot_macro = macro;
-        if (macro < 0)
-            return;
+        if (has_record && int'(group[7:6]) != macro)
+            fail($sformatf("record of group %0d in a slot of macro %0d", group, macro));
+        pace_slot(macro, has_record, kind);
 
         // the group cleared on the slot edge is skipped
         if (has_record && kind) begin
@@ -1371,6 +1421,18 @@ module csb_tb;
                 refresh_saved = refresh_mode;
             refresh_mode = 2;
         end
+        if (gap_write(r)) begin
+            gap_writes++;
+            if (r.data < gap_low)
+                gap_low = r.data;
+            if (r.data > gap_high)
+                gap_high = r.data;
+        end
+    endfunction
+
+    // a write above 255 must change nothing, so it does not widen the gap
+    function automatic bit gap_write(input ring_request_t r);
+        return r.station == 5 && r.write && r.address == REG_REFRESH_GAP && r.data >= 0 && r.data <= REFRESH_GAP_MAX;
     endfunction
 
     function automatic void ring_on_done(input int index);
@@ -1448,6 +1510,21 @@ module csb_tb;
                 refresh_mode = refresh_saved;
             end
         end
+        if (r.station == 5 && r.address == REG_REFRESH_GAP) begin
+            if (gap_write(r))
+                gap_writes--;
+            if (r.status == STATUS_DONE && r.core_generation == core_generation) begin
+                gap_value = r.write ? r.data : r.rdata & 'hFF;
+                gap_known = 1'b1;
+                if (gap_value < gap_low)
+                    gap_low = gap_value;
+                if (gap_value > gap_high)
+                    gap_high = gap_value;
+            end else if (r.status == STATUS_DONE) begin
+                gap_known = 1'b0;
+            end
+            gap_settle = cycle + 64;
+        end
     endfunction
 
     function automatic void ring_on_lost(input int index);
@@ -1458,6 +1535,12 @@ module csb_tb;
             queue = (r.station - 1) * 1024 + r.address;
             queue_access[queue]--;
             queue_access_lost[queue] = 1'b1;
+        end
+
+        // a lost write may have acted, so the gap is unknown until it is read
+        if (gap_write(r)) begin
+            gap_writes--;
+            gap_known = 1'b0;
         end
     endfunction
 
@@ -2268,7 +2351,9 @@ module csb_tb;
             load_profile(4'hF, 0, realistic_profile());
             wait_requantize(4'hF);
             traffic(4'hF, 0, 1024, 24);
-            wait_cycles(600);
+            wait_cycles(300);
+            ring_write(5, REG_REFRESH_GAP, 9);
+            wait_cycles(300);
 
             // long core reset with ring accesses inside it
             reset_from = cycle + 2;
@@ -2304,15 +2389,26 @@ module csb_tb;
                                    link_name(l), first_accept[l], ready_rise[l]));
             ring_check(3, 40, 0, 'hF << 22);
             ring_check(2, REG_THRESHOLD, THRESHOLD_RESET, 'h3FFFF);
+            ring_check(5, REG_REFRESH_GAP, 0);
             wait_cycles(200);
             load_profile(4'hF, 0, realistic_profile());
+            ring_write(5, REG_REFRESH_GAP, 5);
             wait_cycles(600);
 
-            // one cycle reset pulse in mid traffic
-            core_reset(1);
+            // one cycle reset pulse in mid traffic, with a refresh gap write in the first ring cycle after it
+            reset_from = cycle + 2;
+            reset_until = reset_from + 1;
+            core_release_ns = (2.0 * reset_until - 1.0) * half_period_ps / 1000.0;
+            timed = ring_submit(5, 1'b1, REG_REFRESH_GAP, 6, -1, TIMING_CORE_RELEASE);
+            while (cycle < reset_until)
+                @(tick);
             wait_ready();
+            ring_wait(timed);
+            expect_status(timed, STATUS_ERROR);
+            ring_check(5, REG_REFRESH_GAP, 0);
             load_profile(4'hF, 0, realistic_profile());
             wait_cycles(400);
+            read_across_core_reset();
             finish_checks();
         endtask
 
@@ -2390,6 +2486,19 @@ module csb_tb;
             ring_check(0, REG_ID, BLOCK_ID);
             ring_check(5, REG_CONTROL, 1, 1);
 
+            // refresh gap written in the first ring cycle after a ring reset
+            ring_write(5, REG_REFRESH_GAP, 3);
+            after = ring_submit(5, 1'b1, REG_REFRESH_GAP, 5, -1, TIMING_RING_RELEASE);
+            ring_reset(2);
+            ring_wait(after);
+            if (requests[after].status == STATUS_DONE)
+                ring_check(5, REG_REFRESH_GAP, 5);
+            else if (requests[after].status == STATUS_ERROR)
+                ring_check(5, REG_REFRESH_GAP, 3);
+            else
+                fail($sformatf("refresh gap write after a ring reset returned status %0d", requests[after].status));
+            ring_write(5, REG_REFRESH_GAP, 0);
+
             // ring reset inside a core reset, so the flush of every station waits for its core
             reset_from = cycle + 2;
             reset_until = reset_from + 400;
@@ -2414,6 +2523,7 @@ module csb_tb;
         endtask
 
         task automatic run_registers();
+            int above [5] = '{'h13C, 'h8011, 'h80_0042, 'h8000_0007, -1};
             int handles [$];
             int first;
             int second;
@@ -2458,7 +2568,7 @@ module csb_tb;
             handles.push_back(ring_submit(5, 1'b1, REG_CHANGES, 0));
             handles.push_back(ring_submit(5, 1'b1, REG_FLITS, 0));
             handles.push_back(ring_submit(5, 1'b0, 'h0000, 0));
-            handles.push_back(ring_submit(5, 1'b0, 'h2004, 0));
+            handles.push_back(ring_submit(5, 1'b0, 'h2005, 0));
             handles.push_back(ring_submit(5, 1'b0, 'h1000, 0));
             foreach (handles[k]) begin
                 ring_wait(handles[k]);
@@ -2562,6 +2672,23 @@ module csb_tb;
             ring_write(5, REG_CONTROL, 1);
             ring_check(5, REG_CONTROL, 1, 1);
 
+            // refresh gap, which a write above 255 leaves unchanged
+            ring_check(5, REG_REFRESH_GAP, 0);
+            ring_write(5, REG_REFRESH_GAP, 'h5A);
+            ring_check(5, REG_REFRESH_GAP, 'h5A);
+            ring_write(5, REG_REFRESH_GAP, REFRESH_GAP_MAX);
+            ring_check(5, REG_REFRESH_GAP, REFRESH_GAP_MAX);
+            ring_write(5, REG_REFRESH_GAP, 'hA5);
+            foreach (above[k]) begin
+                handle = ring_submit(5, 1'b1, REG_REFRESH_GAP, above[k]);
+                ring_wait(handle);
+                expect_status(handle, STATUS_ERROR);
+                ring_check(5, REG_REFRESH_GAP, 'hA5);
+            end
+            ring_check(5, REG_CONTROL, 1);
+            ring_write(5, REG_REFRESH_GAP, 0);
+            ring_check(5, REG_REFRESH_GAP, 0);
+
             // a second write on the heels of the first finds the station busy
             first = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * 2, 'h111);
             second = ring_submit(2, 1'b1, REG_THRESHOLD + 8 * 2 + 1, 'h222, first);
@@ -2634,6 +2761,87 @@ module csb_tb;
             finish_checks();
         endtask
 
+        // refresh pacing on an idle switch
+        task automatic pace_idle();
+            int     burst;
+            int     longest;
+            longint since;
+
+            // at a gap of 1 each macro refreshes in every other slot, the four macros in a row
+            ring_write(5, REG_REFRESH_GAP, 1);
+            wait_cycles(80);
+            kind_log.delete();
+            kind_log_on = 1'b1;
+            wait_cycles(64);
+            kind_log_on = 1'b0;
+            burst = 0;
+            longest = 0;
+            for (int k = 0; k < kind_log.size(); k++) begin
+                int refreshes;
+                burst = kind_log[k] == 2 ? burst + 1 : 0;
+                if (burst > longest)
+                    longest = burst;
+                if (k < 7)
+                    continue;
+                refreshes = 0;
+                for (int j = k - 7; j <= k; j++)
+                    if (kind_log[j] == 2)
+                        refreshes++;
+                if (refreshes != 4)
+                    fail($sformatf("%0d refresh records in 8 flits at a gap of 1 on an idle switch", refreshes));
+            end
+            if (kind_log.size() < 60 || longest != 4)
+                fail($sformatf("at most %0d refresh records in a row at a gap of 1, 4 expected", longest));
+            for (int b = 0; b < 4; b++)
+                if (refresh_interval[b] != 2)
+                    fail($sformatf("macro %0d refreshed %0d slots after its last at a gap of 1", b, refresh_interval[b]));
+
+            // the counts stop at 255 while refresh is off, so at a gap of 255 every macro refreshes as soon as
+            // refresh is on again, and then 256 of its slots later
+            ring_write(5, REG_CONTROL, 0);
+            ring_write(5, REG_REFRESH_GAP, REFRESH_GAP_MAX);
+            wait_cycles(4 * 260);
+            since = cycle;
+            ring_write(5, REG_CONTROL, 1);
+            wait_cycles(20);
+            for (int b = 0; b < 4; b++)
+                if (refresh_last[b] <= since)
+                    fail($sformatf("macro %0d did not refresh when refresh was enabled again", b));
+            since = cycle;
+            wait_cycles(4 * 256 + 4);
+            for (int b = 0; b < 4; b++)
+                if (refresh_last[b] <= since || refresh_interval[b] != 256)
+                    fail($sformatf("macro %0d refreshed %0d slots after its last at a gap of 255", b, refresh_interval[b]));
+            ring_write(5, REG_REFRESH_GAP, 0);
+        endtask
+
+        // level changes in about half the slots while the gap is raised and lowered
+        task automatic pace_traffic();
+            int     gaps [6] = '{3, 40, 2, 0, 12, 1};
+            longint base;
+            longint empty_before;
+            longint refresh_before;
+            base = cycle + 4;
+            for (int n = 0; n < 640; n++) begin
+                int queue;
+                queue = (n % 4) * 1024 + 16 * (n * 7 % 64) + n / 4 % 16;
+                send(n % 4, queue, 1, base + 4 * n);
+                send(4 + n % 4, queue, -1, base + 4 * n + 2);
+            end
+            foreach (gaps[k]) begin
+                empty_before = empty_flits;
+                refresh_before = refresh_flits;
+                ring_write(5, REG_REFRESH_GAP, gaps[k]);
+                wait_cycles(300);
+                if (gaps[k] <= 12 && refresh_flits == refresh_before)
+                    fail($sformatf("no refresh record under traffic at a gap of %0d", gaps[k]));
+                if (gaps[k] != 0 && empty_flits == empty_before)
+                    fail($sformatf("no empty flit under traffic at a gap of %0d", gaps[k]));
+            end
+            ring_write(5, REG_REFRESH_GAP, 0);
+            drain();
+        endtask
+
         task automatic run_scanner();
             int handle;
             longint empty_before;
@@ -2693,6 +2901,11 @@ module csb_tb;
             wait_cycles(100);
             if (refresh_flits == refresh_before)
                 fail("no refresh record after refresh was enabled again");
+
+            // refresh paced by REFRESH_GAP
+            settle(64);
+            pace_idle();
+            pace_traffic();
             finish_checks();
         endtask
 
@@ -2822,6 +3035,33 @@ module csb_tb;
             if (waited == 3000)
                 fail($sformatf("the stream did not lock to the scanner, %0d reads in order and %0d windows locked",
                                sequential_reads, lock_streak));
+
+            // the same aim at a refresh gap of 3 first, printed apart from the lines at gap 0 below
+            ring_write(5, REG_REFRESH_GAP, 3);
+            aim_armed = 1'b1;
+            for (waited = 0; aim_age < 0 && waited < 2000; waited++)
+                @(tick);
+            $display("FIGURE worst_case_staleness_gap3_cycles %0d", aim_age);
+            if (aim_age < 0 || aim_age > STALENESS_LIMIT || aim_pending != 63)
+                fail($sformatf("at a refresh gap of 3 the aimed change took %0d cycles, with %0d other groups pending",
+                               aim_age, aim_pending));
+            aim_index = -1;
+            aim_queue = -1;
+            aim_group = -1;
+            aim_history = -1;
+            aim_write = 0;
+            aim_mirror = 0;
+            aim_window = -1;
+            aim_changes_before = 0;
+            aim_ahead = 0;
+            aim_in_flight = 0;
+            aim_pending = -1;
+            aim_age = -1;
+            aim_flit = 0;
+            ring_write(5, REG_REFRESH_GAP, 0);
+            for (waited = 0; (sequential_reads < 64 || lock_streak < 64) && waited < 3000; waited++)
+                @(tick);
+
             aim_armed = 1'b1;
             for (waited = 0; aim_age < 0 && waited < 2000; waited++)
                 @(tick);
@@ -2887,6 +3127,51 @@ module csb_tb;
                 fail($sformatf("aimed change reached the update outputs after %0d cycles", aim_age));
             if (lock_misses != 0)
                 $display("%0d first writes of a window missed their group while the stream locked", lock_misses);
+        endtask
+
+        // sequences run inside other runs
+
+        // station 5 reads, each crossed by a core reset one cycle later than the one before, at four phases of
+        // ring_clk against clk
+        // A reset that starts within 58 cycles of the send reaches the station before its ring side takes the
+        // result, 61 cycles after the send at the earliest phase, so these reads must end in error.
+        task automatic read_across_core_reset();
+            int handle;
+            int status;
+            int rdata;
+            int period_ps;
+            drain();
+            ring_check(5, REG_CONTROL, 1, 1);
+            period_ps = 2 * half_period_ps;
+            for (int offset = 52; offset <= 66; offset++) begin
+                for (int phase = 0; phase < 4; phase++) begin
+                    do
+                        @(ring_tick);
+                    while (int'($realtime * 1000.0) % period_ps * 4 / period_ps != phase);
+                    handle = ring_submit(5, 1'b0, REG_CONTROL, 0);
+                    while (requests[handle].state == RING_QUEUED)
+                        @(tick);
+                    while (cycle < requests[handle].sent_cycle + offset - 2)
+                        @(tick);
+                    core_reset(24);
+                    ring_wait(handle);
+                    wait_ready();
+                    status = requests[handle].status;
+                    rdata = requests[handle].rdata;
+                    if (status == STATUS_ERROR && rdata != 0)
+                        fail($sformatf("read of CONTROL with a reset %0d cycles after it ended in error with data %h",
+                                       offset, rdata));
+                    else if (status == STATUS_DONE && rdata != 1)
+                        fail($sformatf("read of CONTROL with a reset %0d cycles after it returned %h", offset, rdata));
+                    else if (status != STATUS_ERROR && status != STATUS_DONE)
+                        fail($sformatf("read of CONTROL with a reset %0d cycles after it returned status %0d",
+                                       offset, status));
+                    if (offset <= 58 && status != STATUS_ERROR)
+                        fail($sformatf("read of CONTROL completed although a reset followed %0d cycles after it",
+                                       offset));
+                    wait_cycles(16);
+                end
+            end
         endtask
 
     endclass

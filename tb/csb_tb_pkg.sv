@@ -34,6 +34,8 @@ package csb_tb_pkg;
     localparam int REG_BCAST_STATUS = 'h2001;
     localparam int REG_CHANGES = 'h2002;
     localparam int REG_FLITS = 'h2003;
+    localparam int REG_REFRESH_GAP = 'h2004;
+    localparam int REFRESH_GAP_MAX = 255;
 
     localparam int STATUS_REQUEST = 0;
     localparam int STATUS_DONE = 1;

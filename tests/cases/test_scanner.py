@@ -10,8 +10,9 @@ def slots_between(write_cycle, read_cycle, bank):
     return (read_cycle - bank) // 4 - (write_cycle - bank) // 4
 
 
-def run_hot_group(others_busy):
+def run_hot_group(others_busy, gap=0):
     bcast = Broadcaster()
+    bcast.refresh_gap = gap
     outstanding = {}
     staleness = []
     records = []
@@ -31,18 +32,18 @@ def run_hot_group(others_busy):
         flit = decode_flit(bcast.step())
         assert flit.crc_ok
         assert flit.sequence == cycle % 256
-        assert len(flit.records) == 1
+        assert len(flit.records) == 1 or gap and not flit.records
 
         for bank, queue, _ in bcast.writes:
             outstanding.setdefault((bank, queue), cycle)
-        record = flit.records[0]
-        for queue, value in record.queues().items():
-            received[queue] = value
-            written = outstanding.pop((queue >> 10, queue & 0x3FF), None)
-            if written is not None:
-                staleness.append(slots_between(written, cycle, queue >> 10))
+        for record in flit.records:
+            for queue, value in record.queues().items():
+                received[queue] = value
+                written = outstanding.pop((queue >> 10, queue & 0x3FF), None)
+                if written is not None:
+                    staleness.append(slots_between(written, cycle, queue >> 10))
         if cycle % 4 == 0:
-            records.append((flit.kind, record.group))
+            records.append((flit.kind, flit.records[0].group if flit.records else None))
 
     assert not outstanding
     return bcast, staleness, records, received
@@ -58,6 +59,15 @@ def test_hot_group_sent_within_64_slots():
             assert all(kind == KIND_UPDATE for kind, _ in records[64:600])
         assert all(received.get(queue, 0) == bcast.mirror_level[0][queue] for queue in range(1024))
     assert max(staleness) == STALENESS_SLOTS
+
+
+def test_hot_group_staleness_does_not_depend_on_the_gap():
+    for gap in (1, 255):
+        bcast, staleness, _, received = run_hot_group(True, gap)
+        assert max(staleness) == STALENESS_SLOTS
+        assert all(received.get(queue, 0) == bcast.mirror_level[0][queue] for queue in range(1024))
+        _, _, quiet, _ = run_hot_group(False, gap)
+        assert [group for _, group in quiet[1:600:2]] == [HOT_GROUP] * 300
 
 
 def test_group_being_cleared_is_not_read_again():

@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+"""Prove that the mutants left by the release 1.0 mutants check change no output of the block."""
+
+import argparse
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+RTL = ROOT / "rtl"
+
+# clk runs at 941 ps and ring_clk at 4.0 ns, so 4 or 5 rising edges of clk fall
+# between two rising edges of ring_clk
+CLOCK_RATIO = """
+    reg       clk_before = 1'b0;
+    reg       ring_before = 1'b0;
+    reg [3:0] clk_rises = 4'd0;
+    reg       ring_seen = 1'b0;
+    wire      clk_rise = clk && !clk_before;
+    wire      ring_rise = ring_clk && !ring_before;
+
+    always @($global_clock) begin
+        clk_before <= clk;
+        ring_before <= ring_clk;
+        if (ring_rise) begin
+            clk_rises <= 4'd0;
+            ring_seen <= 1'b1;
+        end else if (clk_rise && clk_rises != 4'd15) begin
+            clk_rises <= clk_rises + 4'd1;
+        end
+    end
+
+    always @(*) begin
+        if (ring_rise && ring_seen) begin
+            assume (clk_rises + clk_rise >= 4 && clk_rises + clk_rise <= 5);
+        end
+    end
+"""
+
+# the station of a bank with its reset sweep, which holds core_ready low after a core reset
+STATION = """
+module station_side (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        ring_clk,
+    input  wire        ring_rst_n,
+    input  wire [2:0]  station,
+    input  wire        ring_in_valid,
+    input  wire [63:0] ring_in_data,
+    output wire        ring_out_valid,
+    output wire [63:0] ring_out_data,
+    output wire        access_valid,
+    output wire        access_write,
+    output wire [15:0] access_address,
+    output wire [31:0] access_wdata,
+    input  wire        access_done,
+    input  wire        access_error,
+    input  wire [31:0] access_rdata
+);
+
+    wire       sweeping;
+    wire [6:0] sweep_address;
+    wire       sweep_done;
+    wire       ready;
+
+    csb_bank_reset_sweep u_reset_sweep (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .sweeping (sweeping),
+        .address  (sweep_address),
+        .done     (sweep_done),
+        .ready    (ready)
+    );
+
+    csb_ring_station u_ring_station (
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .station        (station),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .core_ready     (sweep_done),
+        .access_valid   (access_valid),
+        .access_write   (access_write),
+        .access_address (access_address),
+        .access_wdata   (access_wdata),
+        .access_done    (access_done),
+        .access_error   (access_error),
+        .access_rdata   (access_rdata)
+    );
+
+endmodule
+"""
+
+STATION_PORTS = """
+    input wire clk, input wire rst_n, input wire ring_clk, input wire ring_rst_n, input wire [2:0] station,
+    input wire ring_in_valid, input wire [63:0] ring_in_data, input wire access_done, input wire access_error,
+    input wire [31:0] access_rdata
+"""
+
+
+def station_instance(side):
+    return f"""
+    wire        {side}_out_valid;
+    wire [63:0] {side}_out_data;
+    wire        {side}_valid;
+    wire        {side}_write;
+    wire [15:0] {side}_address;
+    wire [31:0] {side}_wdata;
+
+    station_side{'' if side == 'a' else '_b'} u_{side} (
+        .clk (clk), .rst_n (rst_n), .ring_clk (ring_clk), .ring_rst_n (ring_rst_n), .station (station),
+        .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
+        .ring_out_valid ({side}_out_valid), .ring_out_data ({side}_out_data),
+        .access_valid ({side}_valid), .access_write ({side}_write), .access_address ({side}_address),
+        .access_wdata ({side}_wdata), .access_done (access_done), .access_error (access_error),
+        .access_rdata (access_rdata)
+    );
+"""
+
+
+# a mutant station drives the ring and the access port as the original does, and the same
+# access fields wherever access_valid is high
+STATION_MITER = f"""
+module miter ({STATION_PORTS});
+{station_instance('a')}
+{station_instance('b')}
+{{ratio}}
+    always @(*) begin
+        assert (a_out_valid == b_out_valid && a_out_data == b_out_data && a_valid == b_valid
+                && (!a_valid || {{a_write, a_address, a_wdata}} == {{b_write, b_address, b_wdata}}));
+    end
+
+endmodule
+"""
+
+# the original station keeps access_valid high until access_done or a core reset, and the
+# access fields with it
+STATION_HOLDS = f"""
+module miter ({STATION_PORTS});
+{station_instance('a')}
+    reg        was_valid = 1'b0;
+    reg        was_done = 1'b0;
+    reg        was_running = 1'b0;
+    reg [48:0] was_fields = 49'd0;
+
+    always @(posedge clk) begin
+        was_valid <= a_valid;
+        was_done <= access_done;
+        was_running <= rst_n;
+        was_fields <= {{a_write, a_address, a_wdata}};
+    end
+
+    always @(*) begin
+        assert (!was_valid || ({{a_write, a_address, a_wdata}} == was_fields
+                               && (a_valid || was_done || !was_running)));
+    end
+
+endmodule
+"""
+
+REGISTER_PORTS = """
+    input wire clk, input wire rst_n, input wire ready, input wire access_valid,
+    input wire a_write, input wire [15:0] a_address, input wire [31:0] a_wdata,
+    input wire b_write, input wire [15:0] b_address, input wire [31:0] b_wdata,
+    input wire requantize_running, input wire [3:0] saturated,
+    input wire [3:0] ring_grant, input wire [3:0] ring_done, input wire [103:0] ring_data,
+    input wire [575:0] profile_values
+"""
+
+
+def register_instance(side):
+    suffix = "" if side == "a" else "_b"
+    return f"""
+    wire         {side}_done;
+    wire         {side}_error;
+    wire [31:0]  {side}_rdata;
+    wire [3:0]   {side}_profile_write;
+    wire [2:0]   {side}_profile_register;
+    wire [17:0]  {side}_profile_data;
+    wire         {side}_requantize;
+    wire [3:0]   {side}_request;
+    wire [7:0]   {side}_queue;
+    wire         {side}_ring_write;
+    wire [3:0]   {side}_ring_profile;
+
+    csb_bank_registers{suffix} #(
+        .PROFILES (4)
+    ) u_{side}_registers (
+        .clk (clk), .rst_n (rst_n), .access_valid (access_valid), .access_write ({side}_write),
+        .access_address ({side}_address), .access_wdata ({side}_wdata), .access_done ({side}_done),
+        .access_error ({side}_error), .access_rdata ({side}_rdata), .ready (ready),
+        .requantize_running (requantize_running), .saturated (saturated), .profile_values (profile_values),
+        .profile_write ({side}_profile_write), .profile_register ({side}_profile_register),
+        .profile_data ({side}_profile_data), .requantize_start ({side}_requantize), .ring_request ({side}_request),
+        .ring_queue ({side}_queue), .ring_write ({side}_ring_write), .ring_profile ({side}_ring_profile),
+        .ring_grant (ring_grant), .ring_done (ring_done), .ring_data (ring_data)
+    );
+"""
+
+
+REGISTER_OUTPUTS = """{a_done, a_error, a_rdata, a_requantize, a_request, a_queue, a_ring_write, a_ring_profile}
+                == {b_done, b_error, b_rdata, b_requantize, b_request, b_queue, b_ring_write, b_ring_profile}"""
+
+# the registers read the access fields only while access_valid is high, when access_valid
+# behaves as the station drives it
+REGISTERS_IGNORE = f"""
+module miter ({REGISTER_PORTS});
+{register_instance('a')}
+{register_instance('b').replace('csb_bank_registers_b', 'csb_bank_registers')}
+    reg was_valid = 1'b0;
+    reg was_done = 1'b0;
+    reg was_running = 1'b0;
+
+    always @(posedge clk) begin
+        was_valid <= access_valid;
+        was_done <= a_done;
+        was_running <= rst_n;
+    end
+
+    always @(*) begin
+        if (access_valid) begin
+            assume ({{a_write, a_address, a_wdata}} == {{b_write, b_address, b_wdata}});
+        end
+        if (was_valid) begin
+            assume (access_valid || was_done || !was_running);
+        end
+    end
+
+    always @(*) begin
+        assert ({REGISTER_OUTPUTS}
+                && {{a_profile_write, a_profile_register, a_profile_data}}
+                   == {{b_profile_write, b_profile_register, b_profile_data}});
+    end
+
+endmodule
+"""
+
+# a mutant of the registers behaves as the original for every access that the station can
+# present (as the station proof shows), where the profiles read the register number only in a
+# cycle with a profile write
+REGISTERS_MITER = f"""
+module miter ({REGISTER_PORTS});
+{register_instance('a')}
+{register_instance('b')}
+    reg        was_valid = 1'b0;
+    reg        was_done = 1'b0;
+    reg        was_running = 1'b0;
+    reg [48:0] was_fields = 49'd0;
+
+    always @(posedge clk) begin
+        was_valid <= access_valid;
+        was_done <= a_done;
+        was_running <= rst_n;
+        was_fields <= {{a_write, a_address, a_wdata}};
+    end
+
+    always @(*) begin
+        assume ({{a_write, a_address, a_wdata}} == {{b_write, b_address, b_wdata}});
+        if (was_valid) begin
+            assume ({{a_write, a_address, a_wdata}} == was_fields && (access_valid || was_done || !was_running));
+        end
+    end
+
+    always @(*) begin
+        assert ({REGISTER_OUTPUTS}
+                && {{a_profile_write, a_profile_data}} == {{b_profile_write, b_profile_data}}
+                && (a_profile_write == 4'd0 || a_profile_register == b_profile_register));
+    end
+
+endmodule
+"""
+
+
+STATION_FILES = ["csb_ring_station.v", "csb_sync.v", "csb_bank_reset_sweep.v"]
+REGISTER_FILES = ["csb_bank_registers.v"]
+
+# mutants: the file changed, the text replaced and its replacement, and the proofs that cover them
+MUTANTS = {
+    "capture_without_request": (
+        "csb_ring_station.v",
+        "wire capture = core_state == CORE_IDLE && !flush_request_sync && request_sync;",
+        "wire capture = core_state == CORE_IDLE && !flush_request_sync && 1'b1;",
+        ["station", "station_holds", "registers_ignore"],
+    ),
+    "write_data_every_cycle": (
+        "csb_ring_station.v",
+        "            access_wdata <= held_body[31:0];\n        end\n",
+        "        end\n        access_wdata <= held_body[31:0];\n",
+        ["station", "station_holds", "registers_ignore"],
+    ),
+    "profile_register_inverted": (
+        "csb_bank_registers.v",
+        "            profile_register <= access_address[2:0];\n            profile_data <= access_wdata[17:0];\n        end\n",
+        "            profile_data <= access_wdata[17:0];\n        end\n"
+        "        if (!(state == EXECUTE && select_profile && access_write)) begin\n"
+        "            profile_register <= access_address[2:0];\n        end\n",
+        ["station_holds", "registers"],
+    ),
+    "lane_waiting_entry2_reads_entry0": (
+        "csb_top_channel.v",
+        "lane_waiting[entry_queue[index][1:0]] = 1'b1;",
+        "lane_waiting[entry_queue[index == 2 ? 0 : index][1:0]] = 1'b1;",
+        ["channel"],
+    ),
+    # not equivalent, for a proof that must fail
+    "lane_waiting_entry0_reads_entry2": (
+        "csb_top_channel.v",
+        "lane_waiting[entry_queue[index][1:0]] = 1'b1;",
+        "lane_waiting[entry_queue[index == 0 ? 2 : index][1:0]] = 1'b1;",
+        ["channel"],
+    ),
+    "capture_inverted": (
+        "csb_ring_station.v",
+        "wire capture = core_state == CORE_IDLE && !flush_request_sync && request_sync;",
+        "wire capture = !(core_state == CORE_IDLE && !flush_request_sync && request_sync);",
+        ["station"],
+    ),
+}
+
+DEFAULT = ["capture_without_request", "write_data_every_cycle", "profile_register_inverted",
+           "lane_waiting_entry2_reads_entry0"]
+
+
+def renamed(text, names):
+    return re.sub(r"\b(" + "|".join(names) + r")\b", r"\1_b", text)
+
+
+def source(files):
+    return "".join((RTL / name).read_text() for name in files)
+
+
+def build(kind, mutant, folder):
+    name, old, new, _ = MUTANTS[mutant] if mutant else (None, None, None, None)
+
+    def mutated(files):
+        text = source(files)
+        if name in files:
+            assert text.count(old) == 1, f"{mutant}: the text to replace is not found once in {name}"
+            text = text.replace(old, new)
+        return text
+
+    if kind == "station":
+        golden = STATION + source(STATION_FILES)
+        candidate = renamed(STATION + mutated(STATION_FILES), ["station_side", "csb_ring_station", "csb_sync",
+                                                               "csb_bank_reset_sweep"])
+        miter = STATION_MITER.replace("{ratio}", CLOCK_RATIO if args.ratio else "")
+        return golden + candidate, miter
+    if kind == "station_holds":
+        return STATION + source(STATION_FILES), STATION_HOLDS
+    if kind == "registers_ignore":
+        return source(REGISTER_FILES), REGISTERS_IGNORE
+    if kind == "registers":
+        golden = source(REGISTER_FILES)
+        candidate = renamed(mutated(REGISTER_FILES), ["csb_bank_registers"])
+        return golden + candidate, REGISTERS_MITER
+    raise ValueError(kind)
+
+
+def kit_libraries():
+    folder = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+    found = []
+    for threshold in ["LVT", "RVT", "SLVT"]:
+        for group in ["AO", "INVBUF", "OA", "SIMPLE"]:
+            found.append(sorted(folder.glob(f"asap7sc7p5t_{group}_{threshold}_SS_nldm_*.lib*"))[0])
+    found.append(folder / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")
+    return [str(path) for path in found]
+
+
+# the channel alone has one clock, and the equivalence checker settles it from the RTL
+def prove_channel(mutant, folder):
+    name, old, new, _ = MUTANTS[mutant]
+    for part in ["golden", "candidate", "ref", "net"]:
+        (folder / part).mkdir(parents=True, exist_ok=True)
+    text = (RTL / name).read_text()
+    assert text.count(old) == 1, f"{mutant}: the text to replace is not found once in {name}"
+    (folder / "golden" / name).write_text(text)
+    (folder / "candidate" / name).write_text(text.replace(old, new))
+    top = name[:-2]
+    script = pathlib.Path(__file__).resolve().parent.parent / "tools" / "module_equivalence.sh"
+    environment = dict(os.environ, LIBS=" ".join(kit_libraries()))
+    run = subprocess.run([str(script), str(folder), top, name, str(args.seconds)], env=environment,
+                         stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, check=False)
+    return {0: 0, 1: 1}.get(run.returncode, 2)
+
+
+def prove(kind, mutant, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    if kind == "channel":
+        return prove_channel(mutant, folder)
+    design, miter = build(kind, mutant, folder)
+    (folder / "design.sv").write_text(design)
+    (folder / "miter.sv").write_text(miter)
+    script = (
+        "read_verilog -sv design.sv\n"
+        "read_verilog -formal miter.sv\n"
+        "prep -top miter\n"
+        "setundef -undriven -anyseq\n"
+        "setundef -init -zero\n"
+        "scc -select; simplemap; select -clear\n"
+        "memory_nordff\n"
+        "clk2fflogic\n"
+        "opt_clean\n"
+        "formalff -setundef -clk2ff -ff2anyinit -hierarchy\n"
+        "chformal -live -fair -cover -remove\n"
+        "flatten\n"
+        "setundef -undriven -anyseq\n"
+        "formalff -assume\n"
+        "opt -full\n"
+        "techmap\n"
+        "opt -fast\n"
+        "memory_map -formal\n"
+        "formalff -clk2ff -ff2anyinit\n"
+        "simplemap\n"
+        "dffunmap\n"
+        "aigmap\n"
+        "opt_clean\n"
+        "write_aiger -I -B -zinit -no-startoffset -map miter.aim miter.aig\n"
+    )
+    (folder / "miter.ys").write_text(script)
+    subprocess.run(["yosys", "-q", "-l", "yosys.log", "miter.ys"], cwd=folder, check=True,
+                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    # signal correspondence alone may settle the property, and it leaves no flip-flop for the reachability run
+    command = f"read miter.aig; fold; strash; scorr -F 4; dc2; print_stats; pdr -T {args.seconds}"
+    with open(folder / "abc.log", "w") as log:
+        subprocess.run(["yosys-abc", "-c", command], cwd=folder, stdout=log, stderr=subprocess.STDOUT, check=False)
+    text = (folder / "abc.log").read_text()
+    if re.search(r"lat =\s+0 ", text):
+        command = "read miter.aig; fold; strash; scorr -F 4; dprove"
+        with open(folder / "abc.log", "a") as log:
+            subprocess.run(["yosys-abc", "-c", command], cwd=folder, stdout=log, stderr=subprocess.STDOUT, check=False)
+        text = (folder / "abc.log").read_text()
+        return 0 if "UNSATISFIABLE" in text else 1 if "SATISFIABLE" in text else 2
+    if "Property proved" in text:
+        return 0
+    if "was asserted in frame" in text:
+        return 1
+    return 2
+
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("mutants", nargs="*", help="names from " + ", ".join(MUTANTS) + "; by default the first three")
+parser.add_argument("--work", default="/tmp/surviving_mutants", help="folder for the miters and logs")
+parser.add_argument("--seconds", type=int, default=900, help="time for each proof")
+parser.add_argument("--free-clocks", dest="ratio", action="store_false",
+                    help="drop the clock ratio, under which the station mutants differ")
+args = parser.parse_args()
+for mutant in args.mutants:
+    if mutant not in MUTANTS:
+        parser.error(f"no mutant {mutant}")
+
+work = pathlib.Path(args.work)
+shutil.rmtree(work, ignore_errors=True)
+done = {}
+worst = 0
+for mutant in args.mutants or DEFAULT:
+    for kind in MUTANTS[mutant][3]:
+        subject = mutant if kind in ("station", "registers", "channel") else None
+        if (kind, subject) not in done:
+            done[kind, subject] = prove(kind, subject, work / (f"{subject}.{kind}" if subject else kind))
+        result = done[kind, subject]
+        print(f"{mutant:33s} {kind:17s} {['proved', 'FAILED', 'undecided'][result]}", flush=True)
+        worst = max(worst, result)
+sys.exit(worst)
