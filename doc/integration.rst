@@ -297,6 +297,117 @@ flat timing finds on a port path. The top's flow repairs to 6 ps of hold and
 10 ps of setup slack to cover this, and the partitions are built with 20 ps of
 setup margin.
 
+Timing views and exceptions
+---------------------------
+
+The Liberty view of each level is a timing model extracted from its routed
+database. An input port has setup and hold checks against the clock pin of the
+registers that capture it, and an output port has clock-to-output arcs from the
+clock of the registers that drive it. No view has an arc from one port to
+another. The views are written in mode ``func`` with ``scan_en`` held at 0, so
+``scan_en`` has no arc.
+
+The model leaves out every path exception that has ``-to`` or ``-through``. No
+constraint of the block uses ``-through``. The slow views of all three levels
+were written again from the release 1.0 databases, once with the committed
+constraints and once with every exception removed. The two files of each level
+are the same, and equal to the view shipped in release 1.0.
+
+Every port of every view is checked against the clock of its budget, except
+``bank_id`` of the bank. Its budget is on ``clk``, but it is captured only by
+the ``ring_clk`` register ``station``, which holds the bank's station number
+for its ring station. The exceptions between the two clocks therefore change
+no arc but those of ``bank_id``. The crossings inside the ring stations run from
+register to register within one level, so they appear in no view, and the
+sign-off of each level and flat timing cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 8 20 20 10
+
+   * - Exception
+     - Constraints
+     - Left out of the view
+     - Arcs affected
+     - View at those arcs
+     - Open item
+   * - ``set_max_delay 941 -ignore_clock_latency -from clk -to ring_clk``
+     - ``csb_clocks.tcl``, every level and mode
+     - yes
+     - none, because ``bank_id`` has its own bound
+     - not changed
+     - no
+   * - ``set_max_delay 941 -ignore_clock_latency -from ring_clk -to clk``
+     - ``csb_clocks.tcl``, every level and mode
+     - yes
+     - none
+     - not changed
+     - no
+   * - ``set_false_path -hold -from clk -to ring_clk``
+     - ``csb_clocks.tcl``, every level and mode
+     - yes
+     - hold of ``bank_id[1:0]`` to ``ring_clk``, bank views
+     - pessimistic
+     - no
+   * - ``set_false_path -hold -from ring_clk -to clk``
+     - ``csb_clocks.tcl``, every level and mode
+     - yes
+     - none
+     - not changed
+     - no
+   * - ``set_max_delay 4000 -ignore_clock_latency -from bank_id[*] -to ring_clk``
+     - ``csb_bank.func.sdc``
+     - yes
+     - setup of ``bank_id[1:0]`` to ``ring_clk``, bank views
+     - pessimistic against the bound, optimistic by the bank's ``ring_clk``
+       insertion delay under a bound without clock latency
+     - yes
+   * - ``set_max_delay 10000 -ignore_clock_latency -from bank_id[*] -to ring_clk``
+     - ``csb_bank.shift.sdc``
+     - yes, the views are written in mode ``func``
+     - the same arcs in mode ``shift``
+     - as in mode ``func``
+     - yes, with the above
+
+The hold arcs of ``bank_id`` are checks that the bank's sign-off does not make.
+A level that reads ``constraints/csb_clocks.tcl`` drops them again, because its
+hold false path names the same clocks.
+
+The setup arcs turn the bound of one ring period into an ordinary ``ring_clk``
+setup check of 66 to 187 ps at the pin (slow view, over the slews of its
+tables). The arcs were timed on a test top in which a ``clk`` register drives
+``bank_id``, once on the bank's views and once on its routed netlist with its
+extracted parasitics. Slack in ps:
+
+================================================ ====== ======= =======
+Constraints of the test top                      Corner Netlist View
+================================================ ====== ======= =======
+``csb_clocks.tcl``                               slow   692.4   740.3
+``csb_clocks.tcl`` and the bound of ``bank_id``  slow   3,751.4 3,799.3
+``csb_clocks.tcl``                               fast   816.1   845.6
+``csb_clocks.tcl`` and the bound of ``bank_id``  fast   3,875.1 3,904.6
+================================================ ====== ======= =======
+
+With the clock exceptions alone, the path gets the crossing bound of 941 ps
+in place of one ring period, so the view is pessimistic by about 3,000 ps
+against the bank's own bound. The value of each setup arc, however, is the
+delay inside the bank less the bank's own ``ring_clk`` insertion delay. A
+maximum delay with ``-ignore_clock_latency`` counts no insertion delay, so
+under either set of constraints the view passes 47.9 ps (slow) and 29.4 ps
+(fast) more than the netlist. These are the only optimistic arcs of the views.
+
+Release 1.0 is not affected. The top ties ``bank_id`` of every bank to its bank
+number, so no timed path ends at these arcs, and the views of ``mallet_csb``,
+which the chip reads, have no arc that any of the exceptions would change. The
+bank's sign-off leaves 2,955 ps of setup slack on these paths at the slow
+corner.
+
+Open item: the setup arcs of ``bank_id`` in the bank's views credit the bank's
+``ring_clk`` insertion delay, up to 47.9 ps, under a bound without clock
+latency. A false path from ``bank_id`` in the constraints that the bank's views
+are written from would remove its setup and hold arcs and leave every other
+arc as it is, which suits an input that never changes.
+
 Resets
 ------
 
@@ -337,7 +448,8 @@ running through a core reset.
 
 Each ingress pipe keeps its table of levels from the update and refresh records
 and checks the sequence number and CRC of every flit. Refresh records, sent in
-slots with nothing pending, restore an entry that a lost flit left wrong.
+slots with nothing pending as ``REFRESH_GAP`` allows, restore an entry that a
+lost flit left wrong (see `Refresh and table writes`_).
 
 Ring reset
 ^^^^^^^^^^
@@ -348,6 +460,35 @@ the core domain or dropped, and its word is not returned. Each station then
 confirms with its core side, by a flush handshake, that no access is left, and
 returns status 2 to every request for itself until the flush has finished. This
 takes a few ring cycles.
+
+Refresh and table writes
+------------------------
+
+Every record that a pipe takes costs it a write to its lookup table.
+``REFRESH_GAP`` of station 5 (G below) sets how many of those writes refresh
+takes, and so how long an entry that a lost flit left wrong stays wrong. The
+rules are given in *Mallet-CSB interface*, section "Refresh". A pipe must
+budget, on top of the update records, for up to four refresh records in any
+4 x (G + 1) consecutive flits, and these four can arrive in consecutive cycles.
+The gap never holds back an update record.
+
+With no level change pending, the gap gives the following:
+
+====== ========================== ================================
+G      Refresh records            Recovery from a lost flit
+====== ========================== ================================
+0      in every flit              256 cycles (0.24 us)
+1      4 in every 8 flits         512 cycles (0.48 us)
+3      4 in every 16 flits        1,024 cycles (0.96 us)
+15     4 in every 64 flits        4,096 cycles (3.85 us)
+255    4 in every 1,024 flits     65,536 cycles (61.7 us)
+====== ========================== ================================
+
+From any moment, every group is refreshed at the update outputs within the
+recovery time of its gap plus 12 cycles, the path from a slot to the outputs.
+G resets to 0, which keeps the flit stream of release 1.0. With ``CONTROL[0]`` at 0 there is no refresh at all, and an
+entry that a lost flit left wrong stays wrong until its queue changes level
+again.
 
 Register ring
 -------------
@@ -510,16 +651,19 @@ Hand-off views
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/<level>/``. It takes the routed databases as they stand in
-``build/<level>/`` and starts no stage of the flow. A missing or empty input
-stops it, and so does a GDS older than its DEF or than the layout of a
-partition. The LEF and Liberty views are written again from the database, and
-every other file is copied. The top's views all come from its database after
-the ECO stage, and those of the partitions from their final stage. ``make
-signoff`` rebuilds every level from a clean checkout to GDS and views, runs
-the checks and writes the hand-off. A single level is rebuilt with ``make
-LEVEL=<level> gds views``, and the top also needs ``make LEVEL=mallet_csb eco
-eco-gds``. The chip needs the views of ``mallet_csb``. Those of the partitions
-allow flat timing across the hierarchy.
+``build/<level>/`` and the sign-off runs in ``build/signoff/<level>/``, and
+starts no stage of the flow. A missing or empty input stops it, and so does a
+GDS older than its DEF or than the layout of a partition, or a sign-off
+extraction older than the DEF. The LEF and Liberty views are written again
+from the database, the SDC files are generated, the SPEF files are the
+sign-off run's, and the GDS, netlist and pin order are copied. The top's views
+all come from its database after the ECO stage, and those of the partitions
+from their final database. ``make signoff`` builds every level from a clean
+checkout to GDS and views, runs the checks and writes the hand-off. In release
+1.1 the bank's and the top's databases are those of release 1.0, built from
+commit f1539dc in ``build/base``, and the broadcaster's is the ECO of its
+release 1.0 database. The chip needs the views of ``mallet_csb``. Those of
+the partitions allow flat timing across the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -550,28 +694,44 @@ allow flat timing across the hierarchy.
        connections
    * - SPEF
      - ``<level>_slow.spef``, ``<level>_fast.spef``
-     - parasitics of the routed level. The kit has one set of extraction
-       rules, so one extraction serves both corners and the two files are the
-       same.
+     - parasitics of the routed level as the sign-off run extracted and timed
+       them. The kit has one set of extraction rules, so one extraction
+       serves both corners and the two files are the same.
    * - SDC
-     - ``constraints/<level>.func.sdc``, ``constraints/<level>.shift.sdc``,
-       ``constraints/csb_clocks.tcl``
-     - constraints for modes ``func`` and ``shift``, and the clocks of both
+     - ``constraints/<level>_<corner>.<mode>.sdc`` for the corners ``slow``
+       and ``fast`` and the modes ``func`` and ``shift``
+     - constraints of one mode at one corner, in a file that reads no other
    * - pin order
      - ``pin_order.txt``
      - pins of each edge in order, with their positions
    * - manifest
      - ``manifest.rst``
      - every file with its source, stage, corner and size, the sha1 sum of
-       the database, and the notes on the views
+       the database, the notes on the views and the slack of the hand-off
+       check
 
-Each SDC sources ``constraints/csb_clocks.tcl`` by that relative path, so it
-must be read with the level's hand-off folder as the working folder. It also sources a procedure of the
-sign-off command (``/opt/signoff/sdc.tcl``), which is not shipped and must be
-present where the SDCs are read. The procedure counts the port budgets from
-the register nearest the mean clock arrival over the level's registers once
-``::clock_tree_built`` is 1, as it was for the views, and from the clock alone
-otherwise. The Liberty views need neither file. The register-file macros have
+Each hand-off SDC is written by ``scripts/handoff_sdc.tcl`` from the committed
+constraints of its mode and the files that they source. It holds the clocks,
+which are propagated, the uncertainties, derates, driving cells and loads, the
+case analysis, the exceptions and the port delays, every value a number in ps
+or fF, and it keeps the comments of the committed files, the reason for every
+exception among them. The committed constraints count the port budgets from
+the register nearest the mean clock arrival over the level's registers,
+through a procedure of the sign-off command. The hand-off SDC takes that
+register's arrival at its corner, as the sign-off run chose it, into each port
+delay. An input adds the late arrival to ``-max`` and the early arrival to
+``-min``, and an output takes both off. The arrival differs between the
+corners, so each corner has its own file. ``make handoff`` then times every
+level on the files of its hand-off folder alone, the netlist, SPEF and SDC,
+with the kit's and the macros' Liberty and, at the top, the partitions' views
+of the hand-off. It compares the worst setup and hold slack of each mode,
+corner and path group with the sign-off run's, and fails on a difference of
+more than 2 ps or on a figure that it can't find. On release 1.0 no figure of
+the three levels differs by more than 0.4 ps. The SPEF has to be the sign-off
+run's own extraction for this, since the flow's extraction leaves out the
+resistance of the vias and moves the slack by up to 6.1 ps. ``make
+handoff-cases`` shows the check failing on the bank's hand-off with the setup
+uncertainty of ``clk`` raised to 40 ps. The register-file macros have
 typical timing models only, which every corner reads with a derate of 10%.
 Every view and figure that rests on them is an estimate, which covers the
 Liberty of every level, the slack of any path through a macro, and power and

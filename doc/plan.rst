@@ -21,34 +21,123 @@ once and placed four times.
    * - Level
      - Instances
      - Contents
-     - Planned cells
+     - Cells
      - Macros
    * - ``mallet_csb``
      - top
      - port registers, link buffers and crossbar channels, change and flit
        pipelines, ring station 0
-     - 11,000
+     - 26,381
      - none
    * - ``csb_bank``
      - ``u_bank0`` to ``u_bank3``
      - input queues, lane arbiters, four lanes, threshold profiles, change
        queues, ring station
-     - 21,000 each
+     - 21,755 each
      - 4 ``csb_sram_128x64``
    * - ``csb_bcast``
      - ``u_bcast``
      - change buffers, level mirror, scanner, packer, framer, ring station
-     - 19,000
+     - 9,062
      - 4 ``csb_sram_64x64``
 
-The total is 114,000 cells and 20 macros. The number of threshold profiles
-(``PROFILES``, 8 planned, 4 to 16 accepted) moves the size of the bank most and
-has no effect on throughput. It is set at the first synthesis to bring the bank
-nearest its planned size. With the synthesis of this flow the bank has 21,759
-cells at 4 profiles, 21,884 at 5, 22,982 at 6 and 24,219 at 8, so this build
-uses 4. Memories, clock gates and synchronizers are reached
-only through the wrappers ``csb_sram_128x64``, ``csb_sram_64x64``,
-``csb_clock_gate`` and ``csb_sync``.
+The cell counts are those of the release 1.0 synthesis, without macros and
+partitions. The total is 122,463 cells and 20 macros. The estimates that these
+counts replace are compared with them in `Sizes`_.
+
+The number of threshold profiles (``PROFILES``, 8 planned, 4 to 16 accepted)
+moves the size of the bank most and has no effect on throughput. It is set at
+the first synthesis to bring the bank nearest its estimate of 21,000 cells.
+With the synthesis of this flow the bank has 21,759 cells with its four macros
+at 4 profiles, 21,884 at 5, 22,982 at 6 and 24,219 at 8, so this build uses 4.
+Memories, clock gates and synchronizers are reached only through the wrappers
+``csb_sram_128x64``, ``csb_sram_64x64``, ``csb_clock_gate`` and ``csb_sync``.
+
+Sizes
+^^^^^
+
+The sizes first planned were estimates made before the RTL was written. The
+table sets them beside the figures of release 1.0. Synthesized cells come from
+the release 1.0 synthesis, which the size check of sign-off takes. Placed cells
+come from the routed layouts of the release 1.0 sign-off and add the buffers of
+timing repair and the clock trees. Neither figure counts macros, partitions,
+tap cells or fill. No level was padded or cut toward its estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 14 46
+
+   * - Level
+     - Estimate
+     - Synthesized (release 1.0 synthesis)
+     - Placed (release 1.0 sign-off)
+     - Cause of the difference
+   * - ``mallet_csb``
+     - 11,000
+     - 26,381
+     - 32,448
+     - the 20 channel queues and their lane credit counters
+   * - ``csb_bank``
+     - 21,000
+     - 21,755
+     - 24,320
+     - ``PROFILES`` set to 4, the count nearest the estimate
+   * - ``csb_bcast``
+     - 19,000
+     - 9,062
+     - 10,501
+     - one record in each flit
+   * - all levels, the bank four times
+     - 114,000
+     - 122,463
+     - 140,229
+     -
+
+Most of the top is its 20 ``csb_top_channel`` instances. The four queues of an
+enqueue link share the 8 credits of the link, but any one of them may hold all
+8 events, so every queue has 8 entries. The top therefore keeps 160 entries of
+22 bits (queue and delta) in flip-flops, although the eight links hold at most
+64 events. Entries leave out of order, from the oldest entry whose lane has a
+credit, so every entry bit chooses between holding, shifting and loading, and
+an 8-to-1 selection feeds the channel register. Each channel also counts the
+credits of the four lanes of its bank.
+
+========================================================= ===========
+Registers of one channel                                  Flip-flops
+========================================================= ===========
+queue entries, 8 x (10 + 12) bits                         176
+entry valid bits                                          8
+channel register (valid, queue, delta) and freed pulse    24
+lane credit counters (4 x 3 bits) and credit return       16
+**total**                                                 **224**
+========================================================= ===========
+
+The 20 channels hold 4,480 of the top's 6,032 flip-flops. The release 1.0 RTL
+was also synthesized with every module kept apart, to count the cells of each.
+The top then has 27,360 cells. A channel takes 1,119 to 1,147 of them, and the
+20 take 22,654. The rest of the top (the eight link port registers with their
+credit and drop counters, the seven flit stages, the change registers, ring
+station 0 and its registers) takes about 4,700 cells.
+
+The broadcaster was estimated for flits that carry a list of records, as the
+flit format allows. A flit carries one record (see `Records and flits`_), so
+the packer compacts the levels of one group, 48 bits, in a shift network of
+four stages, and the framer puts that record at a fixed place. With its
+modules kept apart, the broadcaster has 9,103 cells: the scanner 2,361, the
+four change inputs 1,908, the packer 1,477 (465 flip-flops), the four mirror
+ports 1,172, the ring station 961, the registers 448, the framer 400 and the
+CRC 306.
+
+Refresh pacing adds the 8-bit gap register, four 8-bit slot counts, four
+refresh-allowed bits and bits 31 to 1 of the ring station's write data, which
+release 1.0 did not keep, to the broadcaster: 75 flip-flops. Release 1.1
+synthesizes the broadcaster to 9,357 cells (295 more), and its ECO adds 451
+cells to the routed layout (run 9). The figures above are those of release
+1.0.
+
+The size check of sign-off holds the synthesized cells of each level to 1.5
+times the cell count locked in its configuration, which gives at most 33,000
+for the top, 63,000 for the bank and 57,000 for the broadcaster.
 
 Event path
 ----------
@@ -236,7 +325,8 @@ macro follow these rules:
   pointer for each macro over its 64 groups). The group being cleared on that
   edge is excluded. With no pending group, the slot reads the next refresh
   group (a second pointer, which also skips the excluded group), or nothing
-  when refresh is disabled.
+  when refresh is disabled or held back by the refresh gap (see `Refresh
+  pacing`_).
 
 No change write lands on a slot edge and the cleared group is not read in that
 slot, so a scanner read cannot meet a write of its word. The reads need no hold
@@ -298,6 +388,59 @@ top stages A, B and C                                               3
 
 The bound is 320 cycles, so the margin is 19 cycles. It holds while each bank's
 change rate stays within the ceiling.
+
+Refresh pacing
+^^^^^^^^^^^^^^
+
+Each record that reaches a pipe costs it a lookup slot for a table write. With
+a refresh read in every slot that has nothing pending, an idle switch costs
+each pipe one table write in every cycle. ``REFRESH_GAP`` (G below) limits the
+refresh reads of each mirror macro: after a slot of macro b that reads a
+refresh group, the next G slots of macro b read no refresh group. They read a
+pending group where there is one, so the pick, its 64-slot wait and the
+staleness budget above are the same at every G.
+
+Each macro keeps its own count of its slots since its last refresh read. One
+count over all flits would starve macros. At G = 3 it would allow a refresh in
+every fourth flit, which always falls in the slots of the same macro, and the
+other three would never be refreshed. At G = 1 two macros would never be
+refreshed.
+
+The count of macro b is 8 bits wide and stops at 255. In each slot of b it is
+cleared if the slot reads a refresh group and incremented otherwise. A refresh
+read is allowed when the count is at least G, and a count held at 255 is at
+least every G. The compare is kept off the decision path: a bit for each macro
+is registered in every cycle from its count and from the value that
+``REFRESH_GAP`` holds after the current edge, and the decision reads only that
+bit. Slots of one macro are four cycles apart, so the bit always sees the count
+of the macro's previous slot. A decision in cycle t thus uses the value written
+up to the edge that ends cycle t - 1, and a write that station 5 executes in
+cycle t acts from the decision of cycle t + 1, as a write of ``CONTROL`` does.
+At G = 0 every count passes, and the scanner reads exactly as before pacing.
+A core reset clears G and every count, so each macro counts as refreshed in the
+slot before its first.
+
+The bounds that *Mallet-CSB interface* gives for the pipes follow from the
+count:
+
+* After a refresh read in slot s of macro b, the count is 0 in slot s + 1 and
+  first reaches G in slot s + G + 1. Refresh reads of one macro are therefore at
+  least G + 1 of its slots apart, and any G + 1 consecutive slots of a macro
+  hold at most one.
+* Slots rotate over the four macros, so any 4 x (G + 1) consecutive flits hold
+  exactly G + 1 slots of each macro and at most four refresh records. After a
+  core reset the four counts are equal, and with nothing pending the four
+  macros then refresh in four consecutive flits, once in every 4 x (G + 1).
+* With nothing pending, each macro refreshes in exactly every (G + 1)-th slot,
+  every 4 x (G + 1) cycles, and its refresh pointer walks its 64 groups in
+  order. Each group is therefore read for a refresh once in every
+  64 x 4 x (G + 1) = 256 x (G + 1) cycles, 65,536 cycles at G = 255.
+* The record of a slot decided in cycle t reaches the update outputs in cycle
+  t + 12: 9 cycles to ``flit_data`` of the broadcaster and 3 through stages A,
+  B and C. From any moment, every group is thus read for a refresh within
+  256 x (G + 1) cycles and refreshed at the outputs 12 cycles later. The
+  refresh records of one group reach the outputs 256 x (G + 1) cycles apart,
+  which is the time in which a pipe's table recovers from a lost flit.
 
 Credit loops
 ------------
@@ -515,7 +658,7 @@ broke the 12 um limit on plain channels.
      - 1:1
      - 57.8%
    * - ``mallet_csb``
-     - see the run table
+     - 26,381
      - 322.1 x 247.9 um
      - 1.30:1
      - 57% (partitions counted as full)
@@ -660,6 +803,9 @@ Every run checks:
   lost or duplicated,
 * after at least 300 idle cycles, the level of each queue decoded from the
   flits against its last written level,
+* the refresh record or its absence in each slot against the count of the
+  slot's macro and the value of ``REFRESH_GAP``, which a ring write leaves open
+  from its request until 64 cycles after its completed word,
 * no read meeting a write in any macro.
 
 .. list-table::
@@ -690,34 +836,50 @@ Every run checks:
      - a core reset in mid-traffic with the senders holding credits and real
        queue contents, an event in the first cycle after ``ready`` rises, ring
        accesses during the reset, a profile write in the first ring cycle
-       after the reset (status error) read back after the sweep
+       after the reset (status error) read back after the sweep, a refresh gap
+       cleared by the reset and written in the first ring cycle after a
+       one-cycle reset (status error)
    * - ``ring_reset``
      - a ring reset in mid-traffic with counting unchanged and an access in
        the first ring cycle after it, a ring reset while a profile write waits
-       for a stalled lane followed by a threshold write to that bank
+       for a stalled lane followed by a threshold write to that bank, a refresh
+       gap kept through a ring reset and written in the first ring cycle after
+       it
    * - ``registers``
      - each register of each station, unmapped addresses, a profile at or
        above ``PROFILES``, station 6, two writes to one station in consecutive
        ring cycles (busy, then applied when repeated), also with the bank's
-       lanes stalled
+       lanes stalled, refresh gap writes above 255 (status error, nothing
+       changed)
    * - ``scanner``
      - one group changed every cycle from one bank and from all four, scanner
        reads against change writes and the staleness of that group, refresh
-       disabled
+       disabled, refresh gaps of 1 (bursts of four, each macro every other
+       slot) and 255 (256 slots from one refresh of a macro to the next) on an
+       idle switch, the gap raised and lowered under traffic
+   * - ``staleness``
+     - a level change aimed at the slot after a read of its group, with the
+       other 63 groups of its mirror macro pending and the change queues full,
+       at a refresh gap of 3 and then 0
    * - ``requantize``
      - idle queues reaching level 0 after thresholds are loaded from 1,000
        upwards following a core reset, a profile change under traffic
 
 Each figure is printed by one run only, on a line of its own.
 
-============================================ ============ ===================
-Line                                         Run          Goal
-============================================ ============ ===================
-``FIGURE events_per_cycle X``                ``workload`` at least 7.95
-``FIGURE staleness_max_cycles N``            ``workload`` at most 320
-``FIGURE event_latency_max_cycles N``        ``latency``  at most 9
-``FIGURE event_latency_min_cycles N``        ``latency``  equal to the maximum
-============================================ ============ ===================
+================================================ ============= ===================
+Line                                             Run           Goal
+================================================ ============= ===================
+``FIGURE events_per_cycle X``                    ``workload``  at least 7.95
+``FIGURE staleness_max_cycles N``                ``workload``  at most 320
+``FIGURE event_latency_max_cycles N``            ``latency``   at most 9
+``FIGURE event_latency_min_cycles N``            ``latency``   equal to the maximum
+``FIGURE worst_case_staleness_gap3_cycles N``    ``staleness`` at most 320
+================================================ ============= ===================
+
+Every figure but the last is measured with ``REFRESH_GAP`` at 0. The last is
+the aimed change of the ``staleness`` run at a gap of 3, and the same run
+prints the aimed change at a gap of 0 as its worst-case staleness line.
 
 The throughput is measured over a steady window of at least 2,000 cycles.
 Staleness runs from a level change's counter write to the first flit, on all

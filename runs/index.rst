@@ -252,3 +252,13 @@ column.
      - n/a
      - 0
      - 79,825 die
+   * - :doc:`r09_refresh_eco`
+     - a2234de
+     - csb_bcast
+     - ECO sign-off
+     - +30.4
+     - 0
+     - +4.4
+     - n/a
+     - 0
+     - 4,688 die
