@@ -9,6 +9,8 @@ import shlex
 import subprocess
 import sys
 
+from flat_timing import figure, table
+
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
@@ -77,19 +79,6 @@ def self_contained(path):
             if re.search(r"\bsource\b|\$|-reference_pin|at_mean_arrival", code):
                 problems.append(f"line {number}: {code.strip()}")
     return problems
-
-
-def table(rows, header):
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    return lines
-
-
-def figure(value):
-    return "-" if value is None else f"{round(value, 1) + 0.0:.1f}"
 
 
 def main():
