@@ -129,7 +129,8 @@ endif
 # The broadcaster's ECO
 # The patch of refresh pacing is synthesized on its own and joined to the
 # released database at the points of change. Its pins, outline, macros, grid
-# and clock tree stay as released.
+# and clock tree stay as released. The new RTL's synthesis, which sign-off
+# proves the ECO against, is made with it.
 ifeq ($(LEVEL)-$(LAYOUT_FROM),csb_bcast-release)
 ECO_START = $(BASE)/build/csb_bcast
 PATCH = $(BUILD)/patch
@@ -145,7 +146,7 @@ $(PATCH)/patch.tcl: $(PATCH)/synth.v scripts/eco_patch.py
 	scripts/eco_patch.py $< $@
 
 $(BUILD)/eco.stamp: $(ECO_START)/final.odb $(ECO_START)/final.spef $(PATCH)/patch.tcl flow/csb_bcast.eco.tcl \
-    flow/report.tcl $(FLOW_COMMON) FORCE
+    flow/report.tcl $(BUILD)/synth.v $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/pin_order.txt &: $(BUILD)/eco.stamp
 	CORNERS="$(CORNERS)" ECO_START=$(ECO_START) PATCH_TCL=$(PATCH)/patch.tcl $(LAYOUT) flow/csb_bcast.eco.tcl 2>&1 | tee $(LOGS)/eco.log
