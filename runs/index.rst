@@ -262,3 +262,33 @@ column.
      - n/a
      - 0
      - 4,688 die
+   * - :doc:`r10_release_1_1`
+     - 475b49f
+     - csb_bank
+     - sign-off
+     - +21.3
+     - 0
+     - +2.2
+     - n/a
+     - 0
+     - 9,010 die
+   * - :doc:`r10_release_1_1`
+     - 475b49f
+     - csb_bcast
+     - sign-off
+     - +30.4
+     - 0
+     - +4.4
+     - n/a
+     - 0
+     - 4,688 die
+   * - :doc:`r10_release_1_1`
+     - 475b49f
+     - mallet_csb
+     - sign-off
+     - +68.3
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 79,825 die

@@ -3,6 +3,7 @@ csb_bank,bench_event_latency_max_cycles,7
 csb_bank,bench_event_latency_min_cycles,7
 csb_bank,bench_events_per_cycle,7.967
 csb_bank,bench_staleness_max_cycles,268
+csb_bank,bench_worst_case_staleness_gap3_cycles,289
 csb_bank,cell_area_um2,3664.42
 csb_bank,core_area_um2,8794.54
 csb_bank,die_area_um2,9010.44
@@ -20,23 +21,25 @@ csb_bcast,bench_event_latency_max_cycles,7
 csb_bcast,bench_event_latency_min_cycles,7
 csb_bcast,bench_events_per_cycle,7.967
 csb_bcast,bench_staleness_max_cycles,268
-csb_bcast,cell_area_um2,1640.7
+csb_bcast,bench_worst_case_staleness_gap3_cycles,289
+csb_bcast,cell_area_um2,1701.15
 csb_bcast,core_area_um2,4541.67
 csb_bcast,die_area_um2,4688.4
-csb_bcast,excepted_endpoints,220
+csb_bcast,excepted_endpoints,344
 csb_bcast,exceptions,6
-csb_bcast,hold_slack_ns,0.004329
+csb_bcast,hold_slack_ns,0.004382
 csb_bcast,max_delays_ns,0.941
 csb_bcast,period_ns,0.941
-csb_bcast,power_mw,33.3667
-csb_bcast,setup_slack_ns,0.031466
-csb_bcast,synth_cells,9062
-csb_bcast,timed_endpoints,11416
-csb_bcast,wire_length_um,60741.5
+csb_bcast,power_mw,33.5511
+csb_bcast,setup_slack_ns,0.030422
+csb_bcast,synth_cells,9353
+csb_bcast,timed_endpoints,11716
+csb_bcast,wire_length_um,65320.6
 mallet_csb,bench_event_latency_max_cycles,7
 mallet_csb,bench_event_latency_min_cycles,7
 mallet_csb,bench_events_per_cycle,7.967
 mallet_csb,bench_staleness_max_cycles,268
+mallet_csb,bench_worst_case_staleness_gap3_cycles,289
 mallet_csb,cell_area_um2,4527.37
 mallet_csb,core_area_um2,79210.5
 mallet_csb,die_area_um2,79824.8
@@ -46,7 +49,7 @@ mallet_csb,exceptions,6
 mallet_csb,hold_slack_ns,0.006288
 mallet_csb,max_delays_ns,0.941
 mallet_csb,period_ns,0.941
-mallet_csb,power_mw,203.421
+mallet_csb,power_mw,203.606
 mallet_csb,setup_slack_ns,0.068315
 mallet_csb,synth_cells,26381
 mallet_csb,timed_endpoints,27064
