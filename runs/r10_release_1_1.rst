@@ -36,7 +36,7 @@ The release runs printed::
 
     SIGNOFF PASS csb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS csb_bcast: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    TOP_RELEASE
+    SIGNOFF PASS mallet_csb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The broadcaster's runs hold ``frozen`` against its release 1.0 layout.
 
