@@ -75,89 +75,11 @@ endef
 
 FLOW_COMMON = flow/libs.tcl flow/$(LEVEL).mk tools/tools.mk $(LAYOUT_SETUP) $(SDC) $(PARTITION_VIEWS)
 
-# Release 1.1 changes the broadcaster alone, by an ECO on its routed layout.
-# Every layout starts from release 1.0, which make builds in build/base from
-# that commit's own files, and the bank's and the top's layouts are taken
-# from there as released. LAYOUT_FROM=sources lays every level out from this
-# tree's sources instead.
-RELEASE_1_0 = f1539dcc83650926de8518b6978973d88187ca73
-BASE = build/base
-LAYOUT_FROM ?= release
-RELEASED_LEVELS = $(if $(filter release,$(LAYOUT_FROM)),csb_bank mallet_csb)
-RELEASED = $(filter $(LEVEL),$(RELEASED_LEVELS))
-
-# The release's make runs in an empty environment, so that no setting of
-# this level reaches it.
-BASE_MAKE = env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) -C $(BASE)
-
-$(BASE)/commit: FORCE
-	@mkdir -p $(BASE)
-	@if [ "$$(cat $@ 2> /dev/null)" != $(RELEASE_1_0) ]; then \
-	    git archive $(RELEASE_1_0) | tar -x -C $(BASE) && echo $(RELEASE_1_0) > $@; \
-	fi
-
-base: $(BASE)/commit
-	$(BASE_MAKE) LEVEL=csb_bank gds abstract
-	$(BASE_MAKE) LEVEL=csb_bcast final
-	$(BASE_MAKE) LEVEL=mallet_csb eco
-
-.PHONY: base
-
-# A released file is copied only when its content differs, so that what
-# depends on it is redone only then.
-RELEASED_FILES_csb_bank = synth.v final.odb final.def final.v final.spef final.gds pin_order.txt logs/gplace.log \
-    csb_bank_slow.lib csb_bank_fast.lib csb_bank_typical.lib csb_bank.lef
-RELEASED_FILES_mallet_csb = synth.v final.odb final.def final.v final.spef eco.odb eco.def eco.v eco.spef \
-    pin_order.txt logs/gplace.log
-BASE_GOALS_csb_bank = gds abstract
-BASE_GOALS_mallet_csb = eco
-
-ifneq ($(RELEASED),)
-$(addprefix $(BUILD)/,$(RELEASED_FILES_$(LEVEL))) &: $(BASE)/commit FORCE
-	$(BASE_MAKE) LEVEL=$(LEVEL) $(BASE_GOALS_$(LEVEL))
-	@mkdir -p $(LOGS)
-	@for file in $(RELEASED_FILES_$(LEVEL)); do \
-	    cmp -s $(BASE)/build/$(LEVEL)/$$file $(BUILD)/$$file || cp $(BASE)/build/$(LEVEL)/$$file $(BUILD)/$$file || exit 1; \
-	done
-else
 $(BUILD)/synth.stamp: $(RTL) $(SDC) tools/synth.tcl $(PARTITION_VIEWS) FORCE
 	$(stamp)
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(SYNTHESIS) $(LEVEL) $(BUILD) $(RTL) 2>&1 | tee $(LOGS)/synth.log
-endif
 
-# The broadcaster's ECO
-# The patch of refresh pacing is synthesized on its own and joined to the
-# released database at the points of change. Its pins, outline, macros, grid
-# and clock tree stay as released. The new RTL's synthesis, which sign-off
-# proves the ECO against, is made with it.
-ifeq ($(LEVEL)-$(LAYOUT_FROM),csb_bcast-release)
-ECO_START = $(BASE)/build/csb_bcast
-PATCH = $(BUILD)/patch
-
-$(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/pin_order.txt &: $(BASE)/commit FORCE
-	$(BASE_MAKE) LEVEL=csb_bcast final
-
-$(PATCH)/synth.stamp: flow/csb_bcast.patch.v constraints/csb_bcast_patch.func.sdc tools/synth.tcl FORCE
-	$(stamp)
-$(PATCH)/synth.v: $(PATCH)/synth.stamp
-	$(SYNTHESIS) csb_bcast_patch $(PATCH) flow/csb_bcast.patch.v 2>&1 | tee $(LOGS)/patch_synth.log
-$(PATCH)/patch.tcl: $(PATCH)/synth.v scripts/eco_patch.py
-	scripts/eco_patch.py $< $@
-
-$(BUILD)/eco.stamp: $(ECO_START)/final.odb $(ECO_START)/final.spef $(PATCH)/patch.tcl flow/csb_bcast.eco.tcl \
-    flow/report.tcl $(BUILD)/synth.v $(FLOW_COMMON) FORCE
-	$(stamp)
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/pin_order.txt &: $(BUILD)/eco.stamp
-	CORNERS="$(CORNERS)" ECO_START=$(ECO_START) PATCH_TCL=$(PATCH)/patch.tcl $(LAYOUT) flow/csb_bcast.eco.tcl 2>&1 | tee $(LOGS)/eco.log
-	cp $(ECO_START)/pin_order.txt $(BUILD)/pin_order.txt
-
-eco: $(BUILD)/final.odb
-
-.PHONY: eco
-endif
-
-ifeq ($(LAYOUT_FROM),sources)
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(FLOORPLAN_TCL) flow/pins.tcl $(MACRO_PLACEMENT_TCL) $(IO_CONSTRAINTS) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
@@ -202,13 +124,11 @@ $(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl flow/open.tcl flow/repor
 	$(stamp)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/final.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=route $(LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
-endif
 
 # The layout merged with the cells' and partitions' own layouts. The register
 # file macros have none and stay empty cells.
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PARTITION_GDS = $(foreach part,$(PARTITIONS),build/$(part)/final.gds)
-ifeq ($(RELEASED),)
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py $(PARTITION_GDS)
 	klayout -zz -rd design=$(BUILD)/final.def -rd output=$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -216,17 +136,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py $(PARTITION_GDS)
 	    -rd layouts="$(CELL_GDS) $(PARTITION_GDS)" \
 	    -rd allow_empty='fakeregfile_.*' \
 	    -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
-endif
 
 # ECO of the routed top, read from the final database and its parasitics.
 # Its GDS is streamed like the final one.
 ifeq ($(LEVEL),mallet_csb)
-ifeq ($(LAYOUT_FROM),sources)
 $(BUILD)/eco.stamp: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.spef &: $(BUILD)/eco.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=final $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
-endif
 $(BUILD)/eco.gds: $(BUILD)/eco.def flow/gds.py $(PARTITION_GDS)
 	klayout -zz -rd design=$(BUILD)/eco.def -rd output=$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -268,7 +185,6 @@ define write_view
 	CORNERS=$(1) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(2) $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/$(3)_$(1).log
 endef
 
-ifneq ($(RELEASED),csb_bank)
 $(BUILD)/views.stamp: $(BUILD)/$(VIEWS_STAGE).odb $(BUILD)/$(VIEWS_STAGE).spef $(BUILD)/abstract.sdc $(SDC) \
     flow/abstract.tcl flow/libs.tcl $(PARTITION_VIEWS) FORCE
 	$(stamp)
@@ -278,7 +194,6 @@ $(BUILD)/$(LEVEL)_fast.lib: $(BUILD)/views.stamp
 	$(call write_view,fast,$(BUILD),abstract)
 $(BUILD)/$(LEVEL)_typical.lib: $(BUILD)/views.stamp
 	$(call write_view,typical,$(BUILD),abstract)
-endif
 
 # Pictures come from the DEF of a stage, since OpenROAD draws them and can't
 # read the layout tool's database.
@@ -308,9 +223,9 @@ abstract views: $(foreach corner,slow fast typical,$(BUILD)/$(LEVEL)_$(corner).l
 ci:
 	scripts/ci.sh
 
-# The bank is laid out from this tree's sources in a folder of its own, so
-# that its released layout is left as it is.
-CI_FLOW = LEVEL=csb_bank LAYOUT_FROM=sources BUILD=build/ci/csb_bank
+# The bank is laid out in a folder of its own, so that a full build in
+# build/csb_bank is left as it is.
+CI_FLOW = LEVEL=csb_bank BUILD=build/ci/csb_bank
 
 ci-flow:
 	$(MAKE) $(CI_FLOW) gplace
@@ -389,8 +304,7 @@ measure-cases:
 
 .PHONY: measure measure-cases
 
-# Every level to GDS and views (the bank and the top as released, the
-# broadcaster by its ECO), the sign-off command at every
+# Every level to GDS and views, the sign-off command at every
 # level (partitions first, since the top's run needs their passing runs), the
 # own checks on the final netlists, and the hand-off views. A failure of one
 # step does not stop the others, and the target fails if any step failed.

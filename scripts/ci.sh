@@ -31,7 +31,7 @@ done
 
 # bank through global placement, with its equivalence proof
 make ci-flow
-make LEVEL=csb_bank LAYOUT_FROM=sources BUILD=build/ci/csb_bank SCAN_STAGE=gplace scan-check
+make LEVEL=csb_bank BUILD=build/ci/csb_bank SCAN_STAGE=gplace scan-check
 make reset-check
 make LEVEL=csb_bcast synth
 make LEVEL=mallet_csb synth

@@ -9,14 +9,6 @@ synth = "build/csb_bcast/synth.v"
 def = "build/csb_bcast/$stage.def"
 gds = "build/csb_bcast/final.gds"
 
-# Release 1.1 is an ECO of release 1.0's routed layout, built by make in
-# build/base from that release's commit.
-[frozen]
-start = "build/base/build/csb_bcast/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_scanner.refresh_count*", "u_scanner.refresh_allowed*", "u_registers.refresh_gap*", "u_station.access_wdata*"]
-reason = "refresh pacing adds these registers as scan flip-flops on leaves of the released clock tree; release 1.0 kept only bit 0 of the station's write data, and the gap register needs bits 31 to 1"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/csb_bcast.func.sdc"]
