@@ -92,6 +92,7 @@ module csb_bank #(
             csb_bank_input u_input (
                 .clk        (clk),
                 .rst_n      (core_reset_n),
+                .scan_en    (scan_en),
                 .in_valid   (in_valid[source]),
                 .in_queue   (in_queue[source*10 +: 10]),
                 .in_delta   (in_delta[source*12 +: 12]),
@@ -144,6 +145,7 @@ module csb_bank #(
             wire [59:0] source_delta;
             wire [4:0]  source_grant;
             wire        admit;
+            wire        read_clock_enable;
             wire        issue;
             wire [7:0]  issue_queue;
             wire [11:0] issue_delta;
@@ -166,6 +168,7 @@ module csb_bank #(
             csb_bank_arbiter u_arbiter (
                 .clk                (clk),
                 .rst_n              (core_reset_n),
+                .scan_en            (scan_en),
                 .enable             (sweep_done),
                 .admit              (admit),
                 .write_enable       (write_enable),
@@ -179,20 +182,25 @@ module csb_bank #(
                 .ring_valid         (ring_request[lane]),
                 .ring_queue         (ring_queue),
                 .ring_grant         (ring_grant[lane]),
+                .read_clock_enable  (read_clock_enable),
                 .issue              (issue),
                 .issue_queue        (issue_queue),
                 .issue_delta        (issue_delta)
             );
 
+            // the write enable is a register output, so it also enables the write clock
             csb_sram_128x64 u_sram (
-                .clk           (clk),
-                .read_enable   (issue),
-                .read_address  (issue_queue[7:1]),
-                .read_data     (read_data),
-                .write_enable  (write_enable),
-                .write_address (write_address),
-                .write_data    (write_data),
-                .write_mask    (write_mask)
+                .clk                (clk),
+                .scan_en            (scan_en),
+                .read_clock_enable  (read_clock_enable),
+                .read_enable        (issue),
+                .read_address       (issue_queue[7:1]),
+                .read_data          (read_data),
+                .write_clock_enable (write_enable),
+                .write_enable       (write_enable),
+                .write_address      (write_address),
+                .write_data         (write_data),
+                .write_mask         (write_mask)
             );
 
             csb_bank_lane #(
@@ -200,6 +208,8 @@ module csb_bank #(
             ) u_lane (
                 .clk                 (clk),
                 .rst_n               (core_reset_n),
+                .scan_en             (scan_en),
+                .read_clock_enable   (read_clock_enable),
                 .issue               (issue),
                 .issue_queue         (issue_queue),
                 .issue_delta         (issue_delta),
@@ -226,6 +236,7 @@ module csb_bank #(
             csb_bank_change_queue u_change_queue (
                 .clk        (clk),
                 .rst_n      (core_reset_n),
+                .scan_en    (scan_en),
                 .push       (change_push),
                 .push_entry (change_entry),
                 .pop        (change_pop[lane]),

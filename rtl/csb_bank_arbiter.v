@@ -1,6 +1,7 @@
 module csb_bank_arbiter (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        admit,
     input  wire        write_enable,
@@ -14,6 +15,7 @@ module csb_bank_arbiter (
     input  wire        ring_valid,
     input  wire [7:0]  ring_queue,
     output wire        ring_grant,
+    output wire        read_clock_enable,
     output wire        issue,
     output wire [7:0]  issue_queue,
     output wire [11:0] issue_delta
@@ -38,6 +40,10 @@ module csb_bank_arbiter (
     end
 
     wire [6:0] request = candidate_valid & ~held & {7{enable && admit}};
+
+    // A superset of issue from registers alone, for the read clock gates. It leaves out only the hold,
+    // because issue itself and the address compare settle too late for the early clock of a gate.
+    assign read_clock_enable = enable && admit && candidate_valid != 7'd0;
 
     // round robin
     function [6:0] lowest;
@@ -97,7 +103,17 @@ module csb_bank_arbiter (
     assign ring_grant = grant[6];
 
     // requantize sweep over the 256 queues of the lane
-    always @(posedge clk) begin
+    // The grant stays a load condition inside, because it settles too late for the gate.
+    wire sweep_clk;
+
+    csb_clock_gate u_sweep_gate (
+        .clk       (clk),
+        .enable    (sweep_active || requantize_start || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (sweep_clk)
+    );
+
+    always @(posedge sweep_clk) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
             sweep_index <= 8'd0;

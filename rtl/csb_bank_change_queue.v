@@ -1,6 +1,7 @@
 module csb_bank_change_queue (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        push,
     input  wire [10:0] push_entry,
     input  wire        pop,
@@ -9,9 +10,9 @@ module csb_bank_change_queue (
     output wire [10:0] head_entry
 );
 
-    reg  [10:0] entries [0:3];
     reg  [1:0]  write_pointer;
     reg  [1:0]  read_pointer;
+    wire [43:0] entries;
 
     wire [2:0] count_next = count + {2'b00, push} - {2'b00, pop};
 
@@ -33,12 +34,28 @@ module csb_bank_change_queue (
         end
     end
 
-    always @(posedge clk) begin
-        if (push) begin
-            entries[write_pointer] <= push_entry;
-        end
-    end
+    genvar slot;
 
-    assign head_entry = entries[read_pointer];
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : slots
+            wire        slot_clk;
+            reg  [10:0] entry;
+
+            csb_clock_gate u_clock_gate (
+                .clk       (clk),
+                .enable    (push && write_pointer == slot),
+                .scan_en   (scan_en),
+                .gated_clk (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                entry <= push_entry;
+            end
+
+            assign entries[slot*11 +: 11] = entry;
+        end
+    endgenerate
+
+    assign head_entry = entries[read_pointer*11 +: 11];
 
 endmodule

@@ -1,6 +1,7 @@
 module csb_bank_input (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        in_valid,
     input  wire [9:0]  in_queue,
     input  wire [11:0] in_delta,
@@ -47,6 +48,7 @@ module csb_bank_input (
             csb_bank_input_fifo u_fifo (
                 .clk          (clk),
                 .rst_n        (rst_n),
+                .scan_en      (scan_en),
                 .arrive       (event_lane[lane]),
                 .arrive_entry ({event_queue, event_delta}),
                 .grant        (grant[lane]),

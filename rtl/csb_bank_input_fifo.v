@@ -1,6 +1,7 @@
 module csb_bank_input_fifo (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        arrive,
     input  wire [19:0] arrive_entry,
     input  wire        grant,
@@ -10,60 +11,93 @@ module csb_bank_input_fifo (
 
     reg  [2:0]  count;
     reg         empty;
-    reg  [19:0] entry0;
-    reg  [19:0] entry1;
-    reg  [19:0] entry2;
-    reg  [19:0] entry3;
+    reg  [19:0] head;
+    reg  [1:0]  write_slot;
+    reg  [1:0]  read_slot;
+    wire [59:0] stored;
 
     // an arriving event is offered directly while the queue is empty
     assign head_valid = arrive || !empty;
-    assign head_entry = empty ? arrive_entry : entry0;
+    assign head_entry = empty ? arrive_entry : head;
 
     wire pop = grant && !empty;
     wire push = arrive && !(empty && grant);
-
-    // a pop shifts the entries down to keep the head in entry0, with no read mux in front of the arbiter
-    wire [2:0] slot = pop ? count - 3'd1 : count;
     wire [2:0] count_next = count + {2'b00, push} - {2'b00, pop};
+
+    // the head register keeps the oldest entry, so no read mux sits in front of the arbiter
+    wire to_head = push && count == {2'b00, pop};
+    wire to_store = push && !to_head;
+    wire from_store = pop && count[2:1] != 2'b00;
+
+    function [1:0] following;
+        input [1:0] position;
+        begin
+            following = position == 2'd2 ? 2'd0 : position + 2'd1;
+        end
+    endfunction
 
     always @(posedge clk) begin
         if (!rst_n) begin
             count <= 3'd0;
             empty <= 1'b1;
+            write_slot <= 2'd0;
+            read_slot <= 2'd0;
         end else begin
             count <= count_next;
             empty <= count_next == 3'd0;
+            if (to_store) begin
+                write_slot <= following(write_slot);
+            end
+            if (from_store) begin
+                read_slot <= following(read_slot);
+            end
         end
     end
 
-    always @(posedge clk) begin
-        if (push && slot == 3'd0) begin
-            entry0 <= arrive_entry;
-        end else if (pop) begin
-            entry0 <= entry1;
+    wire [19:0] store_head = read_slot == 2'd0 ? stored[19:0] : read_slot == 2'd1 ? stored[39:20] : stored[59:40];
+
+    // The head loads only with an arrival or a pop, but both conditions hold the grant, which settles too
+    // late for the gate. The gate stops the clock of an idle queue and the conditions stay inside.
+    wire head_clk;
+
+    csb_clock_gate u_head_gate (
+        .clk       (clk),
+        .enable    (head_valid),
+        .scan_en   (scan_en),
+        .gated_clk (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        if (to_head) begin
+            head <= arrive_entry;
+        end else if (from_store) begin
+            head <= store_head;
         end
     end
 
-    always @(posedge clk) begin
-        if (push && slot == 3'd1) begin
-            entry1 <= arrive_entry;
-        end else if (pop) begin
-            entry1 <= entry2;
-        end
-    end
+    // younger entries
+    // Every arrival writes the slot at write_slot, which keeps the grant out of the gate enable. That slot is free,
+    // or the head takes it on the same edge when the store is full, and write_slot moves on only for a kept entry.
+    genvar slot;
 
-    always @(posedge clk) begin
-        if (push && slot == 3'd2) begin
-            entry2 <= arrive_entry;
-        end else if (pop) begin
-            entry2 <= entry3;
-        end
-    end
+    generate
+        for (slot = 0; slot < 3; slot = slot + 1) begin : slots
+            wire        slot_clk;
+            reg  [19:0] entry;
 
-    always @(posedge clk) begin
-        if (push && slot == 3'd3) begin
-            entry3 <= arrive_entry;
+            csb_clock_gate u_clock_gate (
+                .clk       (clk),
+                .enable    (arrive && write_slot == slot),
+                .scan_en   (scan_en),
+                .gated_clk (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                entry <= arrive_entry;
+            end
+
+            assign stored[slot*20 +: 20] = entry;
         end
-    end
+    endgenerate
 
 endmodule

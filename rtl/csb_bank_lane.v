@@ -3,6 +3,8 @@ module csb_bank_lane #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    scan_en,
+    input  wire                    read_clock_enable,
     input  wire                    issue,
     input  wire [7:0]              issue_queue,
     input  wire [11:0]             issue_delta,
@@ -72,6 +74,51 @@ module csb_bank_lane #(
     reg  [2:0]  history_level;
     reg  [3:0]  history_profile;
 
+    // stage clocks
+    // Each stage loads only behind a valid access, and its data are not looked at otherwise. The read stage
+    // takes the read clock enable of the macro, a superset of issue.
+    wire read_clk;
+    wire fetch_clk;
+    wire sum_clk;
+    wire write_clk;
+    wire history_clk;
+
+    csb_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_clock_enable),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    csb_clock_gate u_fetch_gate (
+        .clk       (clk),
+        .enable    (read_valid),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_clk)
+    );
+
+    csb_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (fetch_valid),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clk)
+    );
+
+    // the reset sweep also loads the write register
+    csb_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (sum_valid || sweep_write),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    csb_clock_gate u_history_gate (
+        .clk       (clk),
+        .enable    (write_valid),
+        .scan_en   (scan_en),
+        .gated_clk (history_clk)
+    );
+
     // read stage
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -81,7 +128,7 @@ module csb_bank_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         read_queue <= issue_queue;
         read_delta <= issue_delta;
         read_ring <= issue_ring;
@@ -101,7 +148,7 @@ module csb_bank_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge fetch_clk) begin
         fetch_queue <= read_queue;
         fetch_delta <= read_delta;
         fetch_ring <= read_ring;
@@ -168,7 +215,7 @@ module csb_bank_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge sum_clk) begin
         sum_queue <= fetch_queue;
         sum_depth <= depth;
         sum_clamped <= depth[18] ? 18'd0 : depth[17:0];
@@ -222,7 +269,7 @@ module csb_bank_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge write_clk) begin
         write_queue <= sum_queue;
         write_ring <= sum_ring;
         write_address <= sweep_write ? sweep_address : sum_queue[7:1];
@@ -238,7 +285,7 @@ module csb_bank_lane #(
     assign write_data = {half, half};
     assign write_mask = {{32{write_high}}, {32{write_low}}};
 
-    always @(posedge clk) begin
+    always @(posedge history_clk) begin
         history_depth <= write_depth;
         history_level <= write_level;
         history_profile <= write_profile;

@@ -10,37 +10,36 @@ module csb_bank_profiles #(
     output wire [PROFILES*144-1:0] profile_values
 );
 
-    wire [7:0] register_hit = 8'd1 << write_register;
-
     genvar profile;
+    genvar field;
 
+    // one gate for each threshold and the hysteresis of each profile
     generate
         for (profile = 0; profile < PROFILES; profile = profile + 1) begin : profiles
-            wire         profile_clk;
-            reg  [143:0] values;
-            integer      index;
+            for (field = 0; field < 8; field = field + 1) begin : fields
+                localparam [17:0] RESET_VALUE = field == 7 ? 18'd0 : 18'h3ffff;
 
-            // the clock also runs in reset to load the reset values
-            csb_clock_gate u_clock_gate (
-                .clk       (clk),
-                .enable    (write_profile[profile] || !rst_n),
-                .scan_en   (scan_en),
-                .gated_clk (profile_clk)
-            );
+                wire        field_clk;
+                reg  [17:0] value;
 
-            always @(posedge profile_clk) begin
-                if (!rst_n) begin
-                    values <= {18'd0, {7{18'h3ffff}}};
-                end else begin
-                    for (index = 0; index < 8; index = index + 1) begin
-                        if (register_hit[index]) begin
-                            values[index*18 +: 18] <= write_data;
-                        end
+                // the clock also runs in reset to load the reset values
+                csb_clock_gate u_clock_gate (
+                    .clk       (clk),
+                    .enable    ((write_profile[profile] && write_register == field) || !rst_n),
+                    .scan_en   (scan_en),
+                    .gated_clk (field_clk)
+                );
+
+                always @(posedge field_clk) begin
+                    if (!rst_n) begin
+                        value <= RESET_VALUE;
+                    end else begin
+                        value <= write_data;
                     end
                 end
-            end
 
-            assign profile_values[profile*144 +: 144] = values;
+                assign profile_values[profile*144+field*18 +: 18] = value;
+            end
         end
     endgenerate
 

@@ -26,8 +26,8 @@ module csb_bcast (
     input  wire [63:0]  ring_in_data,
     output wire         ring_out_valid,
     output wire [63:0]  ring_out_data,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [7:0]   scan_out
@@ -77,6 +77,7 @@ module csb_bcast (
             csb_bcast_input u_input (
                 .clk        (clk),
                 .reset_n    (core_reset_n),
+                .scan_en    (scan_en),
                 .in_valid   (change_valid[bank]),
                 .in_queue   (change_queue[10*bank +: 10]),
                 .in_level   (change_level[3*bank +: 3]),
@@ -90,6 +91,7 @@ module csb_bcast (
             csb_bcast_mirror_port u_mirror (
                 .clk             (clk),
                 .reset_n         (core_reset_n),
+                .scan_en         (scan_en),
                 .running         (running),
                 .sweep_write     (sweep_write),
                 .sweep_address   (sweep_address),
@@ -129,6 +131,7 @@ module csb_bcast (
     csb_bcast_scanner u_scanner (
         .clk             (clk),
         .reset_n         (core_reset_n),
+        .scan_en         (scan_en),
         .refresh_enable  (refresh_enable),
         .refresh_gap     (refresh_gap),
         .running         (running),
@@ -159,6 +162,7 @@ module csb_bcast (
     csb_bcast_packer u_packer (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .scan_en       (scan_en),
         .slot_valid    (slot_valid),
         .slot_read     (slot_read),
         .slot_update   (slot_update),
@@ -215,6 +219,7 @@ module csb_bcast (
     csb_bcast_registers u_registers (
         .clk              (clk),
         .reset_n          (core_reset_n),
+        .scan_en          (scan_en),
         .running          (running),
         .change_credit    (change_credit),
         .flit_valid       (flit_valid),

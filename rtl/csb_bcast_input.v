@@ -1,6 +1,7 @@
 module csb_bcast_input (
     input  wire       clk,
     input  wire       reset_n,
+    input  wire       scan_en,
     input  wire       in_valid,
     input  wire [9:0] in_queue,
     input  wire [2:0] in_level,
@@ -11,14 +12,14 @@ module csb_bcast_input (
     input  wire       pop
 );
 
-    reg        sample_valid;
-    reg [9:0]  sample_queue;
-    reg [2:0]  sample_level;
+    reg          sample_valid;
+    reg  [9:0]   sample_queue;
+    reg  [2:0]   sample_level;
 
-    reg [12:0] entry [0:7];
-    reg [2:0]  write_pointer;
-    reg [2:0]  read_pointer;
-    reg [3:0]  count;
+    wire [103:0] entries;
+    reg  [2:0]   write_pointer;
+    reg  [2:0]   read_pointer;
+    reg  [3:0]   count;
 
     // input register
     always @(posedge clk) begin
@@ -37,11 +38,26 @@ module csb_bcast_input (
     end
 
     // change buffer, no overflow check because the bank sends a change only with one of its 8 credits
-    always @(posedge clk) begin
-        if (sample_valid) begin
-            entry[write_pointer] <= {sample_queue, sample_level};
+    genvar slot;
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : buffer
+            wire       entry_clk;
+            reg [12:0] entry;
+
+            csb_clock_gate u_clock_gate (
+                .clk       (clk),
+                .enable    (sample_valid && write_pointer == slot),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= {sample_queue, sample_level};
+            end
+
+            assign entries[13*slot +: 13] = entry;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -59,9 +75,11 @@ module csb_bcast_input (
         end
     end
 
+    wire [12:0] head = entries[13*read_pointer +: 13];
+
     assign head_valid = count != 4'd0;
-    assign head_queue = entry[read_pointer][12:3];
-    assign head_level = entry[read_pointer][2:0];
+    assign head_queue = head[12:3];
+    assign head_level = head[2:0];
 
     // credit return
     always @(posedge clk) begin

@@ -1,6 +1,7 @@
 module csb_bcast_mirror_port (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        running,
     input  wire        sweep_write,
     input  wire [5:0]  sweep_address,
@@ -45,7 +46,17 @@ module csb_bcast_mirror_port (
         end
     end
 
-    always @(posedge clk) begin
+    wire write_load = sweep_write || decide || pop;
+    wire write_clk;
+
+    csb_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_load),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always @(posedge write_clk) begin
         if (sweep_write) begin
             write_address <= sweep_address;
             write_flag <= 1'b0;
@@ -87,11 +98,26 @@ module csb_bcast_mirror_port (
     always @(posedge clk) begin
         if (!reset_n) begin
             last_read <= 1'b0;
-            written_since <= 16'h0000;
         end else if (decide) begin
             last_read <= command_read;
+        end
+    end
+
+    // the hit compare stays in the data, because it is too deep for the gate enable
+    wire written_load = decide || pop || !reset_n;
+    wire written_clk;
+
+    csb_clock_gate u_written_gate (
+        .clk       (clk),
+        .enable    (written_load),
+        .scan_en   (scan_en),
+        .gated_clk (written_clk)
+    );
+
+    always @(posedge written_clk) begin
+        if (!reset_n || decide) begin
             written_since <= 16'h0000;
-        end else if (pop && change_hits_last) begin
+        end else if (change_hits_last) begin
             written_since <= written_since | change_select;
         end
     end
@@ -104,10 +130,17 @@ module csb_bcast_mirror_port (
         end
     end
 
-    always @(posedge clk) begin
-        if (capture) begin
-            flags_read <= read_data[63:48];
-        end
+    wire flags_clk;
+
+    csb_clock_gate u_flags_gate (
+        .clk       (clk),
+        .enable    (capture),
+        .scan_en   (scan_en),
+        .gated_clk (flags_clk)
+    );
+
+    always @(posedge flags_clk) begin
+        flags_read <= read_data[63:48];
     end
 
     assign clear_due = last_read;
@@ -124,14 +157,17 @@ module csb_bcast_mirror_port (
     endgenerate
 
     csb_sram_64x64 u_macro (
-        .clk           (clk),
-        .read_enable   (read_enable),
-        .read_address  (read_address),
-        .read_data     (read_data),
-        .write_enable  (write_enable),
-        .write_address (write_address),
-        .write_data    ({{16{write_flag}}, {16{write_level}}}),
-        .write_mask    ({flag_select, level_mask})
+        .clk                (clk),
+        .scan_en            (scan_en),
+        .read_clock_enable  (read_enable),
+        .read_enable        (read_enable),
+        .read_address       (read_address),
+        .read_data          (read_data),
+        .write_clock_enable (write_enable),
+        .write_enable       (write_enable),
+        .write_address      (write_address),
+        .write_data         ({{16{write_flag}}, {16{write_level}}}),
+        .write_mask         ({flag_select, level_mask})
     );
 
 endmodule

@@ -1,6 +1,7 @@
 module csb_bcast_packer (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         slot_valid,
     input  wire         slot_read,
     input  wire         slot_update,
@@ -49,9 +50,65 @@ module csb_bcast_packer (
         end
     endfunction
 
+    // stage gates
+    // after a slot without a read the stages keep their old fields. only the packed stage clears them,
+    // so it also loads in the cycle after a read.
+    reg  word_read;
+    reg  field_read;
+    reg  shift_read;
+    reg  half_read;
+    reg  packed_read;
+    wire word_clk;
+    wire field_clk;
+    wire shift_clk;
+    wire half_clk;
+    wire packed_clk;
+
+    csb_clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (slot_read),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+    );
+
+    csb_clock_gate u_field_gate (
+        .clk       (clk),
+        .enable    (word_read),
+        .scan_en   (scan_en),
+        .gated_clk (field_clk)
+    );
+
+    csb_clock_gate u_shift_gate (
+        .clk       (clk),
+        .enable    (field_read),
+        .scan_en   (scan_en),
+        .gated_clk (shift_clk)
+    );
+
+    csb_clock_gate u_half_gate (
+        .clk       (clk),
+        .enable    (shift_read),
+        .scan_en   (scan_en),
+        .gated_clk (half_clk)
+    );
+
+    csb_clock_gate u_packed_gate (
+        .clk       (clk),
+        .enable    (half_read || packed_read),
+        .scan_en   (scan_en),
+        .gated_clk (packed_clk)
+    );
+
+    always @(posedge clk) begin
+        word_read <= slot_read;
+        field_read <= word_read;
+        shift_read <= field_read;
+        half_read <= shift_read;
+        packed_read <= half_read;
+    end
+
     // read data register
     reg        word_valid;
-    reg        word_read;
     reg        word_update;
     reg [7:0]  word_group;
     reg [63:0] word_data;
@@ -65,24 +122,16 @@ module csb_bcast_packer (
     end
 
     always @(posedge clk) begin
-        word_read <= slot_read;
         word_update <= slot_update;
+    end
+
+    always @(posedge word_clk) begin
         word_group <= slot_group;
         word_data <= read_data[64*slot_group[7:6] +: 64];
     end
 
     // record fields and the zero count of each nibble of the mask
-    reg [15:0] word_mask;
-
-    always @(*) begin
-        if (!word_read) begin
-            word_mask = 16'h0000;
-        end else if (word_update) begin
-            word_mask = word_data[63:48];
-        end else begin
-            word_mask = 16'hFFFF;
-        end
-    end
+    wire [15:0] word_mask = word_update ? word_data[63:48] : 16'hFFFF;
 
     reg        field_valid;
     reg        field_kind;
@@ -101,7 +150,10 @@ module csb_bcast_packer (
 
     always @(posedge clk) begin
         field_kind <= !word_update;
-        field_group <= word_read ? word_group : 8'd0;
+    end
+
+    always @(posedge field_clk) begin
+        field_group <= word_group;
         field_mask <= word_mask;
         for (index = 0; index < 16; index = index + 1) begin
             field_levels[3*index +: 3] <= word_mask[index] ? word_data[3*index +: 3] : 3'd0;
@@ -135,6 +187,9 @@ module csb_bcast_packer (
 
     always @(posedge clk) begin
         shift_kind <= field_kind;
+    end
+
+    always @(posedge shift_clk) begin
         shift_group <= field_group;
         shift_mask <= field_mask;
         shift_levels <= field_levels;
@@ -171,7 +226,7 @@ module csb_bcast_packer (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge shift_clk) begin
                 kept <= count;
             end
 
@@ -207,6 +262,9 @@ module csb_bcast_packer (
 
     always @(posedge clk) begin
         half_kind <= shift_kind;
+    end
+
+    always @(posedge half_clk) begin
         half_group <= shift_group;
         half_mask <= shift_mask;
         half_levels <= move2[47:0];
@@ -245,10 +303,13 @@ module csb_bcast_packer (
     // the lowest set queue goes next to the mask, at the top of the field
     always @(posedge clk) begin
         packed_kind <= half_kind;
-        packed_group <= half_group;
-        packed_mask <= half_mask;
+    end
+
+    always @(posedge packed_clk) begin
+        packed_group <= half_read ? half_group : 8'd0;
+        packed_mask <= half_read ? half_mask : 16'h0000;
         for (index = 0; index < 16; index = index + 1) begin
-            packed_levels[45-3*index +: 3] <= move8[3*index +: 3];
+            packed_levels[45-3*index +: 3] <= half_read ? move8[3*index +: 3] : 3'd0;
         end
     end
 

@@ -1,6 +1,7 @@
 module csb_bcast_registers (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        running,
     input  wire [3:0]  change_credit,
     input  wire        flit_valid,
@@ -36,16 +37,32 @@ module csb_bcast_registers (
     wire [16:0] change_low_next = {1'b0, change_low} + {14'd0, change_total};
     wire [16:0] flit_low_next = {1'b0, flit_low} + {16'd0, flit_valid};
 
-    always @(posedge clk) begin
+    // change low half gate
+    wire change_low_clk;
+
+    csb_clock_gate u_change_low_gate (
+        .clk       (clk),
+        .enable    (change_credit != 4'd0 || !reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (change_low_clk)
+    );
+
+    always @(posedge change_low_clk) begin
         if (!reset_n) begin
             change_low <= 16'd0;
+        end else begin
+            change_low <= change_low_next[15:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
             change_high <= 16'd0;
             change_carry <= 1'b0;
             flit_low <= 16'd0;
             flit_high <= 16'd0;
             flit_carry <= 1'b0;
         end else begin
-            change_low <= change_low_next[15:0];
             change_carry <= change_low_next[16];
             change_high <= change_high + {15'd0, change_carry};
             flit_low <= flit_low_next[15:0];
@@ -68,7 +85,17 @@ module csb_bcast_registers (
 
     assign refresh_gap_next = gap_write ? access_wdata[7:0] : refresh_gap;
 
-    always @(posedge clk) begin
+    // a superset of the gap write, because the full address and range decode is too deep for the gate enable
+    wire gap_clk;
+
+    csb_clock_gate u_gap_gate (
+        .clk       (clk),
+        .enable    ((start && access_write) || !reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (gap_clk)
+    );
+
+    always @(posedge gap_clk) begin
         if (!reset_n) begin
             refresh_gap <= 8'd0;
         end else begin
@@ -117,11 +144,18 @@ module csb_bcast_registers (
         end
     end
 
-    always @(posedge clk) begin
-        if (start) begin
-            access_error <= result_error;
-            access_rdata <= access_write ? 32'd0 : result_value;
-        end
+    wire result_clk;
+
+    csb_clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (start),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        access_error <= result_error;
+        access_rdata <= access_write ? 32'd0 : result_value;
     end
 
 endmodule

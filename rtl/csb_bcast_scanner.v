@@ -1,6 +1,7 @@
 module csb_bcast_scanner (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        refresh_enable,
     input  wire [7:0]  refresh_gap,
     output reg         running,
@@ -19,12 +20,12 @@ module csb_bcast_scanner (
     output reg  [7:0]  slot_group
 );
 
-    reg [1:0]   slot;
-    reg [255:0] pending;
-    reg [23:0]  pick_pointer;
-    reg [23:0]  refresh_pointer;
-    reg [31:0]  refresh_count;
-    reg [3:0]   refresh_allowed;
+    reg  [1:0]   slot;
+    wire [255:0] pending;
+    wire [23:0]  pick_pointer;
+    wire [23:0]  refresh_pointer;
+    wire [31:0]  refresh_count;
+    reg  [3:0]   refresh_allowed;
 
     reg [63:0]  snapshot_all;
     reg [63:0]  snapshot_ahead;
@@ -132,65 +133,91 @@ module csb_bcast_scanner (
     assign command_read = pick_found || refresh_permit;
     assign command_address = pick_found ? pick_group : refresh_group;
 
-    // round-robin pointers
-    // each field is written at a fixed position, because synthesis turns a write at a variable
-    // position into a part-select with a negative base, which the simulator evaluates wrongly.
-    integer macro;
-    integer group;
-
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            pick_pointer <= 24'd0;
-            refresh_pointer <= 24'd0;
-        end else begin
-            for (macro = 0; macro < 4; macro = macro + 1) begin
-                if (decide[macro] && pick_found) begin
-                    pick_pointer[6*macro +: 6] <= pick_group + 6'd1;
-                end
-                if (decide[macro] && refresh_read) begin
-                    refresh_pointer[6*macro +: 6] <= refresh_group + 6'd1;
-                end
-            end
-        end
-    end
-
     // refresh pacing
     // each macro counts its own slots since its last refresh read, saturating at 255. the allowed bit is
     // registered from the count and the gap that the registers will hold next, so a decision uses the
     // gap as written up to the cycle before it, and no compare sits on the decision path.
+    integer macro;
+
     always @(posedge clk) begin
         if (!reset_n) begin
-            refresh_count <= 32'd0;
             refresh_allowed <= 4'b1111;
         end else begin
             for (macro = 0; macro < 4; macro = macro + 1) begin
                 refresh_allowed[macro] <= refresh_count[8*macro +: 8] >= refresh_gap;
-                if (decide[macro] && refresh_read) begin
-                    refresh_count[8*macro +: 8] <= 8'd0;
-                end else if (decide[macro] && refresh_count[8*macro +: 8] != 8'd255) begin
-                    refresh_count[8*macro +: 8] <= refresh_count[8*macro +: 8] + 8'd1;
-                end
             end
         end
     end
 
-    // pending groups
-    // every read, refresh included, sends the flags it finds and takes its group off the vector until a later change
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            pending <= 256'd0;
-        end else begin
-            for (macro = 0; macro < 4; macro = macro + 1) begin
-                for (group = 0; group < 64; group = group + 1) begin
-                    if (set_valid[macro] && set_address[6*macro +: 6] == group[5:0]) begin
-                        pending[64*macro + group] <= 1'b1;
-                    end else if (decide[macro] && command_read && command_address == group[5:0]) begin
-                        pending[64*macro + group] <= 1'b0;
+    // per-macro state, clocked only in the macro's decision cycle or for a set of its pending bits
+    // each field is written at a fixed position, because synthesis turns a write at a variable
+    // position into a part-select with a negative base, which the simulator evaluates wrongly.
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : macro_state
+            wire        decision_clk;
+            wire        pending_clk;
+            reg  [5:0]  pick;
+            reg  [5:0]  refresh;
+            reg  [7:0]  count;
+            reg  [63:0] groups;
+            integer     group;
+
+            // round-robin pointers and slot count
+            csb_clock_gate u_decision_gate (
+                .clk       (clk),
+                .enable    (decide[bank] || !reset_n),
+                .scan_en   (scan_en),
+                .gated_clk (decision_clk)
+            );
+
+            always @(posedge decision_clk) begin
+                if (!reset_n) begin
+                    pick <= 6'd0;
+                    refresh <= 6'd0;
+                    count <= 8'd0;
+                end else begin
+                    if (pick_found) begin
+                        pick <= pick_group + 6'd1;
+                    end
+                    if (refresh_read) begin
+                        refresh <= refresh_group + 6'd1;
+                        count <= 8'd0;
+                    end else if (count != 8'd255) begin
+                        count <= count + 8'd1;
                     end
                 end
             end
+
+            // pending groups
+            // every read, refresh included, sends the flags it finds and takes its group off the vector until a later change
+            csb_clock_gate u_pending_gate (
+                .clk       (clk),
+                .enable    (set_valid[bank] || decide[bank] || !reset_n),
+                .scan_en   (scan_en),
+                .gated_clk (pending_clk)
+            );
+
+            always @(posedge pending_clk) begin
+                if (!reset_n) begin
+                    groups <= 64'd0;
+                end else begin
+                    for (group = 0; group < 64; group = group + 1) begin
+                        if (set_valid[bank] && set_address[6*bank +: 6] == group[5:0]) begin
+                            groups[group] <= 1'b1;
+                        end else if (decide[bank] && command_read && command_address == group[5:0]) begin
+                            groups[group] <= 1'b0;
+                        end
+                    end
+                end
+            end
+
+            assign pick_pointer[6*bank +: 6] = pick;
+            assign refresh_pointer[6*bank +: 6] = refresh;
+            assign refresh_count[8*bank +: 8] = count;
+            assign pending[64*bank +: 64] = groups;
         end
-    end
+    endgenerate
 
     // slot descriptor, aligned with the macro read data
     always @(posedge clk) begin

@@ -1,20 +1,41 @@
 module csb_sram_64x64 (
     input  wire        clk,
+    input  wire        scan_en,
+    input  wire        read_clock_enable,
     input  wire        read_enable,
     input  wire [5:0]  read_address,
     output wire [63:0] read_data,
+    input  wire        write_clock_enable,
     input  wire        write_enable,
     input  wire [5:0]  write_address,
     input  wire [63:0] write_data,
     input  wire [63:0] write_mask
 );
 
+    wire read_clk;
+    wire write_clk;
+
+    // each clock enable must be high in every cycle that its port is enabled
+    csb_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_clock_enable),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    csb_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_clock_enable),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
     fakeregfile_64x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clk),
         .ren_in    (read_enable),
         .raddr_in  (read_address),
         .rdata_out (read_data),
-        .wclk      (clk),
+        .wclk      (write_clk),
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),

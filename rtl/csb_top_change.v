@@ -1,6 +1,7 @@
 module csb_top_change (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       scan_en,
     input  wire       bank_valid,
     input  wire [9:0] bank_queue,
     input  wire [2:0] bank_level,
@@ -21,11 +22,18 @@ module csb_top_change (
         end
     end
 
-    always @(posedge clk) begin
-        if (bank_valid) begin
-            bcast_queue <= bank_queue;
-            bcast_level <= bank_level;
-        end
+    wire change_clk;
+
+    csb_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (bank_valid),
+        .scan_en   (scan_en),
+        .gated_clk (change_clk)
+    );
+
+    always @(posedge change_clk) begin
+        bcast_queue <= bank_queue;
+        bcast_level <= bank_level;
     end
 
 endmodule

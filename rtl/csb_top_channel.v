@@ -1,6 +1,7 @@
 module csb_top_channel (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        push_valid,
     input  wire [9:0]  push_queue,
     input  wire [11:0] push_delta,
@@ -11,9 +12,9 @@ module csb_top_channel (
     output reg         freed
 );
 
-    reg  [9:0]  entry_queue [0:7];
-    reg  [11:0] entry_delta [0:7];
-    reg  [7:0]  entry_valid;
+    wire [9:0]  slot_queue [0:7];
+    wire [11:0] slot_delta [0:7];
+    reg  [7:0]  slot_valid;
     reg  [3:0]  credit_return;
     reg  [11:0] lane_credits;
 
@@ -29,44 +30,119 @@ module csb_top_channel (
         end
     endgenerate
 
-    // oldest entry whose lane holds a credit
-    // entries of one lane leave in order, so events to one queue keep their order, while a lane without
-    // credits no longer blocks the entries of the other lanes behind it
+    // slot allocation
+    // a stored event takes the lowest slot that was free before this cycle's departure. The link holds at most
+    // 8 events with its port register, which leaves such a slot whenever push_valid is set.
+    reg [7:0] first_free;
+    reg       below_full;
+
+    always @(*) begin
+        below_full = 1'b1;
+        for (index = 0; index < 8; index = index + 1) begin
+            first_free[index] = below_full && !slot_valid[index];
+            below_full = below_full && slot_valid[index];
+        end
+    end
+
+    // the slot is also written when the event bypasses, which is harmless because the slot stays free
+    wire [7:0] slot_write = {8{push_valid}} & first_free;
+
+    // slots
+    genvar slot;
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+            wire       slot_clk;
+            reg [9:0]  queue;
+            reg [11:0] delta;
+
+            csb_clock_gate u_clock_gate (
+                .clk       (clk),
+                .enable    (slot_write[slot]),
+                .scan_en   (scan_en),
+                .gated_clk (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                queue <= push_queue;
+                delta <= push_delta;
+            end
+
+            assign slot_queue[slot] = queue;
+            assign slot_delta[slot] = delta;
+        end
+    endgenerate
+
+    // slot age
+    // bit 8*i + j of ahead is set when slot i holds an older event than slot j. A pair bit is rewritten when
+    // either of its slots is written, and it can be stale only while one of them is free.
+    wire [63:0] ahead;
+
+    genvar first;
+    genvar second;
+    generate
+        for (first = 0; first < 8; first = first + 1) begin : g_age
+            assign ahead[9*first] = 1'b0;
+            for (second = first + 1; second < 8; second = second + 1) begin : g_pair
+                reg first_older;
+
+                always @(posedge clk) begin
+                    if (slot_write[first] || slot_write[second]) begin
+                        first_older <= slot_write[second];
+                    end
+                end
+
+                assign ahead[8*first + second] = first_older;
+                assign ahead[8*second + first] = !first_older;
+            end
+        end
+    endgenerate
+
+    // oldest slot whose lane holds a credit
+    // events of one lane leave in order, so events to one queue keep their order, while a lane without
+    // credits no longer blocks the events of the other lanes behind it
     reg [7:0] eligible;
     reg [3:0] lane_waiting;
+    reg [7:0] pick;
+    reg       older_eligible;
+
+    integer other;
 
     always @(*) begin
         lane_waiting = 4'd0;
         for (index = 0; index < 8; index = index + 1) begin
-            eligible[index] = entry_valid[index] && lane_open[entry_queue[index][1:0]];
-            if (entry_valid[index]) begin
-                lane_waiting[entry_queue[index][1:0]] = 1'b1;
-            end
-        end
-    end
-
-    reg [2:0] pick;
-    reg [7:0] above_pick;
-
-    always @(*) begin
-        pick = 3'd0;
-        for (index = 7; index >= 0; index = index - 1) begin
-            if (eligible[index]) begin
-                pick = index[2:0];
+            eligible[index] = slot_valid[index] && lane_open[slot_queue[index][1:0]];
+            if (slot_valid[index]) begin
+                lane_waiting[slot_queue[index][1:0]] = 1'b1;
             end
         end
         for (index = 0; index < 8; index = index + 1) begin
-            above_pick[index] = index >= pick;
+            older_eligible = 1'b0;
+            for (other = 0; other < 8; other = other + 1) begin
+                older_eligible = older_eligible || (eligible[other] && ahead[8*other + index]);
+            end
+            pick[index] = eligible[index] && !older_eligible;
         end
     end
 
-    // entry or bypass into the channel register
+    reg [9:0]  picked_queue;
+    reg [11:0] picked_delta;
+
+    always @(*) begin
+        picked_queue = 10'd0;
+        picked_delta = 12'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            picked_queue = picked_queue | ({10{pick[index]}} & slot_queue[index]);
+            picked_delta = picked_delta | ({12{pick[index]}} & slot_delta[index]);
+        end
+    end
+
+    // slot or bypass into the channel register
     // the incoming event travels about 400 um from its port register and meets only per-lane gates and the final mux
     wire       entry_go = |eligible;
     wire [3:0] push_lane = {4{push_valid}} & (4'b0001 << push_queue[1:0]);
     wire       bypass = !entry_go && |(push_lane & lane_open & ~lane_waiting);
     wire       store = push_valid && !bypass;
-    wire [1:0] pick_lane = entry_queue[pick][1:0];
+    wire [1:0] pick_lane = picked_queue[1:0];
     wire [3:0] spend = entry_go ? (4'b0001 << pick_lane) : (bypass ? push_lane : 4'd0);
 
     always @(posedge clk) begin
@@ -80,45 +156,15 @@ module csb_top_channel (
     end
 
     always @(posedge clk) begin
-        out_queue <= entry_go ? entry_queue[pick] : push_queue;
-        out_delta <= entry_go ? entry_delta[pick] : push_delta;
-    end
-
-    // collapse over the leaving entry and append the stored event
-    // the link holds at most 8 events, so a stored event always finds a free entry
-    reg [7:0] shifted_valid;
-    reg [7:0] append;
-
-    always @(*) begin
-        for (index = 0; index < 8; index = index + 1) begin
-            if (entry_go && above_pick[index]) begin
-                shifted_valid[index] = index < 7 ? entry_valid[(index + 1) % 8] : 1'b0;
-            end else begin
-                shifted_valid[index] = entry_valid[index];
-            end
-        end
-        for (index = 0; index < 8; index = index + 1) begin
-            append[index] = store && !shifted_valid[index] && (index == 0 || shifted_valid[(index + 7) % 8]);
-        end
+        out_queue <= entry_go ? picked_queue : push_queue;
+        out_delta <= entry_go ? picked_delta : push_delta;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            entry_valid <= 8'd0;
+            slot_valid <= 8'd0;
         end else begin
-            entry_valid <= shifted_valid | append;
-        end
-    end
-
-    always @(posedge clk) begin
-        for (index = 0; index < 8; index = index + 1) begin
-            if (append[index]) begin
-                entry_queue[index] <= push_queue;
-                entry_delta[index] <= push_delta;
-            end else if (entry_go && above_pick[index] && index < 7) begin
-                entry_queue[index] <= entry_queue[(index + 1) % 8];
-                entry_delta[index] <= entry_delta[(index + 1) % 8];
-            end
+            slot_valid <= (slot_valid & ~pick) | ({8{store}} & first_free);
         end
     end
 

@@ -4,6 +4,7 @@ module csb_top_link #(
     input  wire                  clk,
     input  wire                  port_rst_n,
     input  wire                  rst_n,
+    input  wire                  scan_en,
     input  wire                  all_ready,
     input  wire                  in_valid,
     input  wire [QUEUE_BITS-1:0] in_queue,
@@ -90,13 +91,23 @@ module csb_top_link #(
         end
     end
 
-    always @(posedge clk) begin
+    // the enable leaves out saturation to stay one gate deep, and a full counter is clocked and adds 0
+    wire drops_clk;
+
+    csb_clock_gate u_drops_gate (
+        .clk       (clk),
+        .enable    (dropped || drops_clear || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (drops_clk)
+    );
+
+    always @(posedge drops_clk) begin
         if (!rst_n) begin
             drops <= 16'd0;
         end else if (drops_clear) begin
             drops <= {15'd0, dropped};
-        end else if (dropped && drops != 16'hFFFF) begin
-            drops <= drops + 16'd1;
+        end else begin
+            drops <= drops + {15'd0, drops != 16'hFFFF};
         end
     end
 

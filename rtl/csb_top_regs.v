@@ -1,6 +1,7 @@
 module csb_top_regs (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         access_valid,
     input  wire         access_write,
     input  wire [15:0]  access_address,
@@ -46,13 +47,19 @@ module csb_top_regs (
     // only the identifier has upper bits, so they are kept as one flag
     reg        read_id;
     reg [15:0] read_value;
+    wire       result_clk;
 
-    always @(posedge clk) begin
-        if (start) begin
-            access_error <= access_write ? !is_drops : !(is_id || is_ready || is_drops);
-            read_id <= is_id;
-            read_value <= read_data;
-        end
+    csb_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (start),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        access_error <= access_write ? !is_drops : !(is_id || is_ready || is_drops);
+        read_id <= is_id;
+        read_value <= read_data;
     end
 
     assign access_rdata = {read_id ? BLOCK_ID[31:16] : 16'd0, read_value};

@@ -302,6 +302,7 @@ module mallet_csb (
         .clk         (clk),
         .port_rst_n  (rst_n),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .all_ready   (all_ready),
         .in_valid    (enq0_valid),
         .in_queue    (enq0_queue),
@@ -322,6 +323,7 @@ module mallet_csb (
         .clk         (clk),
         .port_rst_n  (rst_n),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .all_ready   (all_ready),
         .in_valid    (enq1_valid),
         .in_queue    (enq1_queue),
@@ -342,6 +344,7 @@ module mallet_csb (
         .clk         (clk),
         .port_rst_n  (rst_n),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .all_ready   (all_ready),
         .in_valid    (enq2_valid),
         .in_queue    (enq2_queue),
@@ -362,6 +365,7 @@ module mallet_csb (
         .clk         (clk),
         .port_rst_n  (rst_n),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .all_ready   (all_ready),
         .in_valid    (enq3_valid),
         .in_queue    (enq3_queue),
@@ -383,6 +387,7 @@ module mallet_csb (
         .clk         (clk),
         .port_rst_n  (rst_n),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .all_ready   (all_ready),
         .in_valid    (deq0_valid),
         .in_queue    (deq0_queue),
@@ -403,6 +408,7 @@ module mallet_csb (
         .clk         (clk),
         .port_rst_n  (rst_n),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .all_ready   (all_ready),
         .in_valid    (deq1_valid),
         .in_queue    (deq1_queue),
@@ -423,6 +429,7 @@ module mallet_csb (
         .clk         (clk),
         .port_rst_n  (rst_n),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .all_ready   (all_ready),
         .in_valid    (deq2_valid),
         .in_queue    (deq2_queue),
@@ -443,6 +450,7 @@ module mallet_csb (
         .clk         (clk),
         .port_rst_n  (rst_n),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .all_ready   (all_ready),
         .in_valid    (deq3_valid),
         .in_queue    (deq3_queue),
@@ -461,6 +469,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq0_bank0 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq0_event_valid && enq0_event_queue[11:10] == 2'd0),
         .push_queue  (enq0_event_queue[9:0]),
         .push_delta  (enq0_event_delta),
@@ -474,6 +483,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq0_bank1 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq0_event_valid && enq0_event_queue[11:10] == 2'd1),
         .push_queue  (enq0_event_queue[9:0]),
         .push_delta  (enq0_event_delta),
@@ -487,6 +497,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq0_bank2 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq0_event_valid && enq0_event_queue[11:10] == 2'd2),
         .push_queue  (enq0_event_queue[9:0]),
         .push_delta  (enq0_event_delta),
@@ -500,6 +511,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq0_bank3 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq0_event_valid && enq0_event_queue[11:10] == 2'd3),
         .push_queue  (enq0_event_queue[9:0]),
         .push_delta  (enq0_event_delta),
@@ -513,6 +525,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq1_bank0 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq1_event_valid && enq1_event_queue[11:10] == 2'd0),
         .push_queue  (enq1_event_queue[9:0]),
         .push_delta  (enq1_event_delta),
@@ -526,6 +539,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq1_bank1 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq1_event_valid && enq1_event_queue[11:10] == 2'd1),
         .push_queue  (enq1_event_queue[9:0]),
         .push_delta  (enq1_event_delta),
@@ -539,6 +553,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq1_bank2 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq1_event_valid && enq1_event_queue[11:10] == 2'd2),
         .push_queue  (enq1_event_queue[9:0]),
         .push_delta  (enq1_event_delta),
@@ -552,6 +567,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq1_bank3 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq1_event_valid && enq1_event_queue[11:10] == 2'd3),
         .push_queue  (enq1_event_queue[9:0]),
         .push_delta  (enq1_event_delta),
@@ -565,6 +581,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq2_bank0 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq2_event_valid && enq2_event_queue[11:10] == 2'd0),
         .push_queue  (enq2_event_queue[9:0]),
         .push_delta  (enq2_event_delta),
@@ -578,6 +595,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq2_bank1 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq2_event_valid && enq2_event_queue[11:10] == 2'd1),
         .push_queue  (enq2_event_queue[9:0]),
         .push_delta  (enq2_event_delta),
@@ -591,6 +609,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq2_bank2 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq2_event_valid && enq2_event_queue[11:10] == 2'd2),
         .push_queue  (enq2_event_queue[9:0]),
         .push_delta  (enq2_event_delta),
@@ -604,6 +623,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq2_bank3 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq2_event_valid && enq2_event_queue[11:10] == 2'd3),
         .push_queue  (enq2_event_queue[9:0]),
         .push_delta  (enq2_event_delta),
@@ -617,6 +637,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq3_bank0 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq3_event_valid && enq3_event_queue[11:10] == 2'd0),
         .push_queue  (enq3_event_queue[9:0]),
         .push_delta  (enq3_event_delta),
@@ -630,6 +651,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq3_bank1 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq3_event_valid && enq3_event_queue[11:10] == 2'd1),
         .push_queue  (enq3_event_queue[9:0]),
         .push_delta  (enq3_event_delta),
@@ -643,6 +665,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq3_bank2 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq3_event_valid && enq3_event_queue[11:10] == 2'd2),
         .push_queue  (enq3_event_queue[9:0]),
         .push_delta  (enq3_event_delta),
@@ -656,6 +679,7 @@ module mallet_csb (
     csb_top_channel u_channel_enq3_bank3 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (enq3_event_valid && enq3_event_queue[11:10] == 2'd3),
         .push_queue  (enq3_event_queue[9:0]),
         .push_delta  (enq3_event_delta),
@@ -669,6 +693,7 @@ module mallet_csb (
     csb_top_channel u_channel_deq0 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (deq0_event_valid),
         .push_queue  (deq0_event_queue),
         .push_delta  (deq0_event_delta),
@@ -682,6 +707,7 @@ module mallet_csb (
     csb_top_channel u_channel_deq1 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (deq1_event_valid),
         .push_queue  (deq1_event_queue),
         .push_delta  (deq1_event_delta),
@@ -695,6 +721,7 @@ module mallet_csb (
     csb_top_channel u_channel_deq2 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (deq2_event_valid),
         .push_queue  (deq2_event_queue),
         .push_delta  (deq2_event_delta),
@@ -708,6 +735,7 @@ module mallet_csb (
     csb_top_channel u_channel_deq3 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .push_valid  (deq3_event_valid),
         .push_queue  (deq3_event_queue),
         .push_delta  (deq3_event_delta),
@@ -883,6 +911,7 @@ module mallet_csb (
     csb_top_change u_change0 (
         .clk          (clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .bank_valid   (bank0_chg_valid),
         .bank_queue   (bank0_chg_queue),
         .bank_level   (bank0_chg_level),
@@ -896,6 +925,7 @@ module mallet_csb (
     csb_top_change u_change1 (
         .clk          (clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .bank_valid   (bank1_chg_valid),
         .bank_queue   (bank1_chg_queue),
         .bank_level   (bank1_chg_level),
@@ -909,6 +939,7 @@ module mallet_csb (
     csb_top_change u_change2 (
         .clk          (clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .bank_valid   (bank2_chg_valid),
         .bank_queue   (bank2_chg_queue),
         .bank_level   (bank2_chg_level),
@@ -922,6 +953,7 @@ module mallet_csb (
     csb_top_change u_change3 (
         .clk          (clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .bank_valid   (bank3_chg_valid),
         .bank_queue   (bank3_chg_queue),
         .bank_level   (bank3_chg_level),
@@ -1080,6 +1112,7 @@ module mallet_csb (
     csb_top_regs u_regs (
         .clk            (clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .access_valid   (access_valid),
         .access_write   (access_write),
         .access_address (access_address),
