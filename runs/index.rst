@@ -292,3 +292,13 @@ column.
      - n/a
      - 0
      - 79,825 die
+   * - :doc:`r11_power_analysis`
+     - 475b49f
+     - every level
+     - power analysis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
