@@ -10,7 +10,15 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-RTL = ROOT / "rtl"
+
+# The mutants were drawn on the RTL of release 1.1, which release 1.2 changed
+# in these modules, so the proofs read that release's files from its commit.
+RELEASE_1_1 = "475b49f"
+
+
+def rtl_text(name):
+    return subprocess.run(["git", "-C", str(ROOT), "show", f"{RELEASE_1_1}:rtl/{name}"],
+                          check=True, capture_output=True, text=True).stdout
 
 # clk runs at 941 ps and ring_clk at 4.0 ns, so 4 or 5 rising edges of clk fall
 # between two rising edges of ring_clk
@@ -333,7 +341,7 @@ def renamed(text, names):
 
 
 def source(files):
-    return "".join((RTL / name).read_text() for name in files)
+    return "".join(rtl_text(name) for name in files)
 
 
 def build(kind, mutant, folder):
@@ -378,7 +386,7 @@ def prove_channel(mutant, folder):
     name, old, new, _ = MUTANTS[mutant]
     for part in ["golden", "candidate", "ref", "net"]:
         (folder / part).mkdir(parents=True, exist_ok=True)
-    text = (RTL / name).read_text()
+    text = rtl_text(name)
     assert text.count(old) == 1, f"{mutant}: the text to replace is not found once in {name}"
     (folder / "golden" / name).write_text(text)
     (folder / "candidate" / name).write_text(text.replace(old, new))
