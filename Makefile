@@ -31,6 +31,9 @@ export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
 # cells come from the LVT library alone, so registers and clock gates are LVT.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* DFFASR*
 
+# Delay cells that only the hold repairs may take.
+export HOLD_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # design
 RTL_SHARED = rtl/csb_ring_station.v rtl/csb_sync.v rtl/csb_clock_gate.v
 RTL_csb_bank = $(sort $(wildcard rtl/csb_bank*.v)) $(RTL_SHARED) rtl/csb_sram_128x64.v
@@ -66,7 +69,7 @@ include tools/tools.mk
 # A stage runs again only when the content of one of its inputs or settings
 # changes. Each stamp holds a sum over them and is rewritten only when the sum
 # moves, so make compares the stage's result with the stamp's time.
-KIT = $(LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS)
+KIT = $(LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(HOLD_CELLS)
 define stamp
 	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
 	@{ sha1sum $(sort $(filter-out FORCE,$^)); echo '$(KIT)'; } | sha1sum > $@.new
@@ -95,10 +98,15 @@ $(BUILD)/scan.stamp: $(BUILD)/pdn.odb flow/scan.tcl $(FLOW_COMMON) FORCE
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp
 	$(LAYOUT) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
 
-$(BUILD)/gplace.stamp: $(BUILD)/scan.odb flow/gplace.tcl flow/open.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/spares.stamp: $(BUILD)/scan.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/spares.odb $(BUILD)/spares.def &: $(BUILD)/spares.stamp
+	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(LOGS)/spares.log
+
+$(BUILD)/gplace.stamp: $(BUILD)/spares.odb flow/gplace.tcl flow/open.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/gplace.odb $(BUILD)/gplace.v &: $(BUILD)/gplace.stamp
-	PREVIOUS_STAGE=scan $(LAYOUT) flow/gplace.tcl 2>&1 | tee $(LOGS)/gplace.log
+	PREVIOUS_STAGE=spares $(LAYOUT) flow/gplace.tcl 2>&1 | tee $(LOGS)/gplace.log
 
 $(BUILD)/place.stamp: $(BUILD)/gplace.odb flow/place.tcl flow/open.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -120,7 +128,7 @@ $(BUILD)/route.stamp: $(BUILD)/grt.odb flow/route.tcl flow/open.tcl flow/report.
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=grt $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl flow/mend_hold.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/final.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=route $(LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
@@ -174,12 +182,15 @@ build/handoff/%.lib build/handoff/%.lef: ;
 
 # Timing views of a routed level, one corner a session, and its LEF, from its
 # last stage (the ECO at the top). The views are written without the driving
-# cells, which would count the slow library's buffer into every arc.
+# cells, which would count the slow library's buffer into every arc, and with
+# the exceptions that the level keeps for its views alone.
 VIEWS_STAGE = $(if $(filter mallet_csb,$(LEVEL)),eco,final)
+VIEWS_SDC = $(wildcard constraints/$(LEVEL).views.sdc)
 
-$(BUILD)/abstract.sdc: $(SDC)
+$(BUILD)/abstract.sdc: $(SDC) $(VIEWS_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(SDC_FILE) > $@
+	$(if $(VIEWS_SDC),cat $(VIEWS_SDC) >> $@)
 
 define write_view
 	CORNERS=$(1) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(2) $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/$(3)_$(1).log
@@ -207,6 +218,7 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
+spares: $(BUILD)/spares.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
@@ -215,6 +227,12 @@ route: $(BUILD)/route.odb
 final finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: doc/images/$(LEVEL).png
+
+# The spare cells of every level's last layout, with their places.
+SPARE_TABLE ?= build/spare_cells.rst
+spare-table:
+	python3 scripts/spare_cells.py $(addprefix --lef ,$(SC_LEF)) -o $(SPARE_TABLE) \
+	    csb_bank=build/csb_bank/final.def csb_bcast=build/csb_bcast/final.def mallet_csb=build/mallet_csb/eco.def
 abstract views: $(foreach corner,slow fast typical,$(BUILD)/$(LEVEL)_$(corner).lib) $(BUILD)/$(LEVEL).lef
 
 # CI runs the bank through global placement and fails on a warning of
@@ -235,14 +253,14 @@ ci-flow:
 check-gplace: $(BUILD)/gplace.odb
 	PREVIOUS_STAGE=gplace $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/checks.log
 	$(CHECK_LOGS) $(LOGS)/synth.log $(LOGS)/floorplan.log $(LOGS)/pdn.log \
-	    $(LOGS)/scan.log $(LOGS)/gplace.log $(LOGS)/checks.log
+	    $(LOGS)/scan.log $(LOGS)/spares.log $(LOGS)/gplace.log $(LOGS)/checks.log
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-.PHONY: synth floorplan pdn scan gplace place cts grt route final finish gds picture abstract views ci-flow check-gplace clean FORCE
+.PHONY: spare-table synth floorplan pdn scan spares gplace place cts grt route final finish gds picture abstract views ci-flow check-gplace clean FORCE
 
 # Scan chains of the level's netlist are shifted in simulation. A copy with
 # chains cut and inverted on purpose must then fail on exactly those chains.

@@ -3,6 +3,9 @@ export FLOORPLAN_TCL = flow/floorplan.tcl
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 0.54
+# The outline stays that of release 1.1, which the top's floorplan holds.
+export CORE_WIDTH = 132.408
+export CORE_HEIGHT = 66.420
 export MACRO_PLACEMENT_TCL = flow/csb_bank.macros.tcl
 export IO_CONSTRAINTS = flow/csb_bank.pins.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -22,8 +25,27 @@ export PDN_M6_WIDTH = 0.576
 export SCAN_CORE_CHAINS = 0 1 2 3 4 5 6 7 8 9 10 11 12
 export SCAN_RING_CHAINS = 13
 
-# placement
+# Spare groups on a grid over the rows, each of the cells below on one tie
+# cell. AO22 with one of the inverters makes the multiplexer that a metal fix
+# needs, since the kit has no MUX2.
+export SPARE_PITCH = 20
+export SPARE_CHANNEL_WIDTH = 0
+export SPARE_CELLS = nand2:NAND2x1_ASAP7_75t_R \
+    nor2:NOR2x1_ASAP7_75t_R \
+    inv1:INVx1_ASAP7_75t_R \
+    inv2:INVx2_ASAP7_75t_R \
+    buf:BUFx2_ASAP7_75t_R \
+    aoi22:AOI22x1_ASAP7_75t_R \
+    mux:AO22x1_ASAP7_75t_R \
+    xor2:XOR2x1_ASAP7_75t_R \
+    and2:AND2x2_ASAP7_75t_R
+
+# placement, with the scan snake cut into bands at the macros and a strip kept
+# clear in front of their pin edges
 export PLACE_DENSITY = 0.62
+export SCAN_BAND_MACROS = fakeregfile_*
+export PIN_STRIP_MACROS = fakeregfile_*
+export PIN_STRIP_WIDTH = 3.0
 export SETUP_SLACK_MARGIN = 20
 
 # picture, one colour for each module
@@ -31,8 +53,21 @@ export PICTURE_MODULES = lanes[0] lanes[1] lanes[2] lanes[3] sources u_profiles 
 
 # clock tree, with the register file macros on the register tree
 export LEAF_MACROS = fakeregfile_*
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export HOLD_SLACK_MARGIN = 6
 
+# Hold is repaired once more on the routed extraction. The margin is the 5 ps
+# that sign-off must show and 5 ps more, because the flow's extraction leaves
+# out the resistance of the vias.
+export ROUTED_HOLD_MARGIN = 10
+
 # routing
+# M6 is derated by 0.10 only. Over the register files M6 is the only free
+# horizontal layer, and every net between the lanes west of the macros and the
+# arbiter east of them crosses there; it holds no cell pins to reserve room
+# for. The congestion map put the last tracks over at 0.25 and at 0.20 (7) in
+# the gcells at the register files' edges in the middle third of their height,
+# and the router finished clean at 0.10.
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export TOP_LAYER_ADJUSTMENT = 0.10

@@ -3,6 +3,9 @@ export FLOORPLAN_TCL = flow/floorplan.tcl
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 0.54
+# The outline stays that of release 1.1, which the top's floorplan holds.
+export CORE_WIDTH = 67.284
+export CORE_HEIGHT = 67.500
 export MACRO_PLACEMENT_TCL = flow/csb_bcast.macros.tcl
 export IO_CONSTRAINTS = flow/csb_bcast.pins.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -22,8 +25,24 @@ export PDN_M6_WIDTH = 0.576
 export SCAN_CORE_CHAINS = 0 1 2 3 4 5 6
 export SCAN_RING_CHAINS = 7
 
-# placement
+# Spare groups on a grid over the rows, each of the cells below on one tie
+# cell. AO22 with one of the inverters makes the multiplexer that a metal fix
+# needs, since the kit has no MUX2.
+export SPARE_PITCH = 20
+export SPARE_CHANNEL_WIDTH = 0
+export SPARE_CELLS = nand2:NAND2x1_ASAP7_75t_R \
+    nor2:NOR2x1_ASAP7_75t_R \
+    inv1:INVx1_ASAP7_75t_R \
+    inv2:INVx2_ASAP7_75t_R \
+    buf:BUFx2_ASAP7_75t_R \
+    aoi22:AOI22x1_ASAP7_75t_R \
+    mux:AO22x1_ASAP7_75t_R \
+    xor2:XOR2x1_ASAP7_75t_R \
+    and2:AND2x2_ASAP7_75t_R
+
+# placement, with the scan snake cut into bands at the macros
 export PLACE_DENSITY = 0.64
+export SCAN_BAND_MACROS = fakeregfile_*
 export SETUP_SLACK_MARGIN = 20
 
 # picture, one colour for each module
@@ -31,8 +50,22 @@ export PICTURE_MODULES = port u_scanner u_packer u_framer u_station u_registers
 
 # clock tree, with the register file macros on the register tree
 export LEAF_MACROS = fakeregfile_*
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export HOLD_SLACK_MARGIN = 6
 
+# Hold is repaired once more on the routed extraction. The flow's extraction
+# leaves out the resistance of the vias and read the broadcaster's hold 3.8 ps
+# better than sign-off, so the margin is 7 ps over the 5 ps that sign-off must
+# show.
+export ROUTED_HOLD_MARGIN = 12
+
 # routing
+# M6 is derated by 0.10 only, as in the bank: over a register file it is the
+# only free horizontal layer and holds no cell pins. The last track over sat
+# in the top row of gcells at the pin edge of the north-east register file,
+# where the flit outputs' pins stand on M5 over the macro and their nets meet
+# the macro's own pin nets. A strip kept clear in front of the pin edges, as
+# in the bank, moved the congestion to the strips' ends (7 tracks over).
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export TOP_LAYER_ADJUSTMENT = 0.10

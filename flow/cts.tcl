@@ -1,29 +1,106 @@
 source flow/open.tcl
 source flow/report.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# The tree builder gives the macros a tree of their own that arrives well
-# ahead of the registers, which costs hold buffers behind every macro. Their
-# clock pins therefore come off the net for the tree. After it each macro gets
-# a buffer of its own beside the leaf buffer of the nearest register that
-# shared its net, so that it is clocked with the registers around it.
-set detached {}
-foreach inst [$block getInsts] {
-    if {![$inst isBlock] || ![string match $::env(LEAF_MACROS) [[$inst getMaster] getName]]} continue
-    set pins [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock]
-    set iterms [lmap pin $pins {$inst findITerm [get_property $pin lib_pin_name]}]
+proc clock_registers {net} {
     set registers {}
-    foreach sink [[[lindex $iterms 0] getNet] getITerms] {
+    foreach sink [$net getITerms] {
         set master [[$sink getInst] getMaster]
-        if {![$master isBlock] && [$master isSequential]} {
+        if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
+        if {[$master isSequential] && [[$sink getMTerm] getName] eq "CLK"} {
             lappend registers [$sink getInst]
         }
     }
-    lappend detached [list $pins $iterms $registers]
-    foreach iterm $iterms {
-        $iterm disconnect
+    return $registers
+}
+
+# clock arrival at every register and macro clock pin, with the gate above it
+proc clock_gate_above {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        if {[[$driver getMTerm] getName] eq "GCLK"} {
+            return [[$driver getInst] getName]
+        }
+        set net "NULL"
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return free
+}
+
+proc arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
+    if {[regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+        return [list $clock [expr {($early + $late) / 2.0}]]
+    }
+    return {- -}
+}
+
+proc write_arrivals {file} {
+    set out [open $file w]
+    puts $out [join {pin clock gate slow fast} \t]
+    set groups [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        set gate [clock_gate_above [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+        lassign [arrival $pin slow] clock slow
+        lassign [arrival $pin fast] clock fast
+        puts $out [join [list [get_full_name $pin] $clock $gate $slow $fast] \t]
+        if {$clock ne "-" && ![$inst isBlock]} {
+            dict lappend groups "$clock [expr {$gate eq "free" ? "free" : "gated"}]" $slow
+        }
+    }
+    close $out
+    foreach group [lsort [dict keys $groups]] {
+        set times [dict get $groups $group]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "%s registers %d, slow arrival %.1f to %.1f ps, mean %.1f ps" $group [llength $times] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
     }
 }
+
+# The tree builder gives the macros a tree of their own that arrives well
+# ahead of the registers, which costs hold buffers behind every macro. Each
+# macro clock pin has a clock gate of its own, so the gate is taken off the
+# clock for the tree and hung afterwards beside the leaf buffer of the
+# nearest register that shared its net. The gate stands next to the macro
+# pin, so that it drives the pin by one short net. A macro clock pin loads
+# about 25 fF, on which ICGx1 gave a slew of 310 ps and arrived 110 ps after
+# the registers around it, so every such gate is sized up to MACRO_CLOCK_GATE.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set gates {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock] || ![string match $::env(LEAF_MACROS) [[$inst getMaster] getName]]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock] {
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK" || [llength [[$iterm getNet] getITerms]] != 2} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+        }
+        set gate [$driver getInst]
+        $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+
+        lassign [$iterm getAvgXY] found x y
+        set box [$inst getBBox]
+        set width [[$gate getMaster] getWidth]
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+            set x [expr {[$box xMin] - $halo_x - $width}]
+        } else {
+            set x [expr {[$box xMax] + $halo_x}]
+        }
+        $gate setLocation $x [expr {$y - [[$gate getMaster] getHeight] / 2}]
+
+        set clock [$gate findITerm CLK]
+        lappend gates [list $gate $clock [clock_registers [$clock getNet]]]
+        $clock disconnect
+    }
+}
+detailed_placement
 
 # tree
 clock_tree_synthesis \
@@ -31,10 +108,9 @@ clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFER) \
     {*}$::env(CTS_ARGS)
 
-set dbu [$block getDbUnitsPerMicron]
-foreach item $detached {
-    lassign $item pins iterms registers
-    lassign [[lindex $iterms 0] getAvgXY] found x y
+foreach item $gates {
+    lassign $item gate clock registers
+    lassign [$gate getLocation] x y
     set nearest ""
     foreach register $registers {
         lassign [$register getLocation] rx ry
@@ -47,38 +123,35 @@ foreach item $detached {
     set leaf [[[$nearest findITerm CLK] getNet] getFirstOutput]
     foreach input [[$leaf getInst] getITerms] {
         if {[$input isInputSignal]} {
-            set parent [$input getNet]
+            $clock connect [$input getNet]
         }
     }
-    foreach iterm $iterms {
-        $iterm connect $parent
-    }
-    insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins \
-        -location [list [expr {double($x) / $dbu - 2}] [expr {double($y) / $dbu}]] \
-        -buffer_name clkmacro -net_name clkmacro
+    puts [format "macro gate %s beside leaf %s, %.1f um from register %s" [$gate getName] \
+        [[$leaf getInst] getName] [expr {double($best) / $dbu}] [$nearest getName]]
 }
 
 # The constraints are read again now that the tree is built, so that the port
 # budgets count from the mean clock arrival.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 estimate_parasitics -placement
 report_stage tree
+write_arrivals $::env(REPORTS_DIR)/tree_arrivals.tsv
 
-# The scan enable is under case analysis, so the repair needs the tool's
-# option for such ports to keep its buffer tree within the limits.
-repair_design {*}$::env(CASE_PORT_REPAIR_ARGS)
+# electrical repair
+repair_design
 detailed_placement
 
 # setup, then hold
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage cts
+write_arrivals $::env(REPORTS_DIR)/cts_arrivals.tsv
 report_cts -out_file $::env(REPORTS_DIR)/cts_tree.txt
 
 global_connect

@@ -27,17 +27,24 @@ set core_area [expr {$area * 100.0 / $::env(CORE_UTILIZATION)}]
 set aspect $::env(CORE_ASPECT_RATIO)
 
 # Width and height are whole pairs of sites and rows, so the block keeps its row
-# pattern when it is mirrored at the top.
+# pattern when it is mirrored at the top. A level whose outline is fixed at the
+# top gives its core as CORE_WIDTH and CORE_HEIGHT instead.
 set site 0.054
 set row 0.270
-set width [expr {2 * $site * ceil(sqrt($core_area / $aspect) / (2 * $site))}]
-set height [expr {2 * $row * ceil($width * $aspect / (2 * $row))}]
+if {[info exists ::env(CORE_WIDTH)]} {
+    set width $::env(CORE_WIDTH)
+    set height $::env(CORE_HEIGHT)
+} else {
+    set width [expr {2 * $site * ceil(sqrt($core_area / $aspect) / (2 * $site))}]
+    set height [expr {2 * $row * ceil($width * $aspect / (2 * $row))}]
+}
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "core %.3f x %.3f um for %.1f um2 of scanned cells and macros" $width $height $area]
+puts [format "core %.3f x %.3f um for %.1f um2 of scanned cells and macros, %.1f%% of it" $width $height $area \
+    [expr {100.0 * $area / ($width * $height)}]]
 
 source $::env(MACRO_PLACEMENT_TCL)
 source flow/pins.tcl

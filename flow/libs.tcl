@@ -1,5 +1,3 @@
-set_thread_count 8
-
 # Behind placement, and for the views, each corner of CORNERS reads its own
 # list (SLOW_LIBS, FAST_LIBS, TYPICAL_LIBS). The macros have one view, which
 # every corner reads again, so the timer warns once for each of them.

@@ -34,12 +34,13 @@ make ci-flow
 make LEVEL=csb_bank BUILD=build/ci/csb_bank SCAN_STAGE=gplace scan-check
 make reset-check
 make LEVEL=csb_bcast synth
-make LEVEL=mallet_csb synth
+
+# The top's synthesis reads the partitions' views, which only their full
+# layouts give, so its constraints are judged by make signoff alone.
 
 # constraints of every level before routing
 start csb_bank.early signoff run signoff/csb_bank.toml --early build/ci/csb_bank/gplace.def
 start csb_bcast.early signoff run signoff/csb_bcast.toml --early build/csb_bcast/synth.v
-start mallet_csb.early signoff run signoff/mallet_csb.toml --early build/mallet_csb/synth.v
 
 # The floorplan check must first reject a layout that breaks each of its
 # targets, with a failure of every check that the case is built to break.
@@ -56,6 +57,22 @@ while read -r name; do
     fi
 done < $bad.expected
 python3 scripts/check_floorplan.py csb_bank build/ci/csb_bank/gplace.def flow/csb_bank.mk || failed=1
+
+# Every register file clock pin must hang on a clock gate of its own. The
+# check must first reject a netlist with a macro on the free clock.
+bad=tests/cases/check_macro_clocks_bad
+if python3 scripts/check_macro_clocks.py $bad.v > $logs/check_macro_clocks_bad.log; then
+    cat $logs/check_macro_clocks_bad.log
+    echo "check_macro_clocks.py passed a netlist with a macro clock pin off its gate"
+    failed=1
+fi
+while read -r name; do
+    if ! grep -qF "FAIL $name:" $logs/check_macro_clocks_bad.log; then
+        echo "check_macro_clocks.py did not fail $name in $bad.v"
+        failed=1
+    fi
+done < $bad.expected
+python3 scripts/check_macro_clocks.py build/ci/csb_bank/gplace.v || failed=1
 
 # results of the sign-off runs
 for job in "${running[@]}"; do
