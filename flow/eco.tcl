@@ -25,15 +25,16 @@ global_route -start_incremental
 repair_design -slew_margin 5
 
 # input buffers
-# Every data input must drive a buffer alone. Placement holds the port nets,
-# so this normally finds none.
+# Every data input must drive a buffer alone, a plain one or a delay cell
+# that hold repair sized it to. Placement holds the port nets, so this
+# normally finds none.
 set unbuffered {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[$port getName] in {clk ring_clk scan_en}} continue
     foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             lappend unbuffered [$port getName]
             break
         }
