@@ -34,6 +34,22 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* D
 # Delay cells that only the hold repairs may take.
 export HOLD_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# Spare cells: groups on a grid over the rows of every level, each of the
+# cells below on one tie cell. AO22 with one of the inverters makes the
+# multiplexer that a metal fix needs, since the kit has no MUX2. A level's
+# make file sets SPARE_CHANNEL_WIDTH where gaps between its blocks stay free.
+export SPARE_PITCH = 20
+export SPARE_CHANNEL_WIDTH = 0
+export SPARE_CELLS = nand2:NAND2x1_ASAP7_75t_R \
+    nor2:NOR2x1_ASAP7_75t_R \
+    inv1:INVx1_ASAP7_75t_R \
+    inv2:INVx2_ASAP7_75t_R \
+    buf:BUFx2_ASAP7_75t_R \
+    aoi22:AOI22x1_ASAP7_75t_R \
+    mux:AO22x1_ASAP7_75t_R \
+    xor2:XOR2x1_ASAP7_75t_R \
+    and2:AND2x2_ASAP7_75t_R
+
 # design
 RTL_SHARED = rtl/csb_ring_station.v rtl/csb_sync.v rtl/csb_clock_gate.v
 RTL_csb_bank = $(sort $(wildcard rtl/csb_bank*.v)) $(RTL_SHARED) rtl/csb_sram_128x64.v
@@ -98,7 +114,7 @@ $(BUILD)/scan.stamp: $(BUILD)/pdn.odb flow/scan.tcl $(FLOW_COMMON) FORCE
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp
 	$(LAYOUT) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
 
-$(BUILD)/spares.stamp: $(BUILD)/scan.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/spares.stamp: $(BUILD)/scan.odb flow/spares.tcl Makefile $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/spares.odb $(BUILD)/spares.def &: $(BUILD)/spares.stamp
 	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(LOGS)/spares.log
@@ -128,7 +144,7 @@ $(BUILD)/route.stamp: $(BUILD)/grt.odb flow/route.tcl flow/open.tcl flow/report.
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=grt $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl flow/mend_hold.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl flow/mend_hold.tcl flow/incremental.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/final.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=route $(LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
@@ -148,7 +164,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py $(PARTITION_GDS)
 # ECO of the routed top, read from the final database and its parasitics.
 # Its GDS is streamed like the final one.
 ifeq ($(LEVEL),mallet_csb)
-$(BUILD)/eco.stamp: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/incremental.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.spef &: $(BUILD)/eco.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=final $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

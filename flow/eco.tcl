@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/report.tcl
+source flow/incremental.tcl
 set block [ord::get_db_block]
 
 foreach corner $::env(CORNERS) {
@@ -8,16 +9,7 @@ foreach corner $::env(CORNERS) {
 remove_fillers
 
 # cells and pins before the edits
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set pin_counts [dict create]
-foreach net [$block getNets] {
-    dict set pin_counts [$net getName] [llength [$net getITerms]]
-}
-
-global_route -start_incremental
+incremental_begin
 
 # slew repair
 # The margin covers the new wires, which are only estimated until the
@@ -46,53 +38,11 @@ foreach name $unbuffered {
 }
 puts "inputs buffered by the eco: [llength $unbuffered] $unbuffered"
 
-# legalize new and resized cells only
-set changed {}
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+# legalize new and resized cells only, and reroute the nets whose pins changed
+set changed [incremental_legalize]
 puts "eco cells [llength $changed]"
-
-# reroute the nets whose pins changed
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} {
-        continue
-    }
-    if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]} {
-        dict set touched $name $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco nets [dict size $touched]"
-global_route -end_incremental
+set rerouted [incremental_reroute $changed]
+puts "eco nets $rerouted"
 
 detailed_route \
     -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
@@ -124,6 +74,6 @@ report_check_types -max_slew -violators
 set out [open $::env(REPORTS_DIR)/eco_slack.txt a]
 puts $out "router violations $violations"
 puts $out "eco cells [llength $changed]"
-puts $out "eco nets [dict size $touched]"
+puts $out "eco nets $rerouted"
 close $out
 puts "router violations $violations"

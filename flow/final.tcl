@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/report.tcl
+source flow/incremental.tcl
 set block [ord::get_db_block]
 
 # Slew and hold are repaired again on the routed extraction, which reads hold
@@ -11,16 +12,7 @@ if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
     }
     report_stage routed
 
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    set pin_counts [dict create]
-    foreach net [$block getNets] {
-        dict set pin_counts [$net getName] [llength [$net getITerms]]
-    }
-
-    global_route -start_incremental
+    incremental_begin
 
     # The margin covers the resistance of the vias, which sign-off counts in
     # the slew on the tree of scan_en.
@@ -36,54 +28,15 @@ if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
     source flow/mend_hold.tcl
     mend_hold $::env(ROUTED_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
-    # legalize new and resized cells only
-    set changed {}
-    set held {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend held $inst
-            }
-        } else {
-            lappend changed $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-
-    # reroute the nets of those cells
-    set touched [dict create]
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![$net isSpecial] && (![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]])} {
-            dict set touched $name $net
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
+    # new and resized cells, and their nets
+    set changed [incremental_legalize]
+    set rerouted [incremental_reroute $changed]
     detailed_route \
         -output_drc $::env(REPORTS_DIR)/final_route_drc.rpt \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -verbose 1
-    set repairs [list "new or resized cells [llength $changed]" "rerouted nets [dict size $touched]" \
+    set repairs [list "new or resized cells [llength $changed]" "rerouted nets $rerouted" \
         "router violations [detailed_route_num_drvs]"]
     foreach line $repairs {
         puts $line

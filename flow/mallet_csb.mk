@@ -27,22 +27,9 @@ export PDN_M9_PITCH = 5.64
 export SCAN_CORE_CHAINS = 64 65 66 67 68 69 70 71 72 73 74 75 76 77 78
 export SCAN_RING_CHAINS = 79
 
-# Spare groups on a grid over the rows, each of the cells below on one tie
-# cell. AO22 with one of the inverters makes the multiplexer that a metal fix
-# needs, since the kit has no MUX2. No group stands over a partition or in a
-# gap of 12 um or less between two of them, where the channels and the spine
-# carry the feeds.
-export SPARE_PITCH = 20
+# No spare group stands over a partition or in a gap of 12 um or less
+# between two of them, where the channels and the spine carry the feeds.
 export SPARE_CHANNEL_WIDTH = 12
-export SPARE_CELLS = nand2:NAND2x1_ASAP7_75t_R \
-    nor2:NOR2x1_ASAP7_75t_R \
-    inv1:INVx1_ASAP7_75t_R \
-    inv2:INVx2_ASAP7_75t_R \
-    buf:BUFx2_ASAP7_75t_R \
-    aoi22:AOI22x1_ASAP7_75t_R \
-    mux:AO22x1_ASAP7_75t_R \
-    xor2:XOR2x1_ASAP7_75t_R \
-    and2:AND2x2_ASAP7_75t_R
 
 # placement
 export PLACE_DENSITY = 0.40

@@ -18,6 +18,19 @@ proc mend_through {inst} {
     }
     return [get_property $path slack]
 }
+# Ends the trial of a change of inst: kept where it raises the end's hold
+# slack above hold and every late path through inst and into the end keeps
+# the setup margin, taken back otherwise. Returns the end's hold slack.
+proc mend_judge {endpin inst hold setup_margin} {
+    set early [mend_slack $endpin min]
+    if {$early > $hold && [mend_slack $endpin max] >= $setup_margin && [mend_through $inst] >= $setup_margin} {
+        end_trial -keep
+        return $early
+    }
+    end_trial -undo
+    return $hold
+}
+
 proc mend_hold {margin setup_margin buffers} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -49,14 +62,12 @@ proc mend_hold {margin setup_margin buffers} {
                 if {$other eq "NULL"} continue
                 begin_trial
                 $inst swapMaster $other
-                set early [mend_slack $endpin min]
-                if {$early > $hold && [mend_slack $endpin max] >= $setup_margin && [mend_through $inst] >= $setup_margin} {
-                    end_trial -keep
+                set early [mend_judge $endpin $inst $hold $setup_margin]
+                if {$early > $hold} {
                     lappend changes [list $name "[$inst getName] to $base$slower" $early]
                     set hold $early
                     break
                 }
-                end_trial -undo
             }
         }
         # a buffer before a pin of the path, nearest the end first
@@ -68,15 +79,12 @@ proc mend_hold {margin setup_margin buffers} {
                     end_trial -undo
                     continue
                 }
-                set early [mend_slack $endpin min]
-                set inst [$block findInst [get_name $buffer]]
-                if {$early > $hold && [mend_slack $endpin max] >= $setup_margin && [mend_through $inst] >= $setup_margin} {
-                    end_trial -keep
+                set early [mend_judge $endpin [$block findInst [get_name $buffer]] $hold $setup_margin]
+                if {$early > $hold} {
                     lappend changes [list $name "$cell before [get_full_name $pin]" $early]
                     set hold $early
                     break
                 }
-                end_trial -undo
             }
         }
         puts [format "mend_hold: %s from %.1f to %.1f ps" $name $start $hold]

@@ -42,36 +42,33 @@ make LEVEL=csb_bcast synth
 start csb_bank.early signoff run signoff/csb_bank.toml --early build/ci/csb_bank/gplace.def
 start csb_bcast.early signoff run signoff/csb_bcast.toml --early build/csb_bcast/synth.v
 
-# The floorplan check must first reject a layout that breaks each of its
-# targets, with a failure of every check that the case is built to break.
-bad=tests/cases/check_floorplan_bad
-if python3 scripts/check_floorplan.py csb_bank $bad.def $bad.mk --pending /dev/null > $logs/check_floorplan_bad.log; then
-    cat $logs/check_floorplan_bad.log
-    echo "check_floorplan.py passed a layout that breaks its targets"
-    failed=1
-fi
-while read -r name; do
-    if ! grep -q "^FAIL $name:" $logs/check_floorplan_bad.log; then
-        echo "check_floorplan.py did not fail $name on $bad.def"
+# A check that the project writes must first reject its bad case, with a
+# failure of every item that the case is built to break (CASE.expected).
+expect_failures() {
+    local name=$1 bad=$2
+    shift 2
+    if "$@" > $logs/${name}_bad.log; then
+        cat $logs/${name}_bad.log
+        echo "$name passed its bad case $bad"
         failed=1
     fi
-done < $bad.expected
+    while read -r item; do
+        if ! grep -qF "FAIL $item:" $logs/${name}_bad.log; then
+            echo "$name did not fail $item on $bad"
+            failed=1
+        fi
+    done < $bad.expected
+}
+
+# floorplan targets
+bad=tests/cases/check_floorplan_bad
+expect_failures check_floorplan $bad python3 scripts/check_floorplan.py csb_bank $bad.def $bad.mk --pending /dev/null
 python3 scripts/check_floorplan.py csb_bank build/ci/csb_bank/gplace.def flow/csb_bank.mk || failed=1
 
-# Every register file clock pin must hang on a clock gate of its own. The
-# check must first reject a netlist with a macro on the free clock.
+# Every register file clock pin must hang on a clock gate of its own; the bad
+# case has a macro on the free clock.
 bad=tests/cases/check_macro_clocks_bad
-if python3 scripts/check_macro_clocks.py $bad.v > $logs/check_macro_clocks_bad.log; then
-    cat $logs/check_macro_clocks_bad.log
-    echo "check_macro_clocks.py passed a netlist with a macro clock pin off its gate"
-    failed=1
-fi
-while read -r name; do
-    if ! grep -qF "FAIL $name:" $logs/check_macro_clocks_bad.log; then
-        echo "check_macro_clocks.py did not fail $name in $bad.v"
-        failed=1
-    fi
-done < $bad.expected
+expect_failures check_macro_clocks $bad python3 scripts/check_macro_clocks.py $bad.v
 python3 scripts/check_macro_clocks.py build/ci/csb_bank/gplace.v || failed=1
 
 # results of the sign-off runs
