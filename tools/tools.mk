@@ -5,9 +5,9 @@ CHECK_LOGS = tools/check_logs.sh
 # options and settings of the layout tool beyond OpenROAD's
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) $(if $(CTS_NDR),-apply_ndr $(CTS_NDR))
 export CASE_PORT_REPAIR_ARGS = -case_ports
-export ECO_SETUP_REPAIR_ARGS = -few_cells -skip_remap -skip_cell_moves -skip_placing_again
 export ECO_HOLD_REPAIR_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
 export LAYOUT_SETUP = tools/layout_setup.tcl
+export LAYOUT_TRIAL = tools/trial.tcl
 
 # equivalence of the globally placed netlist with the RTL
 equivalence: $(BUILD)/gplace.v
