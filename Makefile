@@ -144,7 +144,7 @@ $(BUILD)/route.stamp: $(BUILD)/grt.odb flow/route.tcl flow/open.tcl flow/report.
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=grt $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl flow/mend_hold.tcl flow/incremental.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl flow/mend_hold.tcl flow/incremental.tcl $(LAYOUT_TRIAL) flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/final.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=route $(LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/final.log

@@ -52,7 +52,7 @@ export ROUTED_HOLD_MARGIN = 10
 # horizontal layer, and every net between the lanes west of the macros and the
 # arbiter east of them crosses there; it holds no cell pins to reserve room
 # for. The congestion map put the last tracks over at 0.25 and at 0.20 (7) in
-# the gcells at the register files' edges in the middle third of their height,
-# and the router finished clean at 0.10.
+# the gcells at the register files' edges in the middle third of their height;
+# at 0.10 one track is left there.
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export TOP_LAYER_ADJUSTMENT = 0.10

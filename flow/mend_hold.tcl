@@ -1,4 +1,6 @@
-# Ends that repair_timing -hold leaves under the margin (RSZ-0064) are mended
+source $::env(LAYOUT_TRIAL)
+
+# Ends that the hold repair leaves under the margin are mended
 # cell by cell on their early path, from the end backwards: a cell of the path
 # takes a slower threshold flavour of its own function, and where that is not
 # enough a buffer goes in before the pin. A change is kept only where it
@@ -24,10 +26,10 @@ proc mend_through {inst} {
 proc mend_judge {endpin inst hold setup_margin} {
     set early [mend_slack $endpin min]
     if {$early > $hold && [mend_slack $endpin max] >= $setup_margin && [mend_through $inst] >= $setup_margin} {
-        end_trial -keep
+        trial_keep
         return $early
     }
-    end_trial -undo
+    trial_undo
     return $hold
 }
 
@@ -60,7 +62,7 @@ proc mend_hold {margin setup_margin buffers} {
             foreach slower [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {
                 set other [$db findMaster $base$slower]
                 if {$other eq "NULL"} continue
-                begin_trial
+                trial_begin
                 $inst swapMaster $other
                 set early [mend_judge $endpin $inst $hold $setup_margin]
                 if {$early > $hold} {
@@ -74,9 +76,9 @@ proc mend_hold {margin setup_margin buffers} {
         foreach pin $pins {
             if {$hold >= $margin} break
             foreach cell $buffers {
-                begin_trial
+                trial_begin
                 if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend} buffer]} {
-                    end_trial -undo
+                    trial_undo
                     continue
                 }
                 set early [mend_judge $endpin [$block findInst [get_name $buffer]] $hold $setup_margin]

@@ -139,8 +139,10 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
             continue
         }
 
-        # cells, each input on the group's tie cell and every output open
-        set net [odb::dbNet_create $block spare_${group}_tie]
+        # cells, each input on the group's tie cell and every output open; the
+        # net takes a name of its own, since a netlist reader refuses a net
+        # and a cell of one name
+        set net [odb::dbNet_create $block spare_${group}_low]
         foreach {kind cell x_place} $places {
             set inst [odb::dbInst_create $block [$db findMaster $cell] spare_${group}_$kind]
             $inst setOrient [$nearest getOrient]
@@ -164,7 +166,7 @@ puts "spare groups $group of [dict size $kinds] cells, grid points left out $ski
 
 # No repair may size, buffer or remove them.
 set_dont_touch [get_cells spare_*]
-set_dont_touch [get_nets spare_*_tie]
+set_dont_touch [get_nets spare_*_low]
 
 global_connect
 write_db $::env(RESULTS_DIR)/spares.odb
