@@ -1,10 +1,10 @@
 SYNTHESIS = gatesyn tools/synth.tcl
-LAYOUT = laypnr -no_init -no_splash -threads 8 -exit
+THREADS ?= 8
+LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 CHECK_LOGS = tools/check_logs.sh
 
 # options and settings of the layout tool beyond OpenROAD's
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) $(if $(CTS_NDR),-apply_ndr $(CTS_NDR))
-export CASE_PORT_REPAIR_ARGS = -case_ports
 export ECO_HOLD_REPAIR_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
 export LAYOUT_SETUP = tools/layout_setup.tcl
 export LAYOUT_TRIAL = tools/trial.tcl
