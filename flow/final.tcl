@@ -21,6 +21,10 @@ if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
     repair_hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
         {*}$::env(ECO_HOLD_REPAIR_ARGS)
 
+    # The delay cells drive weakly, and on some routed wires their slew went
+    # over the limit (358 ps against 320 ps at SS), so slew is repaired again.
+    repair_design -slew_margin 5
+
     # The repair leaves ends of input ports under the margin, where a buffer
     # takes more setup at the slow corner than the end has to give. Those ends
     # are mended by slower flavours of their own cells and by buffers on the

@@ -50,5 +50,10 @@ export CTS_MAX_SKEW = 40
 export CTS_NDR = root_only
 export HOLD_SLACK_MARGIN = 6
 
+# Hold is repaired once more on the routed extraction, with the partitions'
+# margin: the 5 ps that sign-off must show and 5 ps for the resistance of the
+# vias, which the flow's extraction leaves out.
+export ROUTED_HOLD_MARGIN = 10
+
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25

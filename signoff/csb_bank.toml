@@ -81,11 +81,6 @@ module = "csb_ring_station"
 text = ["default: begin"]
 reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that this recovery arm catches"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for metal-only changes, inputs tied low and outputs open until a change uses them"
-
 # Release 1.2 targets: power at the workload no higher than release 1.1's
 # (38.84 mW), and cell area at least 5% under
 # release 1.1's 3,664.42 um2 without the spare cells (18 groups of 0.93312 um2).

@@ -81,11 +81,6 @@ what = "constant_output"
 names = ["flit_data[16]", "flit_data[17]", "flit_data[18]", "flit_data[19]", "flit_data[20]", "flit_data[21]", "flit_data[22]", "flit_data[23]", "flit_data[24]", "flit_data[25]", "flit_data[26]", "flit_data[27]", "flit_data[28]", "flit_data[29]", "flit_data[30]", "flit_data[31]", "flit_data[32]", "flit_data[33]", "flit_data[34]", "flit_data[35]", "flit_data[36]", "flit_data[37]", "flit_data[38]", "flit_data[39]", "flit_data[40]", "flit_data[41]", "flit_data[42]", "flit_data[43]", "flit_data[44]", "flit_data[45]", "flit_data[46]"]
 reason = "a flit carries one record of at most 72 bits from bit 118 down, so bits 46 to 16 are always zero and are driven as constants"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for metal-only changes, inputs tied low and outputs open until a change uses them"
-
 # Release 1.2 targets: power at the workload no higher than release 1.1's
 # (33.55 mW), and cell area at least 5% under
 # release 1.1's 1,701.15 um2 without the spare cells (7 groups of 0.93312 um2).
