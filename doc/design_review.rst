@@ -4,13 +4,15 @@ Mallet-CSB design review
 The plan was reviewed before design work by people who had no part in it. They
 had only the requirements and the plan, worked concrete cases through it step
 by step, and reported only the faults that they could show with a failing case.
-A second reading added five cases (S1 to S5), and the first workload run one more (W1).
-The change review of refresh pacing, after release 1.0, added the P rows. Each finding led to the fix
-shown, which *Mallet-CSB design plan* now states as a rule of the design, and
-the testbench run or check named with it covers it. Smaller findings went into
-the plan directly: the threshold select moved to the add stage, the first
-utilization estimates were corrected to 52% and 54%, and the round-robin pick
-spans the 64 groups of one mirror macro.
+A second reading added five cases (S1 to S5), and the first workload run one
+more (W1). The change review of refresh pacing, after release 1.0, added the P
+rows, and the change review of power and area recovery for release 1.2 (clock
+gates on the register files and enable registers, spare cells) added the G
+rows. Each finding led to the fix shown, which *Mallet-CSB design plan* now
+states as a rule of the design, and the testbench run or check named with it
+covers it. Smaller findings went into the plan directly: the threshold select
+moved to the add stage, the first utilization estimates were corrected to 52%
+and 54%, and the round-robin pick spans the 64 groups of one mirror macro.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,82 @@ spans the 64 groups of one mirror macro.
        under 6 ps. The sign-off reads +4.4 ps at FF against +4.3 ps in
        release 1.0, on the same port path of the ring input.
      - sign-off timing of the broadcaster and flat timing (run 9)
+   * - G1
+     - The clock tree stage would stop on, or undo, the macro clock gates
+     - The stage takes every macro clock pin off its net, looks for the
+       registers on the net of the first pin and hangs both pins beside the
+       nearest register's leaf. Behind their own gates, ``rclk`` and ``wclk``
+       each sit alone on their nets, so no register is found and the stage
+       stops. Patched to take any register, it puts both pins back on one free
+       leaf, the gates drive nothing and equivalence fails on the macro's
+       clock.
+     - high
+     - Each macro gate is the leaf. It is sized to ``ICGx8DC_ASAP7_75t_L``
+       and placed next to its macro's clock pin. Its clock input comes off the
+       net before the tree and is connected afterwards beside the leaf buffer
+       of the nearest register that shared its clock net.
+     - ``scripts/check_macro_clocks.py`` in CI, which must first fail its bad
+       netlist, and the macro clock pins' arrival in the clock report of each
+       partition
+   * - G2
+     - A gate enabled by a valid and the reset loses the reset sweep
+     - The lane's write register takes the sweep addresses while
+       ``sweep_write`` is high, for 128 cycles after a core reset, with
+       ``sum_valid`` at 0. Gated by ``sum_valid || !rst_n``, every sweep write
+       goes to one stale address, and the testbench fails with words of a
+       macro left unwritten. The write register of a mirror port has the same
+       hazard in its sweep and clear branches.
+     - high
+     - A gate's enable is the register's whole load condition, never a part
+       of it (``sum_valid || sweep_write`` in the lane, ``sweep_write ||
+       decide || pop`` in the mirror port).
+     - the reset sweep check of every testbench run, ``equiv`` and ``rtl`` in
+       sign-off
+   * - G3
+     - The gate's delay falls on paths that are already on budget
+     - The bank's macro read enable is ``issue``, which comes out of the
+       arbiter's logic. As a gate enable it needs 41 to 52 ps of setup at SS
+       against a clock that arrives a gate delay ahead of the macro pin, which
+       takes 15 to 35 ps from an arbiter stage with +21.3 ps of slack. Balanced the other way,
+       the macro pin arrives late and its inputs lose hold. Gates on the flit
+       stages and update port registers save nothing, because these load in
+       every cycle, and move the port registers off the mean clock arrival.
+     - high
+     - The macro read gate is enabled from registers only by a superset of
+       ``issue`` (high in 53.4% of the cycles at the workload against 53.3%),
+       and the exact enable stays on the macro pin. Registers that load in
+       every cycle and port registers are not gated. The top's power target
+       of 150 mW rests mainly on the macro gates, about 55 mW at the
+       workload's rates.
+     - setup and hold of the bank at sign-off, the clock-arrival check of
+       ``make measure``, the gating check among the sign-off's slack items
+   * - G4
+     - Shift-mode hold through the new gates is not timed by the flow
+     - The flow times only the functional constraints, which hold
+       ``scan_en`` at 0, so no shift path is timed or repaired. Sign-off
+       times mode ``shift`` at FF, where a chain link from an early branch of
+       the tree to a late one misses hold.
+     - high
+     - Every repair stage times with ``scan_en`` free and a false path from
+       its port, so the shift paths and the gates' test enables get hold
+       repair. Chains keep the registers of each gate together, because on
+       the first bank layout all 1,121 shift hold buffers sat on the 3,761
+       links between different clock nets and none on the 1,195 links inside
+       one.
+     - the mode ``shift`` of every sign-off run at FF, the scan shift check
+   * - G5
+     - Spare flip-flops break stitching, constraints and equivalence
+     - A spare scan flip-flop with its clock tied low stops the stitching,
+       which finds it clocked by neither clock. Left out of the chains, it is
+       an unclocked endpoint for the constraint check and a register that the
+       synthesized netlist lacks, for ``equiv`` and ``rtl``.
+     - high
+     - Spare cells are combinational only, with tie cells, inserted after the
+       scan swap, dont-touch and named ``spare_*``. Their outputs drive
+       nothing, so the sign-off's structure check finds no constant output at
+       them, and an allowance for them would match nothing and fail. A change
+       that needs a new register is not a metal-only change.
+     - sign-off with the spares in place, the generated table of spare cells
 
 Surviving mutants of release 1.0
 --------------------------------

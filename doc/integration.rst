@@ -316,10 +316,13 @@ are the same, and equal to the view shipped in release 1.0.
 Every port of every view is checked against the clock of its budget, except
 ``bank_id`` of the bank. Its budget is on ``clk``, but it is captured only by
 the ``ring_clk`` register ``station``, which holds the bank's station number
-for its ring station. The exceptions between the two clocks therefore change
-no arc but those of ``bank_id``. The crossings inside the ring stations run from
-register to register within one level, so they appear in no view, and the
-sign-off of each level and flat timing cover them.
+for its ring station. The top ties ``bank_id`` of every bank to its bank
+number, and it must never change while the bank runs, so the bank's views are
+written with a false path from it and carry no arc for it at all. The
+exceptions between the two clocks therefore change no arc of any view. The
+crossings inside the ring stations run from register to register within one
+level, so they appear in no view, and the sign-off of each level and flat
+timing cover them.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +337,7 @@ sign-off of each level and flat timing cover them.
    * - ``set_max_delay 941 -ignore_clock_latency -from clk -to ring_clk``
      - ``csb_clocks.tcl``, every level and mode
      - yes
-     - none, because ``bank_id`` has its own bound
+     - none, because ``bank_id`` has no arc in the views
      - not changed
      - no
    * - ``set_max_delay 941 -ignore_clock_latency -from ring_clk -to clk``
@@ -346,8 +349,8 @@ sign-off of each level and flat timing cover them.
    * - ``set_false_path -hold -from clk -to ring_clk``
      - ``csb_clocks.tcl``, every level and mode
      - yes
-     - hold of ``bank_id[1:0]`` to ``ring_clk``, bank views
-     - pessimistic
+     - none, because ``bank_id`` has no arc in the views
+     - not changed
      - no
    * - ``set_false_path -hold -from ring_clk -to clk``
      - ``csb_clocks.tcl``, every level and mode
@@ -358,55 +361,37 @@ sign-off of each level and flat timing cover them.
    * - ``set_max_delay 4000 -ignore_clock_latency -from bank_id[*] -to ring_clk``
      - ``csb_bank.func.sdc``
      - yes
-     - setup of ``bank_id[1:0]`` to ``ring_clk``, bank views
-     - pessimistic against the bound, optimistic by the bank's ``ring_clk``
-       insertion delay under a bound without clock latency
-     - yes
+     - none, because ``bank_id`` has no arc in the views
+     - not changed
+     - no
    * - ``set_max_delay 10000 -ignore_clock_latency -from bank_id[*] -to ring_clk``
      - ``csb_bank.shift.sdc``
      - yes, the views are written in mode ``func``
-     - the same arcs in mode ``shift``
-     - as in mode ``func``
-     - yes, with the above
+     - none
+     - not changed
+     - no
+   * - ``set_false_path -from bank_id[*]``
+     - ``csb_bank.views.sdc``, bank views only
+     - no
+     - setup and hold of ``bank_id[1:0]`` to ``ring_clk``, bank views
+     - no arc, so no path from ``bank_id`` is timed on the views
+     - no
 
-The hold arcs of ``bank_id`` are checks that the bank's sign-off does not make.
-A level that reads ``constraints/csb_clocks.tcl`` drops them again, because its
-hold false path names the same clocks.
+Release 1.1's bank views had setup and hold arcs from ``bank_id``. The setup
+arcs turned the bound of one ring period into an ordinary ``ring_clk`` setup
+check, and their values were the delay inside the bank less the bank's own
+``ring_clk`` insertion delay, which a maximum delay with
+``-ignore_clock_latency`` does not count. Timed on a test top in which a
+``clk`` register drove ``bank_id``, the views passed 47.9 ps (slow) and
+29.4 ps (fast) more than the bank's routed netlist with its extracted
+parasitics: they were optimistic. No timed path of release 1.0 or 1.1 ended
+at them, because the top ties ``bank_id``; the views of ``mallet_csb``, which
+the chip reads, had no arc that the exceptions changed.
 
-The setup arcs turn the bound of one ring period into an ordinary ``ring_clk``
-setup check of 66 to 187 ps at the pin (slow view, over the slews of its
-tables). The arcs were timed on a test top in which a ``clk`` register drives
-``bank_id``, once on the bank's views and once on its routed netlist with its
-extracted parasitics. Slack in ps:
-
-================================================ ====== ======= =======
-Constraints of the test top                      Corner Netlist View
-================================================ ====== ======= =======
-``csb_clocks.tcl``                               slow   692.4   740.3
-``csb_clocks.tcl`` and the bound of ``bank_id``  slow   3,751.4 3,799.3
-``csb_clocks.tcl``                               fast   816.1   845.6
-``csb_clocks.tcl`` and the bound of ``bank_id``  fast   3,875.1 3,904.6
-================================================ ====== ======= =======
-
-With the clock exceptions alone, the path gets the crossing bound of 941 ps
-in place of one ring period, so the view is pessimistic by about 3,000 ps
-against the bank's own bound. The value of each setup arc, however, is the
-delay inside the bank less the bank's own ``ring_clk`` insertion delay. A
-maximum delay with ``-ignore_clock_latency`` counts no insertion delay, so
-under either set of constraints the view passes 47.9 ps (slow) and 29.4 ps
-(fast) more than the netlist. These are the only optimistic arcs of the views.
-
-Release 1.0 is not affected. The top ties ``bank_id`` of every bank to its bank
-number, so no timed path ends at these arcs, and the views of ``mallet_csb``,
-which the chip reads, have no arc that any of the exceptions would change. The
-bank's sign-off leaves 2,955 ps of setup slack on these paths at the slow
-corner.
-
-Open item: the setup arcs of ``bank_id`` in the bank's views credit the bank's
-``ring_clk`` insertion delay, up to 47.9 ps, under a bound without clock
-latency. A false path from ``bank_id`` in the constraints that the bank's views
-are written from would remove its setup and hold arcs and leave every other
-arc as it is, which suits an input that never changes.
+From release 1.2 the false path of ``csb_bank.views.sdc`` removes those arcs
+and leaves every other arc of the bank's views as it is, which suits an input
+that never changes. The bank's own sign-off still times ``bank_id`` into
+``station`` under the bound of its functional constraints.
 
 Resets
 ------
@@ -645,6 +630,28 @@ M9 carry the grid of the block.
 
 The LEF abstract of the top obstructs M7 only in the 27 bands between and
 beside the stripes, so the stripes are open to the chip's router as shipped.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Every level carries groups of spare gates for a later change in the metal
+layers alone: the bank 16 groups, the broadcaster 7 and the top 78, each of
+ten cells on one tie cell (``NAND2x1``, ``NOR2x1``, ``INVx1``, ``INVx2``,
+``BUFx2``, ``AOI22x1``, ``AO22x1``, ``XOR2x1`` and ``AND2x2``, all RVT, with
+their inputs on a ``TIELOx1`` and their outputs open). They stand on a 20 um
+grid over the standard-cell area, none under a macro, in a macro halo, over a
+partition or in the top's channels, and are named ``spare_<group>_<kind>``.
+The run record *Spare cells of release 1.2* lists each cell with its place,
+as ``make spare-table`` writes it from the layouts. Their outputs
+drive nothing, so they appear in no view and in no timing path. The cell
+figures of each level are given with and without them.
+
+A metal-only change connects spare inputs and outputs in place of the tie
+and of existing wires, on routed databases of the levels, and leaves every
+cell where it stands. There are no spare flip-flops: a change that needs a new
+register is not a metal-only change and takes a new layout of its level. A
+changed partition changes its views, so the top must be timed again on them,
+and a change at a partition's edge also needs the top's wires to follow.
 
 Hand-off views
 --------------

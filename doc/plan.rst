@@ -98,26 +98,28 @@ enqueue link share the 8 credits of the link, but any one of them may hold all
 8 events, so every queue has 8 entries. The top therefore keeps 160 entries of
 22 bits (queue and delta) in flip-flops, although the eight links hold at most
 64 events. Entries leave out of order, from the oldest entry whose lane has a
-credit, so every entry bit chooses between holding, shifting and loading, and
-an 8-to-1 selection feeds the channel register. Each channel also counts the
-credits of the four lanes of its bank.
+credit. They stay in fixed slots, so a slot loads only when an event is stored
+in it, and 28 age bits (one for each pair of slots) find the oldest. Each
+channel also counts the credits of the four lanes of its bank.
 
 ========================================================= ===========
 Registers of one channel                                  Flip-flops
 ========================================================= ===========
-queue entries, 8 x (10 + 12) bits                         176
-entry valid bits                                          8
+slots, 8 x (10 + 12) bits                                 176
+slot valid bits                                           8
+age bits, one for each pair of slots                      28
 channel register (valid, queue, delta) and freed pulse    24
 lane credit counters (4 x 3 bits) and credit return       16
-**total**                                                 **224**
+**total**                                                 **252**
 ========================================================= ===========
 
-The 20 channels hold 4,480 of the top's 6,032 flip-flops. The release 1.0 RTL
-was also synthesized with every module kept apart, to count the cells of each.
-The top then has 27,360 cells. A channel takes 1,119 to 1,147 of them, and the
-20 take 22,654. The rest of the top (the eight link port registers with their
-credit and drop counters, the seven flit stages, the change registers, ring
-station 0 and its registers) takes about 4,700 cells.
+The 20 channels hold 5,040 of the top's 6,592 flip-flops. The release 1.0 RTL,
+whose channels still shifted their entries, was also synthesized with every
+module kept apart, to count the cells of each. The top then has 27,360 cells. A
+channel takes 1,119 to 1,147 of them, and the 20 take 22,654. The rest of the
+top (the eight link port registers with their credit and drop counters, the
+seven flit stages, the change registers, ring station 0 and its registers)
+takes about 4,700 cells.
 
 The broadcaster was estimated for flits that carry a list of records, as the
 flit format allows. A flit carries one record (see `Records and flits`_), so
@@ -134,6 +136,12 @@ release 1.0 did not keep, to the broadcaster: 75 flip-flops. Release 1.1
 synthesizes the broadcaster to 9,357 cells (295 more), and its ECO adds 451
 cells to the routed layout (run 9). The figures above are those of release
 1.0.
+
+The clock gating of release 1.2 (see `Clock gating`_) rebuilt three structures,
+which added 80 flip-flops to the bank (the pointers of its input queues), 4 to
+the broadcaster (the read bits of the packer stages) and 560 to the top (the
+age bits of the channels). The RTL now holds 5,042 flip-flops in the bank,
+2,563 in the broadcaster and 6,592 at the top.
 
 The size check of sign-off holds the synthesized cells of each level to 1.5
 times the cell count locked in its configuration, which gives at most 33,000
@@ -157,6 +165,15 @@ while a lane that has run out of credits holds back no event of another lane.
 A plain FIFO here cost the dequeue links 1.6% of their events in the workload
 run, because one dequeue link spreads over all four lanes of its bank.
 
+The 8 entries of a channel are fixed slots, and an event stays in the slot in
+which it was stored until it leaves. A stored event takes the lowest slot that
+was free before the cycle. The link holds at most 8 events, its port register
+included, so such a slot always exists while ``push_valid`` is set. Each pair
+of slots has an age bit, rewritten whenever either slot of the pair is written,
+that records which of the two holds the older event. The oldest eligible slot
+is the eligible slot that no other eligible slot is older than, and its one-hot
+pick selects the data for the channel register.
+
 In the bank, each of the five sources (the four enqueue pipes and the dequeue
 pipe of the bank) has an input register and one 4-entry queue for each lane.
 The lane of a queue is ``queue[1:0]``. Lane m owns counter macro m, addresses
@@ -165,6 +182,19 @@ and the high half for 1. The half word has the layout of a ``QUEUE[q]`` read
 (depth, last level and profile). Because a link queue serves one bank and an
 input queue serves one lane, a blocked event cannot hold back an event for
 another bank or lane.
+
+An input queue keeps its oldest event in a head register, which feeds the
+arbiter without a read multiplexer, and up to three younger events in a store
+of three slots. Entries do not move between slots. A write pointer and a read
+pointer, each counting modulo 3, give the slot that takes the next stored event
+and the slot that refills the head when the head leaves. An event that arrives
+at an empty queue is offered to the arbiter in the same cycle and is kept in
+the head only if it is not granted. Every arrival writes the store slot at the
+write pointer, so that the grant stays out of that slot's clock enable. The
+pointer moves on only when the event is kept in the store, and when the store
+is full the head takes the slot's old entry on the same edge. A queue holds 88
+flip-flops (20 in the head, 60 in the store, 4 in the pointers and 4 in the
+count and its empty flag), 1,760 for the 20 queues of a bank.
 
 Each lane has a round-robin arbiter over seven candidates: the five source
 heads, the requantize step of the lane and a ring access to a queue of the
@@ -272,11 +302,13 @@ Quantizer
 The level rule is given in *Mallet-CSB interface*, section "Counters and
 levels". Each profile's seven thresholds and hysteresis (18 bits each) are held
 in flip-flops, ``PROFILES`` x 8 x 18 bits in a bank (576 at 4 profiles). Each
-profile is written through a separate clock gate, enabled by a ring write to
-that profile. The add stage selects the eight values of the event's profile and
-registers them with the sum, so the quantize stage holds only the two sets of
-seven comparisons, their counts and the level rule. The thresholds need not be
-ascending because both counts are taken over all seven.
+threshold and hysteresis register has a clock gate of its own (32 at 4
+profiles), enabled by a ring write to that register of that profile or by the
+core reset, which loads the reset values. The add stage selects the eight
+values of the event's profile and registers them with the sum, so the quantize
+stage holds only the two sets of seven comparisons, their counts and the level
+rule. The thresholds need not be ascending because both counts are taken over
+all seven.
 
 Thresholds reset to 262,143, the top of the range, and hysteresis to 0, so all
 queues below that depth are at level 0 until software loads the profiles.
@@ -557,9 +589,6 @@ paths have a maximum delay of 941 ps with clock latency ignored, and no hold
 check. The data then settles before the synchronized request can be seen in the
 receiving domain. ``rst_n`` and ``ring_rst_n`` are synchronous data inputs.
 
-Clock gates are ICG cells behind ``csb_clock_gate``, with their test enable on
-``scan_en``.
-
 Port budgets
 ^^^^^^^^^^^^
 
@@ -581,6 +610,182 @@ top or the next partition. The budget of such a path gives 25% of the period
 top between them. Seen from a partition, the outside takes 941 ps less its own
 235 ps, so the partition constraints set input and output delays of 706 ps
 against ``clk``. The ring ports take the same share of ``ring_clk``, 3,000 ps.
+
+Clock gating
+^^^^^^^^^^^^
+
+Clock gates are ICG cells behind ``csb_clock_gate``, with their test enable on
+``scan_en``. Since release 1.2 they gate the clock pins of every register file
+and every group of at least eight flip-flops that share a load enable. A gated
+group has no hold multiplexer. Its gate must be enabled in every cycle in
+which the group loads, so the enable is the whole load condition of the group,
+including the registered reset where the group has a synchronous reset
+(``|| !rst_n``). Where the exact condition settles too late
+for a gate, because it holds a grant or a deep compare, the enable is a
+registered or shallow superset and the exact condition stays on D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 38
+
+   * - Level
+     - Registers behind gates
+     - Flip-flops
+     - Enable
+   * - ``csb_bank``
+     - input queue store, 3 slots in each of 20 queues
+     - 1,200
+     - ``arrive && write_slot == k``
+   * -
+     - input queue heads
+     - 400
+     - ``head_valid`` (superset)
+   * -
+     - change queue slots, 4 in each lane
+     - 176
+     - ``push && write_pointer == k``
+   * -
+     - lane read stage
+     - 88
+     - ``read_clock_enable`` (superset)
+   * -
+     - lane fetch stage
+     - 208
+     - ``read_valid``
+   * -
+     - lane sum stage
+     - 1,252
+     - ``fetch_valid``
+   * -
+     - lane write register
+     - 176
+     - ``sum_valid || sweep_write``
+   * -
+     - lane write history
+     - 104
+     - ``write_valid``
+   * -
+     - profile registers, one gate each
+     - 576
+     - ``(write_profile[p] && write_register == f) || !rst_n``
+   * -
+     - arbiter sweep state
+     - 36
+     - ``sweep_active || requantize_start || !rst_n`` (superset)
+   * - ``csb_bcast``
+     - change buffer entries, 8 for each bank
+     - 416
+     - ``sample_valid && write_pointer == k``
+   * -
+     - mirror write register
+     - 168
+     - ``sweep_write || decide || pop``
+   * -
+     - mirror ``written_since``
+     - 64
+     - ``decide || pop || !reset_n`` (superset)
+   * -
+     - mirror ``flags_read``
+     - 64
+     - ``capture``
+   * -
+     - scanner pointers and slot count of each macro
+     - 80
+     - ``decide[b] || !reset_n``
+   * -
+     - scanner pending groups of each macro
+     - 256
+     - ``set_valid[b] || decide[b] || !reset_n``
+   * -
+     - packer stages of 72, 81, 121, 108 and 72 bits
+     - 454
+     - read bit of the stage before (the last stage also loads in the cycle
+       after a read, to clear its fields)
+   * -
+     - ``change_low``, ``refresh_gap`` and the access result
+     - 57
+     - ``change_credit != 0 || !reset_n``, ``(start && access_write) ||
+       !reset_n`` (superset) and ``start``
+   * - ``mallet_csb``
+     - channel slots, 8 in each of 20 channels
+     - 3,520
+     - ``push_valid && first_free[k]``
+   * -
+     - change registers ``bcast_queue`` and ``bcast_level``
+     - 52
+     - ``bank_valid``
+   * -
+     - link drop counters
+     - 128
+     - ``dropped || drops_clear || !rst_n`` (superset)
+   * -
+     - register access result
+     - 18
+     - ``start``
+
+With the 8 register file gates of each partition, the bank has 160 gates over
+4,216 of its 5,042 flip-flops, the broadcaster 68 over 1,559 of 2,563 and the
+top 173 over 3,718 of 6,592. The lane stages load only behind a valid access,
+because their data are not looked at otherwise. A read bit travels with each
+packer stage, so a stage loads only for a slot with a read. A full drop counter
+is clocked on a drop and adds 0, which keeps saturation out of its enable.
+
+The following registers keep a free clock:
+
+* registers that load in every cycle, such as valid bits, the flit stages and
+  the update port registers, where a gate saves nothing,
+* port registers, because the port budgets count from the mean clock arrival
+  at them,
+* synchronizers, whose first stage samples an asynchronous signal on every
+  edge,
+* the ring stations, whose handshake and held words are listed crossings and
+  keep the plain structure that the crossing check accepts for their scheme,
+* groups under eight flip-flops, such as the age bits of a channel (each with
+  an enable of its own), where a gate costs about as much as the multiplexers
+  it removes.
+
+Register file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+A register file clock pin draws its energy on every edge, whatever the port
+enables do, so the macro gates carry most of the saving. ``rclk`` and ``wclk``
+of each macro have a gate each (``u_read_gate`` and ``u_write_gate`` in the
+wrapper), and the exact enables stay on ``ren_in`` and ``wen_in``. The bank's
+read enable ``issue`` comes out of the arbiter's logic too late for the setup
+of a gate whose clock arrives one gate delay ahead of the macro pin. The read
+gate is therefore enabled by ``read_clock_enable`` (``sweep_done && admit &&
+|candidate_valid``), which is taken from registers only and leaves out only the
+word hold. At the workload it is high in 53.4% of the cycles, against 53.3% for
+``issue``. The bank's write gate takes the lane's registered ``write_enable``.
+In the broadcaster ``read_enable`` and ``write_enable`` of each mirror port are
+register outputs, and each serves directly as the enable of its gate.
+
+A macro clock pin loads about 25 fF, so each macro gate is an
+``ICGx8DC_ASAP7_75t_L`` placed next to its macro's clock pin, which it drives by
+one short net. The macro gates are the leaves of the tree. Their clock inputs
+come off the net before the tree is built, and each is connected afterwards
+beside the leaf buffer of the nearest register that shared its clock net. The
+macros are then clocked with the registers around them, which keeps hold
+buffers off their inputs. A check in CI (``scripts/check_macro_clocks.py``)
+fails when a macro clock pin is not driven by a clock gate of its own.
+
+Scan through the gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+In mode ``shift``, ``scan_en`` opens every gate, so a chain link from the
+registers of one gate to those of another is a shift path between two branches
+of the tree. The functional constraints hold ``scan_en`` at 0. Every repair
+stage of the layout reads them with that case analysis removed and a false
+path from the ``scan_en`` port, so the shift paths and the test enables of the
+gates are timed and repaired for hold. The constraint check of the flow still
+judges the functional constraints as written. Stitching keeps the registers
+behind one clock gate together in a chain, because a link between two branches
+needs hold buffers in mode ``shift`` and a link inside one branch does not.
+
+Sign-off holds the power at the workload to that of release 1.1 in each
+partition (38.84 mW for a bank, 33.55 mW for the broadcaster) and to 150 mW at
+the top, partitions included. The cell area without spare cells must be at
+least 5% below that of release 1.1 at every level.
 
 Floorplan
 ---------
@@ -778,12 +983,41 @@ Level          Core chains Ring chain Core capacity
 ``mallet_csb`` 15          1          7,500
 ============== =========== ========== ==============
 
-The bank is the tightest level. Its core flip-flops are estimated at about
-5,000, mainly 1,760 in the lane input queues, 1,152 in the profiles and about
-1,450 in the four lane pipelines.
+The bank is the tightest level. It holds 5,042 flip-flops in both domains,
+mainly 1,900 in the five inputs and their lane queues, 1,856 in the four lane
+pipelines and 576 in the profiles.
 
 Flip-flops, clock gates and clock buffers use LVT cells. SLVT cells are used
 only on paths that need them, at most 32% of the cells.
+
+Spare cells
+^^^^^^^^^^^
+
+Spare cells are placed for metal-only changes after the scan swap and before
+global placement. They stand in groups on a 20 um grid over the standard-cell
+area of each level, one group in a single row centred on its grid point. A
+group holds a ``TIELOx1`` and nine RVT gates:
+
+* ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``INVx2`` and ``BUFx2``,
+* ``AOI22x1`` and ``AO22x1``, the latter a multiplexer together with one of the
+  inverters, because the library has no ``MUX2``,
+* ``XOR2x1`` and ``AND2x2``.
+
+All inputs of a group are tied to its ``TIELOx1`` and all outputs are left
+open. The cells are placed FIRM and marked dont_touch, so that no repair sizes,
+buffers or removes them, and are named ``spare_<group>_<kind>`` (for example
+``spare_3_nand2``). No group is placed in a macro halo, over a partition or in
+a gap of 12 um or less between two partitions, where the top's channels and
+spine carry the feeds. The bank's grid has 21 points, and the three on its
+counter macros get no group, which leaves 18 groups (180 cells). The
+broadcaster has 9 points and 7 groups (70 cells), and the top 78 groups (780
+cells). Their outputs drive nothing, so the sign-off's structure check finds
+no constant output at them and lists no allowance for them.
+
+There are no spare flip-flops. A flip-flop with a tied clock would stop the
+stitching and remain an unclocked endpoint, and a register that the
+synthesized netlist lacks fails the equivalence checks. A change that needs a
+new register is not a metal-only change.
 
 Verification
 ------------
@@ -897,4 +1131,7 @@ the rest:
 * the static drop of the top and of each partition, summed against the limit,
 * a check of the placed design and the flow settings against the floorplan
   and scan targets (utilization, aspect, macro orientation and keep-outs, pin
-  sides, routing layers and chains).
+  sides, routing layers and chains),
+* a check that every register file clock pin is driven by a clock gate of its
+  own, which must first fail a netlist with a macro pin on the free clock,
+* a table of the spare cells of each layout (``scripts/spare_cells.py``).
