@@ -134,7 +134,7 @@ $(BUILD)/cts.stamp: $(BUILD)/place.odb flow/cts.tcl flow/open.tcl flow/report.tc
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=place $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-$(BUILD)/grt.stamp: $(BUILD)/cts.odb flow/grt.tcl flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb flow/grt.tcl flow/recover.tcl $(LAYOUT_TRIAL) flow/open.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	CORNERS="$(CORNERS)" PREVIOUS_STAGE=cts $(LAYOUT) flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log

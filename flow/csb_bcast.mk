@@ -39,11 +39,11 @@ export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export HOLD_SLACK_MARGIN = 6
 
-# Hold is repaired once more on the routed extraction. The flow's extraction
-# leaves out the resistance of the vias and read the broadcaster's hold 3.8 ps
-# better than sign-off, so the margin is 7 ps over the 5 ps that sign-off must
-# show.
-export ROUTED_HOLD_MARGIN = 12
+# Hold is repaired once more on the routed extraction, with the bank's margin:
+# the 5 ps that sign-off must show and 5 ps for the resistance of the vias,
+# which the flow's extraction leaves out. Sign-off read this level's hold
+# 2.2 ps better than the flow did.
+export ROUTED_HOLD_MARGIN = 10
 
 # routing
 # M6 is derated by 0.10 only, as in the bank: over a register file it is the
