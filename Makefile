@@ -79,6 +79,11 @@ LOGS = $(BUILD)/logs
 export SDC_FILE = constraints/$(LEVEL).func.sdc
 SDC = $(SDC_FILE) constraints/csb_clocks.tcl
 
+# A level's own make runs with none of the calling level's settings in its
+# environment. The make files export their settings, and a partition built
+# from the top took the top's port holds and clock rules otherwise.
+LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TERM="$$TERM" MAKEFLAGS="$$MAKEFLAGS" $(MAKE)
+
 include flow/$(LEVEL).mk
 include tools/tools.mk
 
@@ -185,10 +190,10 @@ endif
 # The partitions' own make builds their views and layouts. An error or a
 # stop in there must leave the views of the last good run in place.
 build/%/final.gds: FORCE
-	$(MAKE) LEVEL=$* gds
+	$(LEVEL_MAKE) LEVEL=$* gds
 
 build/%_slow.lib build/%_fast.lib build/%_typical.lib build/%.lef: FORCE
-	$(MAKE) LEVEL=$(word 1,$(subst /, ,$*)) abstract
+	$(LEVEL_MAKE) LEVEL=$(word 1,$(subst /, ,$*)) abstract
 
 # The partitions' hand-off views are written by their own hand-off, ahead of
 # the top's, which only reads them.
@@ -262,9 +267,9 @@ ci:
 CI_FLOW = LEVEL=csb_bank BUILD=build/ci/csb_bank
 
 ci-flow:
-	$(MAKE) $(CI_FLOW) gplace
-	$(MAKE) $(CI_FLOW) check-gplace
-	$(MAKE) $(CI_FLOW) equivalence
+	$(LEVEL_MAKE) $(CI_FLOW) gplace
+	$(LEVEL_MAKE) $(CI_FLOW) check-gplace
+	$(LEVEL_MAKE) $(CI_FLOW) equivalence
 
 check-gplace: $(BUILD)/gplace.odb
 	PREVIOUS_STAGE=gplace $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/checks.log
@@ -352,9 +357,9 @@ SIGNOFF_JOBS = 7
 SIGNOFF_JOBS_TOP = 14
 
 signoff:
-	$(MAKE) LEVEL=mallet_csb views
-	for level in $(PARTITIONS_mallet_csb); do $(MAKE) LEVEL=$$level gds || exit 1; done
-	$(MAKE) LEVEL=mallet_csb eco eco-gds
+	$(LEVEL_MAKE) LEVEL=mallet_csb views
+	for level in $(PARTITIONS_mallet_csb); do $(LEVEL_MAKE) LEVEL=$$level gds || exit 1; done
+	$(LEVEL_MAKE) LEVEL=mallet_csb eco eco-gds
 	scripts/bump_sources.py build/mallet_csb/eco.def signoff/mallet_csb.power.toml
 	@mkdir -p build/signoff; status=0; pids=; \
 	for level in $(PARTITIONS_mallet_csb); do \
@@ -363,14 +368,14 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	signoff run signoff/mallet_csb.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) > build/signoff/mallet_csb.log 2>&1 || status=1; \
 	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
-	$(MAKE) RESET_STAGE=final reset-check || status=1; \
-	$(MAKE) measure || status=1; \
-	$(MAKE) measure-cases || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) LEVEL=csb_bank picture || status=1; \
-	$(MAKE) LEVEL=csb_bcast picture || status=1; \
-	$(MAKE) LEVEL=mallet_csb PICTURE_STAGE=eco picture || status=1; \
+	for level in $(LEVELS); do $(LEVEL_MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
+	$(LEVEL_MAKE) RESET_STAGE=final reset-check || status=1; \
+	$(LEVEL_MAKE) measure || status=1; \
+	$(LEVEL_MAKE) measure-cases || status=1; \
+	$(LEVEL_MAKE) handoff || status=1; \
+	$(LEVEL_MAKE) LEVEL=csb_bank picture || status=1; \
+	$(LEVEL_MAKE) LEVEL=csb_bcast picture || status=1; \
+	$(LEVEL_MAKE) LEVEL=mallet_csb PICTURE_STAGE=eco picture || status=1; \
 	exit $$status
 
 # Views a chip team takes for each level, in build/handoff/<level>, as the
@@ -388,9 +393,9 @@ HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
 handoff:
 	@status=0; \
 	for level in $(LEVELS); do \
-	    $(MAKE) LEVEL=$$level BUILD=$(HANDOFF_FROM)/$$level handoff-level || status=1; \
+	    $(LEVEL_MAKE) LEVEL=$$level BUILD=$(HANDOFF_FROM)/$$level handoff-level || status=1; \
 	done; \
-	$(MAKE) LEVEL=csb_bank handoff-cases || status=1; \
+	$(LEVEL_MAKE) LEVEL=csb_bank handoff-cases || status=1; \
 	exit $$status
 
 define handoff_stamp
