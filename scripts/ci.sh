@@ -47,7 +47,7 @@ start csb_bcast.early signoff run signoff/csb_bcast.toml --early build/csb_bcast
 expect_failures() {
     local name=$1 bad=$2
     shift 2
-    if "$@" > $logs/${name}_bad.log; then
+    if "$@" > $logs/${name}_bad.log 2>&1; then
         cat $logs/${name}_bad.log
         echo "$name passed its bad case $bad"
         failed=1
@@ -65,11 +65,16 @@ bad=tests/cases/check_floorplan_bad
 expect_failures check_floorplan $bad python3 scripts/check_floorplan.py csb_bank $bad.def $bad.mk --pending /dev/null
 python3 scripts/check_floorplan.py csb_bank build/ci/csb_bank/gplace.def flow/csb_bank.mk || failed=1
 
-# Every register file clock pin must hang on a clock gate of its own; the bad
+# Every register file clock pin must hang on a clock gate of its own. The bad
 # case has a macro on the free clock.
 bad=tests/cases/check_macro_clocks_bad
 expect_failures check_macro_clocks $bad python3 scripts/check_macro_clocks.py $bad.v
 python3 scripts/check_macro_clocks.py build/ci/csb_bank/gplace.v || failed=1
+
+# Every spare cell must be fixed in place. The bad case has one that is not.
+bad=tests/cases/spare_cells_bad
+expect_failures spare_cells $bad python3 scripts/spare_cells.py -o /dev/null unplaced=$bad.def
+python3 scripts/spare_cells.py -o $logs/spare_cells.rst csb_bank=build/ci/csb_bank/gplace.def || failed=1
 
 # results of the sign-off runs
 for job in "${running[@]}"; do
