@@ -302,3 +302,113 @@ column.
      - n/a
      - n/a
      - n/a
+   * - :doc:`r12_layouts_1_2`
+     - 554febe
+     - csb_bank
+     - sign-off (stopped run)
+     - +5.2
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 9,010 die
+   * - :doc:`r12_layouts_1_2`
+     - 554febe
+     - csb_bcast
+     - sign-off (stopped run)
+     - +11.8
+     - 0
+     - +11.2
+     - n/a
+     - 0
+     - 4,688 die
+   * - :doc:`r12_layouts_1_2`
+     - d03e75b
+     - csb_bank
+     - global route
+     - +4.4
+     - 0
+     - -0.4
+     - 1
+     - n/a
+     - 4,629
+   * - :doc:`r12_layouts_1_2`
+     - d03e75b
+     - csb_bank
+     - final
+     - +15.6
+     - 0
+     - +3.5
+     - n/a
+     - 0
+     - 4,640
+   * - :doc:`r12_layouts_1_2`
+     - d03e75b
+     - csb_bcast
+     - global route
+     - +17.3
+     - 0
+     - -26.9
+     - 3
+     - n/a
+     - 2,604
+   * - :doc:`r12_layouts_1_2`
+     - d03e75b
+     - csb_bcast
+     - final
+     - +18.6
+     - 0
+     - +9.1
+     - n/a
+     - 0
+     - 2,632
+   * - :doc:`r12_layouts_1_2`
+     - d03e75b
+     - mallet_csb
+     - global route
+     - +40.2
+     - 0
+     - -27.3
+     - 0
+     - n/a
+     - 45,011
+   * - :doc:`r12_layouts_1_2`
+     - d03e75b
+     - mallet_csb
+     - ECO
+     - +42.0
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - 45,021
+   * - :doc:`r13_release_1_2`
+     - ff374f3
+     - csb_bank
+     - sign-off
+     - +19.5
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - 9,010 die
+   * - :doc:`r13_release_1_2`
+     - ff374f3
+     - csb_bcast
+     - sign-off
+     - +15.4
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 4,688 die
+   * - :doc:`r13_release_1_2`
+     - ff374f3
+     - mallet_csb
+     - sign-off
+     - +40.6
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 79,825 die

@@ -4,53 +4,56 @@ csb_bank,bench_event_latency_min_cycles,7
 csb_bank,bench_events_per_cycle,7.967
 csb_bank,bench_staleness_max_cycles,268
 csb_bank,bench_worst_case_staleness_gap3_cycles,289
-csb_bank,cell_area_um2,3664.42
+csb_bank,cell_area_um2,3471.22
+csb_bank,cell_area_without_spares_um2,3454.42
 csb_bank,core_area_um2,8794.54
 csb_bank,die_area_um2,9010.44
 csb_bank,excepted_endpoints,306
 csb_bank,exceptions,8
-csb_bank,hold_slack_ns,0.002175
+csb_bank,hold_slack_ns,0.005216
 csb_bank,max_delays_ns,14.941
 csb_bank,period_ns,0.941
-csb_bank,power_mw,38.8389
-csb_bank,setup_slack_ns,0.021333
-csb_bank,synth_cells,21755
-csb_bank,timed_endpoints,21132
-csb_bank,wire_length_um,163015
+csb_bank,power_mw,24.4087
+csb_bank,setup_slack_ns,0.01949
+csb_bank,synth_cells,17735
+csb_bank,timed_endpoints,21764
+csb_bank,wire_length_um,158530
 csb_bcast,bench_event_latency_max_cycles,7
 csb_bcast,bench_event_latency_min_cycles,7
 csb_bcast,bench_events_per_cycle,7.967
 csb_bcast,bench_staleness_max_cycles,268
 csb_bcast,bench_worst_case_staleness_gap3_cycles,289
-csb_bcast,cell_area_um2,1701.15
+csb_bcast,cell_area_um2,1654.95
+csb_bcast,cell_area_without_spares_um2,1648.42
 csb_bcast,core_area_um2,4541.67
 csb_bcast,die_area_um2,4688.4
 csb_bcast,excepted_endpoints,344
 csb_bcast,exceptions,6
-csb_bcast,hold_slack_ns,0.004382
+csb_bcast,hold_slack_ns,0.008143
 csb_bcast,max_delays_ns,0.941
 csb_bcast,period_ns,0.941
-csb_bcast,power_mw,33.5511
-csb_bcast,setup_slack_ns,0.030422
-csb_bcast,synth_cells,9353
-csb_bcast,timed_endpoints,11716
-csb_bcast,wire_length_um,65320.6
+csb_bcast,power_mw,19.4207
+csb_bcast,setup_slack_ns,0.015359
+csb_bcast,synth_cells,8577
+csb_bcast,timed_endpoints,11868
+csb_bcast,wire_length_um,56485.3
 mallet_csb,bench_event_latency_max_cycles,7
 mallet_csb,bench_event_latency_min_cycles,7
 mallet_csb,bench_events_per_cycle,7.967
 mallet_csb,bench_staleness_max_cycles,268
 mallet_csb,bench_worst_case_staleness_gap3_cycles,289
-mallet_csb,cell_area_um2,4527.37
+mallet_csb,cell_area_um2,4095.29
+mallet_csb,cell_area_without_spares_um2,4022.51
 mallet_csb,core_area_um2,79210.5
 mallet_csb,die_area_um2,79824.8
 mallet_csb,event_latency_spread_cycles,0
 mallet_csb,excepted_endpoints,216
 mallet_csb,exceptions,6
-mallet_csb,hold_slack_ns,0.006288
+mallet_csb,hold_slack_ns,0.008317
 mallet_csb,max_delays_ns,0.941
 mallet_csb,period_ns,0.941
-mallet_csb,power_mw,203.606
-mallet_csb,setup_slack_ns,0.068315
-mallet_csb,synth_cells,26381
-mallet_csb,timed_endpoints,27064
-mallet_csb,wire_length_um,410182
+mallet_csb,power_mw,127.324
+mallet_csb,setup_slack_ns,0.040632
+mallet_csb,synth_cells,18088
+mallet_csb,timed_endpoints,29650
+mallet_csb,wire_length_um,376238
