@@ -378,3 +378,42 @@ reachability) from a start of zeros. The channel proof runs in the
 equivalence checker. The script also takes two mutants that are not
 equivalent, ``capture_inverted`` and ``lane_waiting_entry0_reads_entry2``,
 and fails on each.
+
+Surviving mutants of release 1.2
+--------------------------------
+
+The testbench is locked for release 1.2, so no survivor of the mutants check
+got a new test. The check passes its bars at every level with these
+survivors of its samples. Two of them change logic that release 1.2 added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mutant
+     - Change
+     - Why the testbench cannot tell it
+   * - mallet_csb 7
+     - The clock of one input queue slot's clock gate in bank 3 is inverted
+       at the gate.
+     - The slot's enable and data come from registers that change only on the
+       rising edge, so at RTL the slot takes the same value on the falling
+       edge half a cycle earlier. Only the timing of the netlist differs,
+       which the equivalence check of the netlist with the RTL would refuse.
+   * - mallet_csb 108
+     - The write pointer of one input queue of bank 3 ignores the core
+       reset.
+     - The bench's simulator starts every register at 0, which is the
+       pointer's reset value. Only a core reset taken while that pointer
+       stands elsewhere, with events to follow in that queue, can show it,
+       and the mutant survived every run.
+   * - csb_bank 100
+     - The request synchronizer of the bank's ring station is stuck at 1 in
+       the capture condition.
+     - Of the same kind as the station mutants 99 and 107 of release 1.0,
+       which capture without waiting for the request and were proved
+       equivalent. This one was neither proved nor run apart.
+   * - mallet_csb 103
+     - The profile write condition of bank 3's registers is inverted.
+     - The same logic as the profile write register survivor of release
+       1.0, which has no better test yet. Not proved.

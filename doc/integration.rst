@@ -275,27 +275,27 @@ Flat timing
 ``make measure`` also links the routed netlists of every level, the top's
 after its ECO stage, each with its own extracted parasitics, and times both
 modes with the committed constraints and propagated clocks. The worst slacks
-on the layouts of release 1.0 are below, in ps, from
-``build/measure/flat_timing.txt``. No path has negative slack.
+on the layouts of release 1.2 (run 13) are below, in ps. No path has negative
+slack.
 
 ===== ====== ===== =====
 Mode  Corner Setup Hold
 ===== ====== ===== =====
-func  slow   36.1  25.1
-func  fast   222.2 4.5
-shift slow   663.7 25.1
-shift fast   802.9 4.5
+func  slow   25.3  26.1
+func  fast   230.6 10.0
+shift slow   660.2 26.1
+shift fast   801.7 10.0
 ===== ====== ===== =====
 
-These figures count the port budgets from the mean over every register. The
-worst setup path lies inside ``u_bank0``, and the worst hold path runs from
-``ring_in_data`` into the top's ring station. That path reads 6.0 ps once the
-budgets count from the top's own registers, as the top's sign-off and its
-views count them. With that reference, the top timed on its partitions' views
-promises at most 2.1 ps of hold slack and 4.5 ps of setup slack beyond what
-flat timing finds on a port path. The top's flow repairs to 6 ps of hold and
-10 ps of setup slack to cover this, and the partitions are built with 20 ps of
-setup margin.
+These figures count the port budgets from the mean over every register, and
+equal those counted from the top's own registers, as the top's sign-off and
+its views count them. The worst setup path lies inside ``u_bank0`` and the
+worst hold path between two registers of the top's update port 0. On paths
+across partition boundaries the worst setup is 90.9 ps (``rst_n`` into the
+broadcaster) and the worst hold 11.5 ps (``u_bcast`` flit body into the top's
+centre flit stage). The top's flow repairs to 6 ps of hold, and to 10 ps on
+its routed extraction, and to 10 ps of setup slack, and the partitions are
+built with 20 ps of setup margin.
 
 Timing views and exceptions
 ---------------------------
