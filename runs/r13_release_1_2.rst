@@ -43,7 +43,13 @@ um2 without spares against at most 4,301.0).
 
 The release bars then ran on the recorded databases in runs of their own
 (``signoff run signoff/LEVEL.toml --release --out
-build/signoff_release/LEVEL``) for both partitions: @BARLINES@ The top's bars
+build/signoff_release/LEVEL``) for both partitions::
+
+    SIGNOFF PASS csb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL csb_bcast (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The broadcaster's bars failed on its cell area goal alone, which the bars do
+not let stand as open. The top's bars
 were not run, since its recorded run is open through the broadcaster and the
 bars allow nothing open.
 
