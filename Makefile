@@ -477,7 +477,8 @@ $(HANDOFF_DIR)/constraints/$(LEVEL)_fast.func.sdc $(HANDOFF_DIR)/constraints/$(L
 HANDOFF_CHECK = $(BUILD)/handoff_timing
 HANDOFF_TIMING_RUN = --signoff $(HANDOFF_SIGNOFF) --handoff $(HANDOFF) --run '$(LAYOUT) scripts/handoff_timing.tcl'
 
-$(HANDOFF_CHECK)/handoff_timing.tsv: $(HANDOFF_SDCS) $(BUILD)/handoff_signoff.stamp scripts/handoff_timing.py scripts/handoff_timing.tcl
+$(HANDOFF_CHECK)/handoff_timing.tsv: $(HANDOFF_SDCS) $(BUILD)/handoff_signoff.stamp scripts/handoff_timing.py scripts/handoff_timing.tcl \
+    $(TIMER_SETUP)
 	$(HANDOFF_KIT) scripts/handoff_timing.py $(LEVEL) --work $(@D) $(addprefix --partition ,$(PARTITIONS)) $(HANDOFF_TIMING_RUN) \
 	    2>&1 | tee $(LOGS)/handoff_timing.log
 

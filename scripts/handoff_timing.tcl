@@ -1,4 +1,6 @@
 set_thread_count 2
+# The timer's delay model is set as the sign-off's.
+source $::env(TIMER_SETUP)
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
