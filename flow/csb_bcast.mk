@@ -37,6 +37,13 @@ export PICTURE_MODULES = port u_scanner u_packer u_framer u_station u_registers
 export LEAF_MACROS = fakeregfile_*
 export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
+# The mirror macros' gates hang on a BUFx12f of their own beside the root,
+# which brought the macro clocks from 17 ps after the registers' mean to 34
+# to 47 ps ahead of it at SS, and the hold cells from 749 to 289. The first
+# release run of release 1.2 (run 13) gave the macros' input paths 417 ps of
+# setup or more at SS and their read data 172 ps of hold or more at FF, so
+# the earlier clocks cost no repair there.
+export MACRO_CLOCK_DRIVER = BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 6
 
 # Hold is repaired once more on the routed extraction, with the bank's margin:

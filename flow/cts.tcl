@@ -130,6 +130,55 @@ foreach item $gates {
         [[$leaf getInst] getName] [expr {double($best) / $dbu}] [$nearest getName]]
 }
 
+# Hung so, a macro clock still arrives a gate's delay and a long leaf wire
+# after the registers around it, and a register file asks 50 ps of hold on
+# every input: in the broadcaster each input net of the mirror macros took
+# about 45 ps of padding at FF, some 410 delay cells in all. Where
+# MACRO_CLOCK_DRIVER is set, the macro gates leave the tree for a driver of
+# that cell of their own, fed from the clock port beside the tree's root
+# buffer, so that the macro clocks arrive about two levels of the tree
+# earlier and the tree keeps its own load. Hanging the gates on the root's
+# own net instead made every register 25 ps later at SS and cost input hold.
+# The level's make file gives the setup that the macro paths have for it.
+if {[info exists ::env(MACRO_CLOCK_DRIVER)]} {
+    set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_DRIVER)]
+    set drivers [dict create]
+    foreach item $gates {
+        set gate [lindex $item 0]
+        set clock [$gate findITerm CLK]
+        # up the buffered tree to the net of the clock port
+        set net [$clock getNet]
+        set root ""
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set root [$driver getInst]
+            if {![string match BUF* [[$root getMaster] getName]]} {
+                error "the clock of [$gate getName] passes [$root getName], which is no buffer"
+            }
+            set net [[$root findITerm A] getNet]
+        }
+        if {$root eq "" || [llength [$net getBTerms]] != 1} {
+            error "the clock of [$gate getName] does not come from a port through buffers"
+        }
+        set port [[lindex [$net getBTerms] 0] getName]
+        if {![dict exists $drivers $port]} {
+            set buffer [odb::dbInst_create $block $master clkbuf_macro_$port]
+            set output [odb::dbNet_create $block clknet_macro_$port]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            lassign [$root getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            dict set drivers $port [list $buffer $output]
+        }
+        lassign [dict get $drivers $port] buffer output
+        $clock disconnect
+        $clock connect $output
+        puts "macro gate [$gate getName] on [$output getName], beside root [$root getName]"
+    }
+    detailed_placement
+}
+
 # The constraints are read again now that the tree is built, so that the port
 # budgets count from the mean clock arrival.
 set ::clock_tree_built 1
