@@ -738,7 +738,13 @@ the three levels differs by more than 0.4 ps. The SPEF has to be the sign-off
 run's own extraction for this, since the flow's extraction leaves out the
 resistance of the vias and moves the slack by up to 6.1 ps. ``make
 handoff-cases`` shows the check failing on the bank's hand-off with the setup
-uncertainty of ``clk`` raised to 40 ps. The register-file macros have
+uncertainty of ``clk`` raised to 40 ps. The check times the inputs of one
+gate that share a net one by one, as the sign-off does. A timer that times
+them as switching together reads more delay on such arcs: synthesis builds
+two-input AND-OR terms as AO32 cells with A2 and A3 on one net, and on the
+bank's clock-crossing logic such a timer read 9.3 ps more on one of them and
+the clock-crossing bounds 3.8 ps tighter (722.7 ps of slack against 726.5).
+The register-file macros have
 typical timing models only, which every corner reads with a derate of 10%.
 Every view and figure that rests on them is an estimate, which covers the
 Liberty of every level, the slack of any path through a macro, and power and
