@@ -229,7 +229,10 @@ and 54%, and the round-robin pick spans the 64 groups of one mirror macro.
      - Each macro gate is the leaf. It is sized to ``ICGx8DC_ASAP7_75t_L``
        and placed next to its macro's clock pin. Its clock input comes off the
        net before the tree and is connected afterwards beside the leaf buffer
-       of the nearest register that shared its clock net.
+       of the nearest register that shared its clock net. In the broadcaster
+       the gates then move to a ``BUFx12f`` of their own beside the tree's
+       root, so that the macro clocks lead the registers and the macros' hold
+       costs fewer delay cells (run 14).
      - ``scripts/check_macro_clocks.py`` in CI, which must first fail its bad
        netlist, and the macro clock pins' arrival in the clock report of each
        partition

@@ -275,25 +275,26 @@ Flat timing
 ``make measure`` also links the routed netlists of every level, the top's
 after its ECO stage, each with its own extracted parasitics, and times both
 modes with the committed constraints and propagated clocks. The worst slacks
-on the layouts of release 1.2 (run 13) are below, in ps. No path has negative
-slack.
+on the layouts of release 1.2 (run 15) are below, in ps, with the port
+budgets counted from the top's own registers, as the top's sign-off and its
+views count them. No path has negative slack.
 
 ===== ====== ===== =====
 Mode  Corner Setup Hold
 ===== ====== ===== =====
-func  slow   25.3  26.1
-func  fast   230.6 10.0
-shift slow   660.2 26.1
-shift fast   801.7 10.0
+func  slow   25.3  20.2
+func  fast   233.5 10.1
+shift slow   702.9 20.2
+shift fast   823.1 10.1
 ===== ====== ===== =====
 
-These figures count the port budgets from the mean over every register, and
-equal those counted from the top's own registers, as the top's sign-off and
-its views count them. The worst setup path lies inside ``u_bank0`` and the
-worst hold path between two registers of the top's update port 0. On paths
-across partition boundaries the worst setup is 90.9 ps (``rst_n`` into the
-broadcaster) and the worst hold 11.5 ps (``u_bcast`` flit body into the top's
-centre flit stage). The top's flow repairs to 6 ps of hold, and to 10 ps on
+Counted from the mean over every register, partitions included, hold at the
+fast corner reads 8.1 ps and setup at the fast corner 231.4 ps; the other
+figures are equal. The worst setup path lies inside ``u_bank0`` and the worst
+hold path inside ``u_bank2``. On paths across partition boundaries the worst
+setup is 71.6 ps (a bank's input-queue register into the top's
+``scan_out[54]``) and the worst hold 13.3 ps (a bank's change output into the
+top's change stage). The top's flow repairs to 6 ps of hold, and to 10 ps on
 its routed extraction, and to 10 ps of setup slack, and the partitions are
 built with 20 ps of setup margin.
 
@@ -635,7 +636,7 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Every level carries groups of spare gates for a later change in the metal
-layers alone: the bank 16 groups, the broadcaster 7 and the top 78, each of
+layers alone: the bank 18 groups, the broadcaster 7 and the top 78, each of
 ten cells on one tie cell (``NAND2x1``, ``NOR2x1``, ``INVx1``, ``INVx2``,
 ``BUFx2``, ``AOI22x1``, ``AO22x1``, ``XOR2x1`` and ``AND2x2``, all RVT, with
 their inputs on a ``TIELOx1`` and their outputs open). They stand on a 20 um

@@ -764,9 +764,15 @@ A macro clock pin loads about 25 fF, so each macro gate is an
 ``ICGx8DC_ASAP7_75t_L`` placed next to its macro's clock pin, which it drives by
 one short net. The macro gates are the leaves of the tree. Their clock inputs
 come off the net before the tree is built, and each is connected afterwards
-beside the leaf buffer of the nearest register that shared its clock net. The
-macros are then clocked with the registers around them, which keeps hold
-buffers off their inputs. A check in CI (``scripts/check_macro_clocks.py``)
+beside the leaf buffer of the nearest register that shared its clock net. Hung
+so, a macro clock still arrives a gate's delay after the registers around it,
+and a register file asks 50 ps of hold on every input. In the broadcaster,
+whose macro input paths have over 400 ps of setup at SS, that cost some 410
+delay cells, so there the macro gates take their clock from a ``BUFx12f`` of
+their own, fed from the clock port beside the tree's root buffer. The macro
+clocks then lead the registers by 34 to 47 ps at SS, and the broadcaster's
+hold cells fell from 749 to 289 (run 14). The bank's read addresses have 51 ps
+of setup at SS, so its macro gates stay beside the leaves. A check in CI (``scripts/check_macro_clocks.py``)
 fails when a macro clock pin is not driven by a clock gate of its own.
 
 Scan through the gates
