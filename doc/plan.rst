@@ -769,8 +769,8 @@ so, a macro clock still arrives a gate's delay after the registers around it,
 and a register file asks 50 ps of hold on every input. In the broadcaster,
 whose macro input paths have over 400 ps of setup at SS, that cost some 410
 delay cells, so there the macro gates take their clock from a ``BUFx12f`` of
-their own, fed from the clock port beside the tree's root buffer. The macro
-clocks then lead the registers by 34 to 47 ps at SS, and the broadcaster's
+their own, fed from the clock port beside the tree's root buffer. The
+macros' read clocks then lead the registers by 34 to 47 ps at SS, and the broadcaster's
 hold cells fell from 749 to 289 (run 14). The bank's read addresses have 51 ps
 of setup at SS, so its macro gates stay beside the leaves. A check in CI (``scripts/check_macro_clocks.py``)
 fails when a macro clock pin is not driven by a clock gate of its own.
