@@ -412,3 +412,103 @@ column.
      - n/a
      - 0
      - 79,825 die
+   * - :doc:`r14_handoff_and_macro_clocks`
+     - 5e5c870
+     - csb_bcast
+     - global route
+     - +28.6
+     - 0
+     - +4.9
+     - 1
+     - n/a
+     - 2,589
+   * - :doc:`r14_handoff_and_macro_clocks`
+     - 5e5c870
+     - csb_bcast
+     - final
+     - +20.3
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 2,599
+   * - :doc:`r14_handoff_and_macro_clocks`
+     - 5e5c870
+     - csb_bcast
+     - sign-off (slack, electrical, power)
+     - +22.5
+     - 0
+     - +8.3
+     - n/a
+     - n/a
+     - 4,688 die
+   * - :doc:`r15_release_1_2`
+     - ade4d75
+     - csb_bank
+     - global route
+     - +4.4
+     - 0
+     - -0.4
+     - 1
+     - n/a
+     - 4,629
+   * - :doc:`r15_release_1_2`
+     - ade4d75
+     - csb_bcast
+     - global route
+     - +28.6
+     - 0
+     - +4.9
+     - 1
+     - n/a
+     - 2,589
+   * - :doc:`r15_release_1_2`
+     - ade4d75
+     - mallet_csb
+     - global route
+     - +29.0
+     - 0
+     - -9.3
+     - 0
+     - n/a
+     - 44,988
+   * - :doc:`r15_release_1_2`
+     - ade4d75
+     - mallet_csb
+     - ECO
+     - +42.4
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 44,996
+   * - :doc:`r15_release_1_2`
+     - ade4d75
+     - csb_bank
+     - sign-off
+     - +19.5
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - 9,010 die
+   * - :doc:`r15_release_1_2`
+     - ade4d75
+     - csb_bcast
+     - sign-off
+     - +22.5
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 4,688 die
+   * - :doc:`r15_release_1_2`
+     - ade4d75
+     - mallet_csb
+     - sign-off
+     - +49.6
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 79,825 die

@@ -23,37 +23,37 @@ csb_bcast,bench_event_latency_min_cycles,7
 csb_bcast,bench_events_per_cycle,7.967
 csb_bcast,bench_staleness_max_cycles,268
 csb_bcast,bench_worst_case_staleness_gap3_cycles,289
-csb_bcast,cell_area_um2,1654.95
-csb_bcast,cell_area_without_spares_um2,1648.42
+csb_bcast,cell_area_um2,1622.05
+csb_bcast,cell_area_without_spares_um2,1615.52
 csb_bcast,core_area_um2,4541.67
 csb_bcast,die_area_um2,4688.4
 csb_bcast,excepted_endpoints,344
 csb_bcast,exceptions,6
-csb_bcast,hold_slack_ns,0.008143
+csb_bcast,hold_slack_ns,0.008327
 csb_bcast,max_delays_ns,0.941
 csb_bcast,period_ns,0.941
-csb_bcast,power_mw,19.4207
-csb_bcast,setup_slack_ns,0.015359
+csb_bcast,power_mw,19.3953
+csb_bcast,setup_slack_ns,0.022457
 csb_bcast,synth_cells,8577
 csb_bcast,timed_endpoints,11868
-csb_bcast,wire_length_um,56485.3
+csb_bcast,wire_length_um,55458.5
 mallet_csb,bench_event_latency_max_cycles,7
 mallet_csb,bench_event_latency_min_cycles,7
 mallet_csb,bench_events_per_cycle,7.967
 mallet_csb,bench_staleness_max_cycles,268
 mallet_csb,bench_worst_case_staleness_gap3_cycles,289
-mallet_csb,cell_area_um2,4095.29
-mallet_csb,cell_area_without_spares_um2,4022.51
+mallet_csb,cell_area_um2,4069.9
+mallet_csb,cell_area_without_spares_um2,3997.12
 mallet_csb,core_area_um2,79210.5
 mallet_csb,die_area_um2,79824.8
 mallet_csb,event_latency_spread_cycles,0
 mallet_csb,excepted_endpoints,216
 mallet_csb,exceptions,6
-mallet_csb,hold_slack_ns,0.008317
+mallet_csb,hold_slack_ns,0.006253
 mallet_csb,max_delays_ns,0.941
 mallet_csb,period_ns,0.941
-mallet_csb,power_mw,127.324
-mallet_csb,setup_slack_ns,0.040632
-mallet_csb,synth_cells,18088
+mallet_csb,power_mw,127.18
+mallet_csb,setup_slack_ns,0.049574
+mallet_csb,synth_cells,18106
 mallet_csb,timed_endpoints,29650
-mallet_csb,wire_length_um,376238
+mallet_csb,wire_length_um,380771
