@@ -66,18 +66,32 @@ of port 3's macro read at FF::
 so each input net needed about 45 ps of padding at FF, which the repairs
 gave as chains of BUFx2 of 12 ps each. Three changes were tried against it.
 
-================================================== ============ ========= ================================
-Change                                             Area, um2    Hold      Flow at the final stage
-                                                   w/o spares   cells
-================================================== ============ ========= ================================
-none (run 13)                                      1,648.4      749       setup +18.6, hold +9.1 ps
-macro gates moved up the tree to the root's net,   1,618.6      313       setup +17.7, hold -4.0 ps
-aiming 40 ps before the registers' mean
-hold repairs barred from BUFx2 to BUFx4, mend      1,649.5      491       setup +17.8, hold +10.1 ps
-trying HB4 and HB3 first
-macro gates on a BUFx12f of their own, fed from    1,615.5      289       setup +20.3, hold +9.0 ps
-the clock port beside the root buffer (kept)
-================================================== ============ ========= ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 10 30
+
+   * - Change
+     - Area without spares, um2
+     - Hold cells
+     - Flow at the final stage
+   * - none (run 13)
+     - 1,648.4
+     - 749
+     - setup +18.6, hold +9.1 ps
+   * - macro gates moved up the tree to the root's net, aiming 40 ps before
+       the registers' mean
+     - 1,618.6
+     - 313
+     - setup +17.7, hold -4.0 ps
+   * - hold repairs barred from BUFx2 to BUFx4, mend trying HB4 and HB3 first
+     - 1,649.5
+     - 491
+     - setup +17.8, hold +10.1 ps
+   * - macro gates on a BUFx12f of their own, fed from the clock port beside
+       the root buffer (kept)
+     - 1,615.5
+     - 289
+     - setup +20.3, hold +9.0 ps
 
 On the root's own net the eight macro gates and their wires loaded the root
 buffer, every register's clock came 25 ps later at SS (mean 175.4 against
