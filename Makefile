@@ -505,3 +505,21 @@ handoff-level: $(HANDOFF_DIR)/manifest.rst
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
 .PHONY: signoff handoff handoff-level handoff-cases
+
+# Release 1.3 is a metal-only change of the broadcaster and the top. Its RTL
+# and testbench are copies of rtl/ and tb/ with the patches in eco/ applied,
+# so that the tree itself still builds release 1.2.
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+$(ECO_SRC)/applied: $(wildcard rtl/*.v tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+.PHONY: eco-sources
