@@ -523,3 +523,88 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.v tb/*.sv) $(ECO_PATCHES)
 eco-sources: $(ECO_SRC)/applied
 
 .PHONY: eco-sources
+
+# The ECO of a level is laid into its routed release 1.2 database and writes
+# only build/eco/<level>, under names of its own, since every stage of the top
+# is keyed on the broadcaster's files in build/csb_bcast. The top's ECO reads
+# the broadcaster's ECO views and layout.
+ECO_FROM_csb_bcast = final
+ECO_FROM_mallet_csb = eco
+ECO_FROM = $(ECO_FROM_$(LEVEL))
+ECO_BUILD = $(ECO)/$(LEVEL)
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_PARTITION_VIEWS = $(subst build/csb_bcast/,$(ECO)/csb_bcast/,$(PARTITION_VIEWS))
+ECO_PARTITION_GDS = $(subst build/csb_bcast/final.gds,$(ECO)/csb_bcast/metal.gds,$(PARTITION_GDS))
+ECO_LIBS = SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS) $(filter %_slow.lib,$(ECO_PARTITION_VIEWS))" \
+    FAST_LIBS="$(FAST_LIB_FILES) $(MACRO_LIBS) $(filter %_fast.lib,$(ECO_PARTITION_VIEWS))" \
+    TYPICAL_LIBS="$(TYPICAL_LIB_FILES) $(MACRO_LIBS) $(filter %_typical.lib,$(ECO_PARTITION_VIEWS))"
+ECO_COMMON = flow/libs.tcl flow/$(LEVEL).mk tools/tools.mk $(LAYOUT_SETUP) $(SDC) $(ECO_PARTITION_VIEWS)
+
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
+# the patched RTL, synthesized as release 1.2's
+$(ECO_BUILD)/synth.stamp: $(ECO_RTL) $(SDC) tools/synth.tcl $(ECO_PARTITION_VIEWS) FORCE
+	$(stamp)
+$(ECO_BUILD)/synth.v: ADDITIONAL_LIBS = $(MACRO_LIBS) $(filter %_slow.lib,$(ECO_PARTITION_VIEWS))
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	$(SYNTHESIS) $(LEVEL) $(ECO_BUILD) $(ECO_RTL) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
+
+# The sign-off's frozen start is the release 1.2 DEF, taken before the ECO.
+$(ECO_BUILD)/start.def: $(BUILD)/$(ECO_FROM).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/metal.stamp: $(BUILD)/$(ECO_FROM).odb $(BUILD)/$(ECO_FROM).spef $(ECO_BUILD)/start.def flow/metal.tcl \
+    flow/$(LEVEL).metal.tcl flow/open.tcl flow/report.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+$(ECO_BUILD)/metal.odb $(ECO_BUILD)/metal.def $(ECO_BUILD)/metal.v $(ECO_BUILD)/metal.spef &: $(ECO_BUILD)/metal.stamp
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_LIBS) CORNERS="$(CORNERS)" PREVIOUS_STAGE=$(ECO_FROM) ECO_DIR=$(ECO_BUILD) ECO_EDITS=flow/$(LEVEL).metal.tcl \
+	    REPORTS_DIR=$(ECO_BUILD)/reports $(LAYOUT) flow/metal.tcl 2>&1 | tee $(ECO_BUILD)/logs/metal.log
+
+$(ECO_BUILD)/metal.gds: $(ECO_BUILD)/metal.def flow/gds.py $(ECO_PARTITION_GDS)
+	klayout -zz -rd design=$(ECO_BUILD)/metal.def -rd output=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(realpath $(TECH_LEF) $(SC_LEF) $(filter-out $(PARTITION_VIEWS),$(ADDITIONAL_LEFS)) $(filter %.lef,$(ECO_PARTITION_VIEWS)))" \
+	    -rd layouts="$(CELL_GDS) $(ECO_PARTITION_GDS)" \
+	    -rd allow_empty='fakeregfile_.*' \
+	    -r flow/gds.py 2>&1 | tee $(ECO_BUILD)/logs/metal_gds.log
+
+$(ECO_BUILD)/abstract.sdc: $(SDC) $(VIEWS_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(SDC_FILE) > $@
+	$(if $(VIEWS_SDC),cat $(VIEWS_SDC) >> $@)
+
+define write_eco_view
+	$(ECO_LIBS) RESULTS_DIR=$(ECO_BUILD) CORNERS=$(1) VIEWS_STAGE=metal VIEWS_DIR=$(ECO_BUILD) $(LAYOUT) flow/abstract.tcl \
+	    2>&1 | tee $(ECO_BUILD)/logs/abstract_$(1).log
+endef
+
+$(ECO_BUILD)/views.stamp: $(ECO_BUILD)/metal.odb $(ECO_BUILD)/metal.spef $(ECO_BUILD)/abstract.sdc $(SDC) \
+    flow/abstract.tcl flow/libs.tcl $(ECO_PARTITION_VIEWS) FORCE
+	$(stamp)
+$(ECO_BUILD)/$(LEVEL)_slow.lib $(ECO_BUILD)/$(LEVEL).lef &: $(ECO_BUILD)/views.stamp
+	$(call write_eco_view,slow)
+$(ECO_BUILD)/$(LEVEL)_fast.lib: $(ECO_BUILD)/views.stamp
+	$(call write_eco_view,fast)
+$(ECO_BUILD)/$(LEVEL)_typical.lib: $(ECO_BUILD)/views.stamp
+	$(call write_eco_view,typical)
+
+# At the top, the broadcaster's ECO views and layout come from its own make.
+ifeq ($(LEVEL),mallet_csb)
+$(ECO)/csb_bcast/csb_bcast_slow.lib $(ECO)/csb_bcast/csb_bcast_fast.lib $(ECO)/csb_bcast/csb_bcast_typical.lib \
+    $(ECO)/csb_bcast/csb_bcast.lef: FORCE
+	$(LEVEL_MAKE) LEVEL=csb_bcast metal-views
+$(ECO)/csb_bcast/metal.gds: FORCE
+	$(LEVEL_MAKE) LEVEL=csb_bcast metal-gds
+endif
+
+.PRECIOUS: $(ECO_PARTITION_VIEWS) $(ECO_PARTITION_GDS)
+
+metal-synth: $(ECO_BUILD)/synth.v
+metal: $(ECO_BUILD)/metal.odb
+metal-gds: $(ECO_BUILD)/metal.gds
+metal-views: $(foreach corner,slow fast typical,$(ECO_BUILD)/$(LEVEL)_$(corner).lib) $(ECO_BUILD)/$(LEVEL).lef
+
+.PHONY: metal-synth metal metal-gds metal-views
