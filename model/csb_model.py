@@ -35,7 +35,11 @@ REQUEST = 0
 DONE = 1
 ERROR = 2
 STATIONS = 6
-BLOCK_ID = 0x43534201
+
+# reset values of each release
+RELEASE = "1.3"
+BLOCK_ID = {"1.2": 0x43534201, "1.3": 0x43534202}
+REFRESH_GAP_RESET = {"1.2": 0, "1.3": 3}
 
 
 def signed(value, width):
@@ -223,7 +227,7 @@ class Bank:
 
 
 class Broadcaster:
-    def __init__(self):
+    def __init__(self, release=RELEASE):
         self.mirror_level = [[0] * QUEUES_PER_BANK for _ in range(BANKS)]
         self.flags = [[0] * GROUPS_PER_MACRO for _ in range(BANKS)]
         self.pending = [[False] * GROUPS_PER_MACRO for _ in range(BANKS)]
@@ -233,7 +237,7 @@ class Broadcaster:
         self.written_since_read = [0] * BANKS
         self.inputs = [deque() for _ in range(BANKS)]
         self.refresh_enable = True
-        self.refresh_gap = 0
+        self.refresh_gap = REFRESH_GAP_RESET[release]
         self.refresh_count = [0] * BANKS
         self.cycle = 0
         self.sequence = 0
@@ -347,9 +351,14 @@ def ring_word(station, write, address, data=0, tag=0, status=REQUEST):
 
 
 class MalletCsb:
-    def __init__(self, profiles=DEFAULT_PROFILES):
-        self.banks = [Bank(profiles) for _ in range(BANKS)]
-        self.bcast = Broadcaster()
+    def __init__(self, profiles=DEFAULT_PROFILES, release=RELEASE):
+        self.profiles = profiles
+        self.release = release
+        self.core_reset()
+
+    def core_reset(self):
+        self.banks = [Bank(self.profiles) for _ in range(BANKS)]
+        self.bcast = Broadcaster(self.release)
 
     def forward(self, bank, changes):
         for queue, level in changes:
@@ -375,7 +384,7 @@ class MalletCsb:
 
     def top_access(self, write, address, data):
         if address == 0x0000 and not write:
-            return DONE, BLOCK_ID
+            return DONE, BLOCK_ID[self.release]
         if address == 0x0001 and not write:
             return DONE, 0xFF
         # the model has no credits and never drops an event, so the drop counters read 0

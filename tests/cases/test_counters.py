@@ -115,5 +115,11 @@ def test_bank_registers_reject_bad_accesses():
     assert status(block.ring(ring_word(1, 0, 0x0400))) == ERROR
     assert block.ring(ring_word(1, 0, 0x2000)) & 0xFFFFFFFF == 0x801
     assert block.ring(ring_word(1, 0, 0x1003)) & 0xFFFFFFFF == 0x3FFFF
-    assert block.ring(ring_word(0, 0, 0x0000)) & 0xFFFFFFFF == 0x43534201
     assert block.ring(ring_word(6, 0, 0x0000)) == ring_word(6, 0, 0x0000)
+
+
+def test_id_low_byte_is_the_function_revision():
+    assert MalletCsb().ring(ring_word(0, 0, 0x0000)) & 0xFFFFFFFF == 0x43534202
+    assert MalletCsb(release="1.2").ring(ring_word(0, 0, 0x0000)) & 0xFFFFFFFF == 0x43534201
+    word = MalletCsb().ring(ring_word(0, 1, 0x0000, 0x43534203))
+    assert word >> 58 & 3 == ERROR

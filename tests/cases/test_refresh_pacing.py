@@ -20,9 +20,9 @@ def read_gap(block):
     return word >> 58 & 3, word & 0xFFFFFFFF
 
 
-def release_run(gap=None):
+def release_run(gap=None, release="1.3"):
     rng = random.Random(11)
-    block = MalletCsb()
+    block = MalletCsb(release=release)
     if gap is not None:
         assert write_gap(block, gap) == DONE
     digest = hashlib.sha256()
@@ -56,9 +56,10 @@ def refresh_slots(text, macro):
     return [cycle // 4 for cycle in range(macro, len(text), 4) if text[cycle] == "R"]
 
 
-def test_register_reset_read_and_write():
-    block = MalletCsb()
-    assert read_gap(block) == (DONE, 0)
+@pytest.mark.parametrize("release, reset", [("1.2", 0), ("1.3", 3)])
+def test_register_reset_read_and_write(release, reset):
+    block = MalletCsb(release=release)
+    assert read_gap(block) == (DONE, reset)
     for value in (1, 0x5A, 255):
         assert write_gap(block, value) == DONE
         assert read_gap(block) == (DONE, value)
@@ -74,8 +75,10 @@ def test_write_above_255_changes_nothing():
 
 
 def test_gap_zero_gives_release_stream():
-    assert release_run() == RELEASE_DIGEST
+    assert release_run(release="1.2") == RELEASE_DIGEST
+    assert release_run(gap=0, release="1.2") == RELEASE_DIGEST
     assert release_run(gap=0) == RELEASE_DIGEST
+    assert release_run() != RELEASE_DIGEST
 
 
 def test_gap_one_sends_bursts_of_four():
@@ -99,6 +102,7 @@ def test_every_macro_refreshes_at_its_own_gap(gap):
 
 def test_gap_255_spaces_refreshes_by_256_slots():
     bcast = Broadcaster()
+    bcast.refresh_gap = 0
     text = letters(bcast, 8)
     bcast.refresh_gap = 255
     text += letters(bcast, 2100)
@@ -165,6 +169,7 @@ def test_changes_keep_their_staleness_at_any_gap(gap):
 
 def test_gap_write_counts_from_the_next_slot_of_each_macro():
     block = MalletCsb()
+    write_gap(block, 0)
     assert letters(block.bcast, 8) == "RRRRRRRR"
 
     # raised after a refresh of every macro
@@ -200,3 +205,36 @@ def test_held_back_slot_sends_an_empty_flit():
     assert flits[2].kind == KIND_UPDATE and flits[2].records[0].group == 2 << 6 | 0x15
     assert all(flit.kind == 1 for flit in flits if not flit.records)
     assert block.ring(ring_word(5, 0, 0x2003)) & 0xFFFFFFFF == 12
+
+
+def test_core_reset_restores_gap_of_three():
+    block = MalletCsb()
+    write_gap(block, 0x5A)
+    letters(block.bcast, 40)
+    block.core_reset()
+    assert read_gap(block) == (DONE, 3)
+    assert block.bcast.refresh_count == [0] * 4
+
+
+def test_first_refresh_after_core_reset_is_in_fourth_slot():
+    block = MalletCsb()
+    text = letters(block.bcast, 64)
+    assert text == ("E" * 12 + "RRRR") * 4
+    for macro in range(4):
+        assert refresh_slots(text, macro) == [3, 7, 11, 15]
+
+    # an update in a bank's first slot counts as one of its three
+    block.core_reset()
+    block.bcast.offer(2, 0x155, 6)
+    assert letters(block.bcast, 16) == "EEU" + "E" * 9 + "RRRR"
+
+
+def test_refresh_after_core_reset_walks_groups_at_gap_three():
+    block = MalletCsb()
+    groups = []
+    for _ in range(256 * 4):
+        flit = decode_flit(block.step())
+        groups.append(flit.records[0].group if flit.records else None)
+    assert sorted(groups[12:16]) == [0, 64, 128, 192]
+    assert set(groups) - {None} == set(range(256))
+    assert groups.count(None) == 3 * 256

@@ -88,6 +88,7 @@ def test_mirror_takes_three_changes_in_four_cycles():
 
 def test_flag_written_since_read_survives_clear():
     bcast = Broadcaster()
+    bcast.refresh_gap = 0
     group = 9
     base = group * 16
 
@@ -121,6 +122,7 @@ def test_flag_written_since_read_survives_clear():
 
 def test_refresh_covers_all_groups():
     bcast = Broadcaster()
+    bcast.refresh_gap = 0
     groups = []
     for _ in range(256):
         flit = decode_flit(bcast.step())
