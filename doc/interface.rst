@@ -218,8 +218,17 @@ exactly as with G = 0, so update records keep their priority. A slot with
 nothing pending carries a refresh record when refresh is enabled
 (``CONTROL[0]`` = 1) and the bank's last refresh record came G + 1 or more of
 its slots earlier, and no record otherwise. With G = 0 every slot with nothing
-pending carries a refresh record, as in release 1.0. A core reset sets G to 0
-and counts every bank as refreshed in the slot before its first.
+pending carries a refresh record, as in release 1.0.
+
+A core reset sets G to 3 and counts every bank as refreshed in the slot before
+its first. The first three slots of each bank therefore carry no refresh
+record, and its fourth slot is the first that can. On an idle switch with
+refresh enabled, the flits with sequence numbers 0 to 11 after a core reset
+carry no record, and flits 12 to 15 carry the refresh records of groups 64,
+128, 192 and 0 (group 0 of banks 1, 2, 3 and 0). The pattern then repeats
+every 16 flits with the next group of each bank. A ring reset leaves G as it
+is. Before release 1.3 a core reset set G to 0, and the first slot of every
+bank could carry a refresh record.
 
 While G keeps one value, a pipe sees the following:
 
@@ -306,12 +315,22 @@ Station 0 registers (``mallet_csb``)
 =============== =============== ====== ============ ==============================================
 Address         Name            Access Reset        Contents
 =============== =============== ====== ============ ==============================================
-0x0000          ``ID``          RO     0x43534201   block identifier and version
+0x0000          ``ID``          RO     0x43534202   [31:8] 0x435342 (ASCII ``CSB``), [7:0]
+                                                    function revision
 0x0001          ``LINK_READY``  RO     0            [3:0] ``enq<p>_ready``, [7:4] ``deq<p>_ready``
 0x0010 + p      ``ENQ_DROPS``   RW     0            events of ``enq<p>`` dropped for lack of a
                                                     credit, 16 bits, saturating, a write clears
 0x0014 + p      ``DEQ_DROPS``   RW     0            the same for ``deq<p>``
 =============== =============== ====== ============ ==============================================
+
+``ID`` reads as follows in each release.
+
+============== ============ =================
+Release        ``ID``       Function revision
+============== ============ =================
+1.0 to 1.2     0x43534201   0x01
+1.3            0x43534202   0x02
+============== ============ =================
 
 Station 1 + b registers (``csb_bank`` b)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -346,7 +365,7 @@ Address     Name            Access Reset   Contents
 0x2001      ``STATUS``      RO     0       [0] reset sweep done
 0x2002      ``CHANGES``     RO     0       level changes received, 32 bits, wraps
 0x2003      ``FLITS``       RO     0       flits sent, 32 bits, wraps
-0x2004      ``REFRESH_GAP`` RW     0       [7:0] slots of a bank without refresh after
+0x2004      ``REFRESH_GAP`` RW     3       [7:0] slots of a bank without refresh after
                                            each of its refresh records
 =========== =============== ====== ======= ============================================
 
@@ -364,13 +383,15 @@ active low.
 Core reset
 ^^^^^^^^^^
 
-A core reset alone clears every register of the core domain, thresholds,
-profiles' hysteresis, control bits and counters included, and drops every event
-in the block. Each bank then writes zeros into all 128 words of its four
-counter macros (128 cycles) and the broadcaster into all 64 words of its four
-mirror macros (64 cycles). These sweeps start in the cycle after ``rst_n`` is
-sampled high. ``ready`` of every link stays low until all sweeps have finished,
-and the first update flit follows the broadcaster's sweep.
+A core reset alone puts every register of the core domain in its reset state,
+and each register of the station tables at its reset value, thresholds,
+hysteresis, ``CONTROL``, ``REFRESH_GAP`` and counters included. It drops every
+event in the block. Refresh is then paced at a gap of 3 until software writes
+``REFRESH_GAP`` (section "Refresh"). Each bank writes zeros into all 128 words
+of its four counter macros (128 cycles) and the broadcaster into all 64 words
+of its four mirror macros (64 cycles). These sweeps start in the cycle after
+``rst_n`` is sampled high. ``ready`` of every link stays low until all sweeps
+have finished, and the first update flit follows the broadcaster's sweep.
 
 The ring keeps running during a core reset. A ring access to a station whose
 core side is in reset or still sweeping completes with status 2 once the core
