@@ -419,7 +419,8 @@ top stages A, B and C                                               3
 =================================================================== =======
 
 The bound is 320 cycles, so the margin is 19 cycles. It holds while each bank's
-change rate stays within the ceiling.
+change rate stays within the ceiling, and for every value of ``REFRESH_GAP``,
+because the gap holds back refresh reads only.
 
 Refresh pacing
 ^^^^^^^^^^^^^^
@@ -449,8 +450,12 @@ of the macro's previous slot. A decision in cycle t thus uses the value written
 up to the edge that ends cycle t - 1, and a write that station 5 executes in
 cycle t acts from the decision of cycle t + 1, as a write of ``CONTROL`` does.
 At G = 0 every count passes, and the scanner reads exactly as before pacing.
-A core reset clears G and every count, so each macro counts as refreshed in the
-slot before its first.
+A core reset clears every count, so each macro counts as refreshed in the slot
+before its first. From release 1.3 it sets G to 3, and the allowed bit of each
+macro is low for the counts 0, 1 and 2 of its first three slots. The first
+refresh read of each macro therefore comes no earlier than its fourth slot, and
+on an idle switch the first refresh records are those of flits 12 to 15. A ring
+reset leaves G alone, because ``refresh_gap`` is reset by the core reset only.
 
 The bounds that *Mallet-CSB interface* gives for the pipes follow from the
 count:
@@ -1077,8 +1082,8 @@ Every run checks:
        queue contents, an event in the first cycle after ``ready`` rises, ring
        accesses during the reset, a profile write in the first ring cycle
        after the reset (status error) read back after the sweep, a refresh gap
-       cleared by the reset and written in the first ring cycle after a
-       one-cycle reset (status error)
+       set back to its reset value by the reset and written in the first ring
+       cycle after a one-cycle reset (status error)
    * - ``ring_reset``
      - a ring reset in mid-traffic with counting unchanged and an access in
        the first ring cycle after it, a ring reset while a profile write waits
@@ -1141,3 +1146,124 @@ the rest:
 * a check that every register file clock pin is driven by a clock gate of its
   own, which must first fail a netlist with a macro pin on the free clock,
 * a table of the spare cells of each layout (``scripts/spare_cells.py``).
+
+Metal-only change (release 1.3)
+-------------------------------
+
+Release 1.3 changes the reset value of ``REFRESH_GAP`` and the value of ``ID``,
+and nothing else of release 1.2. The chip takes it as new metal and via masks
+on the release 1.2 base layers, so every cell of every level stays where it
+stands, and the new logic is made of spare cells only (see `Spare cells`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 12 44
+
+   * - Level
+     - Register
+     - Release 1.2
+     - Release 1.3
+     - Logic change
+   * - ``csb_bcast`` (station 5)
+     - ``REFRESH_GAP`` reset value
+     - 0
+     - 3
+     - the D inputs of ``refresh_gap[0]`` and ``refresh_gap[1]`` each become
+       an OR of their next value with the inverted reset
+   * - ``mallet_csb`` (station 0)
+     - ``ID``
+     - 0x43534201
+     - 0x43534202
+     - the D inputs of ``read_value[0]`` and ``read_value[1]`` each take an
+       XOR with ``is_id``
+   * - ``csb_bank``
+     - none
+     -
+     -
+     - none, the database, views and GDS are those of release 1.2
+
+After a core reset each bank's refresh records are paced at one in four of its
+slots until software writes ``REFRESH_GAP``. The staleness bound holds for
+every gap (see `Staleness budget`_), so the bound and its derivation stand for
+release 1.3. The low byte of ``ID`` is the function revision, 0x01 in releases
+1.0 to 1.2 and 0x02 from release 1.3.
+
+Change points
+^^^^^^^^^^^^^
+
+The flip-flops have no asynchronous reset, so the reset of ``refresh_gap`` lies
+in its D logic. Its clock gate ``u_gap_gate`` already opens in reset through
+``!reset_n``, so bits 0 and 1 load 1 in every reset cycle once their D inputs
+take the OR with the inverted reset. Bits 2 to 7 keep their reset to 0. The
+scanner compares each macro's count with the register's next value, which is 3
+from the first cycle after the reset, so the first refresh read of each macro
+comes no earlier than its fourth slot.
+
+``csb_top_regs`` keeps only the upper half of the identifier, as the flag
+``read_id`` that selects 0x4353 for bits 31 to 16. Synthesis folds the low half
+(0x4201) into the D logic of ``read_value[15:0]``. The low byte changes from
+0x01 to 0x02, so the D inputs of ``read_value[0]`` and ``read_value[1]`` are
+each given an XOR with ``is_id``, which inverts them whenever the address is
+that of ``ID``. An edit at ``read_id`` would change bits 16 and 17 instead.
+
+Build
+^^^^^
+
+The RTL of release 1.2 stays in ``rtl/``. The change is the patch
+``eco/rtl.patch``, which changes the two constants only, and the build applies
+it to copies of ``rtl/`` and ``tb/`` in ``build/eco/src``. The ECO
+configurations read their RTL and testbench from those copies.
+
+Every release 1.2 database is built before any ECO view exists. Before the
+change, the broadcaster's routed ``final.def`` and the top's ``eco.def`` (its
+layout after the hold ECO) are copied to ``start.def`` in
+``build/eco/csb_bcast/`` and ``build/eco/mallet_csb/``. These copies are the
+frozen starts, because the sign-off reads DEF and not the layout tool's
+databases.
+
+The ECO stage then lays the change into the routed release 1.2 databases of
+the broadcaster and the top. Each spare cell is picked by query as the nearest
+unused spare of its kind to the pins that it joins, and spare groups of the
+needed kinds stand within about 20 um of both stations. A picked spare's inputs
+leave the tie cell of its group, its output drives the change point, and only
+the changed nets are routed again. No cell is added, removed, moved or resized. The stage
+writes its netlist, ``metal.def``, ``metal.gds`` and, for the broadcaster, the
+LEF and timing views into ``build/eco/<level>/``, and writes nothing in
+``build/<level>/``. Every stage of the top, from synthesis to its hold ECO, is
+keyed on the broadcaster's views in ``build/csb_bcast/``, so a view written
+there would lay the top out again. The top's ECO stage, its GDS merge and its
+ECO sign-off read the broadcaster's ECO views from ``build/eco/csb_bcast/``.
+The bank is taken from ``build/csb_bank/`` as built for release 1.2.
+
+Sign-off
+^^^^^^^^
+
+The broadcaster and the top are signed off by ``signoff/csb_bcast_eco.toml``
+and ``signoff/mallet_csb_eco.toml``. In each, ``files.def`` names
+``metal.def``, and the frozen check compares ports, pins, pin order, outline,
+base layers and clock tree with ``start.def``. The bank's sign-off is that of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Goal
+     - Bound at the broadcaster and the top
+   * - cells added, removed, resized or moved
+     - none
+   * - setup slack
+     - at least +15 ps
+   * - hold slack
+     - at least +5 ps
+   * - power at the workload
+     - within 1% of release 1.2 (19.40 mW for the broadcaster, 127.18 mW for
+       the top with its partitions)
+
+The patched testbench must read ``ID`` as 0x43534202 and ``REFRESH_GAP`` as 3
+after every core reset, find the gap unchanged after a ring reset, and find
+the first refresh record of each bank no earlier than its fourth slot. The figures measured at a gap
+of 0 need a write of 0 first. ``equiv`` and ``rtl`` of each ECO configuration
+prove the changed netlist against the patched RTL. The digest of the
+broadcaster layout merged into the top's GDS must equal that of the
+broadcaster's ``metal.gds``.
