@@ -420,3 +420,70 @@ survivors of its samples. Two of them change logic that release 1.2 added.
      - The profile write condition of bank 3's registers is inverted.
      - The same logic as the profile write register survivor of release
        1.0, which has no better test yet. Not proved.
+
+Metal-only change of release 1.3
+--------------------------------
+
+The change review of release 1.3 took the metal-only change as the plan first
+gave it and found the three faults below, each with a failing case. Each fix
+is now a rule of *Mallet-CSB design plan*, section "Metal-only change (release
+1.3)", and the check named with it covers it. The review found the following
+sound:
+
+* the clock gate of ``REFRESH_GAP`` opens in reset through ``!reset_n``, so
+  bits 0 and 1 do load 1,
+* a ring reset leaves the register alone,
+* the scanner reads the register's next value, so the first refresh of each
+  bank comes in its fourth slot,
+* spare groups of the needed kinds stand within about 20 um of both stations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 32 8 24 14
+
+   * -
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The broadcaster's ECO views would lay the top out again
+     - Every stage of the top, from synthesis to its hold ECO, is keyed on the
+       contents of the broadcaster's views in ``build/csb_bcast/``. An ECO that
+       writes its views there makes the top synthesize and lay out anew, so
+       the top's start is no longer release 1.2 and the frozen base layers
+       fail. Written elsewhere and nothing more, the views are missed by the
+       top's GDS merge, which still takes the release 1.2 broadcaster, and by
+       its sign-off, which times the old views.
+     - high
+     - The ECO writes into ``build/eco/<level>/`` under names of its own. The
+       top's ECO stage, GDS merge and ECO sign-off read the broadcaster's ECO
+       views from there, and every release 1.2 database is built before any
+       ECO view exists.
+     - ``frozen`` at the top, the run record's digest of the broadcaster GDS
+       merged into the top against the broadcaster ECO's GDS
+   * - M2
+     - The low byte of ``ID`` is not in the identifier term
+     - ``csb_top_regs`` keeps only the upper half of the identifier, as a
+       flag. Synthesis folds the low half, 0x4201, into the D logic of
+       ``read_value[15:0]``. An edit at the identifier term changes bits 16
+       and 17, and a fix after the registers fails equivalence at
+       ``read_value[0]`` and ``read_value[1]``.
+     - medium
+     - The ECO points are the D inputs of ``read_value[0]`` and
+       ``read_value[1]``, each given an XOR with ``is_id``. The RTL patch
+       changes the constant only.
+     - ``equiv`` and ``rtl`` of the top's ECO configuration, the patched
+       testbench's read of ``ID``
+   * - M3
+     - The frozen start must be a file that the sign-off reads
+     - The flow's databases are the layout tool's, which the sign-off does not
+       read, so a frozen start that names one cannot run and fails. A second
+       top stage writing ``eco.*`` would also overwrite the top's release 1.2
+       hold ECO, which is the true start.
+     - medium
+     - The starts are copies of the broadcaster's ``final.def`` and the top's
+       ``eco.def``, taken before the ECO. The ECO stages write files of their
+       own names, and ``files.def`` of each ECO configuration names them.
+     - ``frozen`` in each ECO configuration
