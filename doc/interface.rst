@@ -222,10 +222,10 @@ pending carries a refresh record, as in release 1.0.
 
 A core reset sets G to 3 and counts every bank as refreshed in the slot before
 its first. The first three slots of each bank therefore carry no refresh
-record, and its fourth slot is the first that can. On an idle switch with
-refresh enabled, the flits with sequence numbers 0 to 11 after a core reset
-carry no record, and flits 12 to 15 carry the refresh records of groups 64,
-128, 192 and 0 (group 0 of banks 1, 2, 3 and 0). The pattern then repeats
+record, and its fourth slot is the first that can carry one. On an idle switch
+with refresh enabled, the flits with sequence numbers 0 to 11 after a core
+reset carry no record, and flits 12 to 15 carry the refresh records of groups
+64, 128, 192 and 0 (group 0 of banks 1, 2, 3 and 0). The pattern then repeats
 every 16 flits with the next group of each bank. A ring reset leaves G as it
 is. Before release 1.3 a core reset set G to 0, and the first slot of every
 bank could carry a refresh record.
