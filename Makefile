@@ -72,6 +72,8 @@ export FAST_LIBS = $(FAST_LIB_FILES) $(MACRO_LIBS) $(filter %_fast.lib,$(PARTITI
 export TYPICAL_LIBS = $(TYPICAL_LIB_FILES) $(MACRO_LIBS) $(filter %_typical.lib,$(PARTITION_VIEWS))
 
 BUILD = build/$(LEVEL)
+ECO = build/eco
+ECO_SRC = $(ECO)/src
 export DESIGN_NAME = $(LEVEL)
 export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(BUILD)/reports
@@ -249,11 +251,12 @@ final finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: doc/images/$(LEVEL).png
 
-# The spare cells of every level's last layout, with their places.
+# The spare cells of every level's release 1.3 layout, with their places and
+# the ones in use.
 SPARE_TABLE ?= build/spare_cells.rst
 spare-table:
 	python3 scripts/spare_cells.py $(addprefix --lef ,$(SC_LEF)) -o $(SPARE_TABLE) \
-	    csb_bank=build/csb_bank/final.def csb_bcast=build/csb_bcast/final.def mallet_csb=build/mallet_csb/eco.def
+	    csb_bank=build/csb_bank/final.def csb_bcast=$(ECO)/csb_bcast/metal.def mallet_csb=$(ECO)/mallet_csb/metal.def
 abstract views: $(foreach corner,slow fast typical,$(BUILD)/$(LEVEL)_$(corner).lib) $(BUILD)/$(LEVEL).lef
 
 # CI runs the bank through global placement and fails on a warning of
@@ -286,19 +289,28 @@ FORCE:
 # Scan chains of the level's netlist are shifted in simulation. A copy with
 # chains cut and inverted on purpose must then fail on exactly those chains.
 SCAN_STAGE ?= place
+SCAN_NETLISTS =
+SCAN_NETLIST_ARGS = $(addprefix --netlist ,$(filter $(LEVEL)=% $(addsuffix =%,$(PARTITIONS)),$(SCAN_NETLISTS)))
+SCAN_WORK = $(if $(SCAN_NETLISTS),$(ECO)/$(LEVEL),$(BUILD))
 scan-check: $(BUILD)/$(SCAN_STAGE).odb
-	scripts/scan_shift.py $(LEVEL) --stage $(SCAN_STAGE) --build $(dir $(BUILD)) --work $(BUILD)/scan_shift
-	scripts/scan_shift.py $(LEVEL) --stage $(SCAN_STAGE) --build $(dir $(BUILD)) --case tests/cases/scan_shift_bad.txt \
-	    --work $(BUILD)/scan_shift_bad
+	scripts/scan_shift.py $(LEVEL) --stage $(SCAN_STAGE) --build $(dir $(BUILD)) $(SCAN_NETLIST_ARGS) --work $(SCAN_WORK)/scan_shift
+	scripts/scan_shift.py $(LEVEL) --stage $(SCAN_STAGE) --build $(dir $(BUILD)) $(SCAN_NETLIST_ARGS) \
+	    --case tests/cases/scan_shift_bad.txt --work $(SCAN_WORK)/scan_shift_bad
 
 # No control output of the top may be unknown after both resets, in the RTL
 # and in a copy in which one register lost its reset. RESET_STAGE=place adds
 # the netlists of that stage.
-reset-check:
-	scripts/reset_xcheck.py $(sort $(RTL_csb_bank) $(RTL_csb_bcast) $(RTL_mallet_csb))
-	scripts/reset_xcheck.py $(sort $(RTL_csb_bank) $(RTL_csb_bcast) $(RTL_mallet_csb)) \
-	    --case tests/cases/reset_xcheck_bad.txt --work build/mallet_csb/reset_xcheck_bad
-	$(if $(RESET_STAGE),scripts/reset_xcheck.py --netlist $(RESET_STAGE) --work build/mallet_csb/reset_xcheck_$(RESET_STAGE))
+RESET_SOURCES = $(sort $(RTL_csb_bank) $(RTL_csb_bcast) $(RTL_mallet_csb))
+RESET_RTL =
+RESET_NETLISTS =
+RESET_WORK = $(if $(RESET_RTL),$(ECO)/mallet_csb,build/mallet_csb)
+RESET_INPUTS = $(if $(RESET_RTL),$(addprefix $(ECO_SRC)/,$(RESET_SOURCES)),$(RESET_SOURCES))
+
+reset-check: $(if $(RESET_RTL),$(ECO_SRC)/applied)
+	scripts/reset_xcheck.py $(RESET_INPUTS) --work $(RESET_WORK)/reset_xcheck
+	scripts/reset_xcheck.py $(RESET_INPUTS) --case tests/cases/reset_xcheck_bad.txt --work $(RESET_WORK)/reset_xcheck_bad
+	$(if $(RESET_STAGE),scripts/reset_xcheck.py --netlist $(RESET_STAGE) $(addprefix --file ,$(RESET_NETLISTS)) \
+	    --work $(RESET_WORK)/reset_xcheck_$(RESET_STAGE))
 
 .PHONY: scan-check reset-check
 
@@ -311,15 +323,21 @@ FLAT_TIMING = $(LAYOUT) scripts/flat_timing.tcl
 FLAT_VIEWS = SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIB_FILES) $(MACRO_LIBS)" \
     ADDITIONAL_LEFS="$(filter-out $(PARTITION_VIEWS),$(ADDITIONAL_LEFS))"
 
+# Release 1.3 is measured on the broadcaster's and the top's ECO layouts and
+# sign-off runs, with the bank's of release 1.2.
+FLAT_VIEWS += FLAT_LAYOUTS="mallet_csb=$(ECO)/mallet_csb/metal csb_bcast=$(ECO)/csb_bcast/metal"
+MEASURE_RUNS = --run mallet_csb=mallet_csb_eco --run csb_bcast=csb_bcast_eco
+
 measure:
 	@mkdir -p $(MEASURE_DIR)
 	@failed=0; \
-	$(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR) --run '$(FLAT_TIMING)' | tee $(MEASURE_DIR)/flat_timing.log || failed=1; \
+	$(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR) --signoff build/signoff/mallet_csb_eco/timing --run '$(FLAT_TIMING)' \
+	    | tee $(MEASURE_DIR)/flat_timing.log || failed=1; \
 	scripts/clock_arrival.py $(MEASURE_DIR)/clock_arrivals_slow.tsv $(MEASURE_DIR)/clock_arrivals_fast.tsv \
 	    | tee $(MEASURE_DIR)/clock_arrival.log || failed=1; \
 	scripts/slvt_share.py | tee $(MEASURE_DIR)/slvt_share.log || failed=1; \
-	scripts/ir_sum.py | tee $(MEASURE_DIR)/ir_sum.log || failed=1; \
-	scripts/bench_figures.py | tee $(MEASURE_DIR)/bench_figures.log || failed=1; \
+	scripts/ir_sum.py $(MEASURE_RUNS) | tee $(MEASURE_DIR)/ir_sum.log || failed=1; \
+	scripts/bench_figures.py $(MEASURE_RUNS) | tee $(MEASURE_DIR)/bench_figures.log || failed=1; \
 	exit $$failed
 
 # Each measurement must fail on its bad case, with every failure that the
@@ -335,7 +353,8 @@ endef
 
 measure-cases:
 	@mkdir -p $(MEASURE_DIR)/cases
-	$(call measure_case,flat_timing_bad,EXTRA_SDC=tests/cases/flat_timing_bad.sdc $(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR)/cases/flat_timing_bad --run '$(FLAT_TIMING)')
+	$(call measure_case,flat_timing_bad,EXTRA_SDC=tests/cases/flat_timing_bad.sdc $(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR)/cases/flat_timing_bad \
+	    --signoff build/signoff/mallet_csb_eco/timing --run '$(FLAT_TIMING)')
 	$(call measure_case,clock_arrival_bad,scripts/clock_arrival.py tests/cases/clock_arrival_bad.tsv)
 	$(call measure_case,slvt_share_bad,scripts/slvt_share.py --build tests/cases/slvt_share_bad)
 	$(call measure_case,ir_sum_bad,scripts/ir_sum.py --signoff tests/cases/ir_sum_bad)
@@ -353,6 +372,9 @@ LEVELS = csb_bank csb_bcast mallet_csb
 # the top's follows them, since it takes each partition's power and verdict
 # from its run. A release run adds SIGNOFF_ARGS="--release --record".
 SIGNOFF_ARGS =
+SIGNOFF_PARTITIONS = csb_bank csb_bcast_eco
+SIGNOFF_TOP = mallet_csb_eco
+ECO_NETLISTS = csb_bcast=$(ECO)/csb_bcast/metal.v mallet_csb=$(ECO)/mallet_csb/metal.v
 SIGNOFF_JOBS = 7
 SIGNOFF_JOBS_TOP = 14
 
@@ -361,21 +383,26 @@ signoff:
 	for level in $(PARTITIONS_mallet_csb); do $(LEVEL_MAKE) LEVEL=$$level gds || exit 1; done
 	$(LEVEL_MAKE) LEVEL=mallet_csb eco eco-gds
 	scripts/bump_sources.py build/mallet_csb/eco.def signoff/mallet_csb.power.toml
+	$(LEVEL_MAKE) LEVEL=csb_bcast metal-synth metal metal-views metal-gds
+	$(LEVEL_MAKE) LEVEL=mallet_csb metal-synth metal metal-views metal-gds
 	@mkdir -p build/signoff; status=0; pids=; \
-	for level in $(PARTITIONS_mallet_csb); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	for config in $(SIGNOFF_PARTITIONS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	signoff run signoff/mallet_csb.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) > build/signoff/mallet_csb.log 2>&1 || status=1; \
-	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
-	for level in $(LEVELS); do $(LEVEL_MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
-	$(LEVEL_MAKE) RESET_STAGE=final reset-check || status=1; \
+	signoff run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) > build/signoff/$(SIGNOFF_TOP).log 2>&1 || status=1; \
+	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOP); do tail -n 1 build/signoff/$$config.log; done; \
+	$(LEVEL_MAKE) LEVEL=csb_bank SCAN_STAGE=final scan-check || status=1; \
+	$(LEVEL_MAKE) LEVEL=csb_bcast SCAN_STAGE=final SCAN_NETLISTS="$(ECO_NETLISTS)" scan-check || status=1; \
+	$(LEVEL_MAKE) LEVEL=mallet_csb SCAN_STAGE=final SCAN_NETLISTS="$(ECO_NETLISTS)" scan-check || status=1; \
+	$(LEVEL_MAKE) RESET_STAGE=final RESET_NETLISTS="$(ECO_NETLISTS)" RESET_RTL=eco reset-check || status=1; \
 	$(LEVEL_MAKE) measure || status=1; \
 	$(LEVEL_MAKE) measure-cases || status=1; \
+	$(LEVEL_MAKE) masks || status=1; \
 	$(LEVEL_MAKE) handoff || status=1; \
 	$(LEVEL_MAKE) LEVEL=csb_bank picture || status=1; \
-	$(LEVEL_MAKE) LEVEL=csb_bcast picture || status=1; \
-	$(LEVEL_MAKE) LEVEL=mallet_csb PICTURE_STAGE=eco picture || status=1; \
+	$(LEVEL_MAKE) LEVEL=csb_bcast BUILD=$(ECO)/csb_bcast PICTURE_STAGE=metal picture || status=1; \
+	$(LEVEL_MAKE) LEVEL=mallet_csb BUILD=$(ECO)/mallet_csb PICTURE_STAGE=metal picture || status=1; \
 	exit $$status
 
 # Views a chip team takes for each level, in build/handoff/<level>, as the
@@ -389,12 +416,23 @@ HANDOFF = build/handoff
 HANDOFF_FROM = build
 HANDOFF_SIGNOFF = $(HANDOFF_FROM)/signoff
 HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
+HANDOFF_RUN = $(LEVEL)
+HANDOFF_PARTITION_GDS = $(foreach part,$(PARTITIONS),$(HANDOFF_FROM)/$(part)/final.gds)
+
+# Release 1.3 hands off the bank as released in 1.2, and the broadcaster and
+# the top from their ECO.
+HANDOFF_RELEASE_csb_bank = These files are those of release 1.2, which release 1.3 leaves unchanged at this level.
+HANDOFF_RELEASE_csb_bcast = These files are those of release 1.3, the metal-only change laid into the layout of release 1.2.
+HANDOFF_RELEASE_mallet_csb = $(HANDOFF_RELEASE_csb_bcast)
 
 handoff:
 	@status=0; \
-	for level in $(LEVELS); do \
-	    $(LEVEL_MAKE) LEVEL=$$level BUILD=$(HANDOFF_FROM)/$$level handoff-level || status=1; \
-	done; \
+	$(LEVEL_MAKE) LEVEL=csb_bank BUILD=$(HANDOFF_FROM)/csb_bank handoff-level || status=1; \
+	$(LEVEL_MAKE) LEVEL=csb_bcast BUILD=$(HANDOFF_FROM)/eco/csb_bcast VIEWS_STAGE=metal HANDOFF_RUN=csb_bcast_eco \
+	    handoff-level || status=1; \
+	$(LEVEL_MAKE) LEVEL=mallet_csb BUILD=$(HANDOFF_FROM)/eco/mallet_csb VIEWS_STAGE=metal HANDOFF_RUN=mallet_csb_eco \
+	    HANDOFF_PARTITION_GDS="$(HANDOFF_FROM)/csb_bank/final.gds $(HANDOFF_FROM)/eco/csb_bcast/metal.gds" \
+	    handoff-level || status=1; \
 	$(LEVEL_MAKE) LEVEL=csb_bank handoff-cases || status=1; \
 	exit $$status
 
@@ -428,12 +466,12 @@ $(HANDOFF_DIR)/$(LEVEL)_typical.lib: $(BUILD)/handoff_views.stamp
 # sign-off run extracted and timed, which count the resistance of the vias,
 # unlike the flow's own extraction. They are stale if older than the DEF.
 HANDOFF_GDS = $(BUILD)/$(VIEWS_STAGE).gds
-HANDOFF_PARASITICS = $(HANDOFF_SIGNOFF)/$(LEVEL)/parasitics
+HANDOFF_PARASITICS = $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN)/parasitics
 HANDOFF_COPIES = $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL)_slow.spef $(HANDOFF_DIR)/$(LEVEL)_fast.spef \
     $(HANDOFF_DIR)/pin_order.txt
 
 $(BUILD)/handoff_files.stamp: FORCE
-	@for file in $(BUILD)/$(VIEWS_STAGE).def $(foreach part,$(PARTITIONS),$(HANDOFF_FROM)/$(part)/final.gds); do \
+	@for file in $(BUILD)/$(VIEWS_STAGE).def $(HANDOFF_PARTITION_GDS); do \
 	    if [ -e $$file ] && [ $$file -nt $(HANDOFF_GDS) ]; then echo "$(HANDOFF_GDS) is older than $$file"; exit 1; fi; \
 	done
 	@for file in $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef; do \
@@ -454,7 +492,7 @@ $(HANDOFF_COPIES) &: $(BUILD)/handoff_files.stamp
 # run counted each clock's budgets from at that corner. The sessions read the
 # kit and the hand-off's own files, the partitions' views among them.
 HANDOFF_SDCS = $(foreach corner,slow fast,$(foreach mode,func shift,$(HANDOFF_DIR)/constraints/$(LEVEL)_$(corner).$(mode).sdc))
-HANDOFF_TIMING = $(HANDOFF_SIGNOFF)/$(LEVEL)/timing
+HANDOFF_TIMING = $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN)/timing
 HANDOFF_KIT = SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIB_FILES) $(MACRO_LIBS)" \
     ADDITIONAL_LEFS="$(filter-out $(PARTITION_VIEWS),$(ADDITIONAL_LEFS))"
 HANDOFF_SDC_INPUTS = $(HANDOFF_COPIES) $(BUILD)/handoff_signoff.stamp $(SDC) constraints/$(LEVEL).shift.sdc \
@@ -463,7 +501,7 @@ handoff_sdc = $(HANDOFF_KIT) LEVEL=$(LEVEL) CORNER=$(1) HANDOFF=$(HANDOFF) PARTI
     SIGNOFF_TIMING=$(HANDOFF_TIMING) $(LAYOUT) scripts/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$(1).log
 
 $(BUILD)/handoff_signoff.stamp: FORCE
-	$(call handoff_stamp,$(HANDOFF_SIGNOFF)/$(LEVEL)/report.json $(foreach mode,func shift,$(foreach corner,SS FF, \
+	$(call handoff_stamp,$(HANDOFF_SIGNOFF)/$(HANDOFF_RUN)/report.json $(foreach mode,func shift,$(foreach corner,SS FF, \
 	    $(addprefix $(HANDOFF_TIMING)/$(mode)/$(corner)/,effective.sdc setup.rpt hold.rpt))))
 $(HANDOFF_DIR)/constraints/$(LEVEL)_slow.func.sdc $(HANDOFF_DIR)/constraints/$(LEVEL)_slow.shift.sdc &: \
     $(HANDOFF_SDC_INPUTS) $(call handoff_libs,slow)
@@ -480,6 +518,7 @@ HANDOFF_TIMING_RUN = --signoff $(HANDOFF_SIGNOFF) --handoff $(HANDOFF) --run '$(
 $(HANDOFF_CHECK)/handoff_timing.tsv: $(HANDOFF_SDCS) $(BUILD)/handoff_signoff.stamp scripts/handoff_timing.py scripts/handoff_timing.tcl \
     $(TIMER_SETUP)
 	$(HANDOFF_KIT) scripts/handoff_timing.py $(LEVEL) --work $(@D) $(addprefix --partition ,$(PARTITIONS)) $(HANDOFF_TIMING_RUN) \
+	    --signoff-run $(HANDOFF_RUN) \
 	    2>&1 | tee $(LOGS)/handoff_timing.log
 
 # The check must fail on the bank's hand-off read with one uncertainty
@@ -492,7 +531,8 @@ handoff-cases:
 $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_CHECK)/handoff_timing.tsv \
     scripts/handoff_manifest.py
 	scripts/handoff_manifest.py $(LEVEL) --stage $(VIEWS_STAGE) --build $(BUILD) --handoff $(HANDOFF) \
-	    --signoff $(HANDOFF_SIGNOFF) --timing $(HANDOFF_CHECK)/handoff_timing.tsv \
+	    --signoff $(HANDOFF_SIGNOFF) --signoff-run $(HANDOFF_RUN) --release "$(HANDOFF_RELEASE_$(LEVEL))" \
+	    --timing $(HANDOFF_CHECK)/handoff_timing.tsv \
 	    $(addprefix --partition ,$(PARTITIONS)) $(addprefix --macro ,$(basename $(notdir $(MACRO_LIBS))))
 
 # Files that an earlier hand-off left in constraints/, such as the project's
@@ -509,8 +549,6 @@ handoff-level: $(HANDOFF_DIR)/manifest.rst
 # Release 1.3 is a metal-only change of the broadcaster and the top. Its RTL
 # and testbench are copies of rtl/ and tb/ with the patches in eco/ applied,
 # so that the tree itself still builds release 1.2.
-ECO = build/eco
-ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 $(ECO_SRC)/applied: $(wildcard rtl/*.v tb/*.sv) $(ECO_PATCHES)

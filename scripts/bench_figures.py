@@ -37,7 +37,10 @@ def read_run(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="a level's sign-off run under another name, such as an ECO's")
     args = parser.parse_args()
+    runs = dict(entry.split("=", 1) for entry in args.run)
 
     passed = failed = 0
 
@@ -52,8 +55,9 @@ def main():
     # The RTL runs of every level are required. Gate-level runs of the
     # synthesized and final netlists are judged where sign-off has kept them.
     for level in LEVELS:
-        folders = [os.path.join(args.signoff, level, "bench")]
-        folders += sorted(glob.glob(os.path.join(args.signoff, level, "gatesim", "*")))
+        run = runs.get(level, level)
+        folders = [os.path.join(args.signoff, run, "bench")]
+        folders += sorted(glob.glob(os.path.join(args.signoff, run, "gatesim", "*")))
         for folder in folders:
             name = os.path.relpath(folder, args.signoff)
             logs = sorted(glob.glob(os.path.join(folder, "run.*.log")))

@@ -29,6 +29,12 @@ for level in $levels; do
     start $level.function signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
 done
 
+# release 1.3's patched sources and testbench
+make eco-sources
+for config in csb_bcast_eco mallet_csb_eco; do
+    start $config.function signoff run signoff/$config.toml --only design,bench
+done
+
 # bank through global placement, with its equivalence proof
 make ci-flow
 make LEVEL=csb_bank BUILD=build/ci/csb_bank SCAN_STAGE=gplace scan-check

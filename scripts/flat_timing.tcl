@@ -22,12 +22,29 @@ if {$session eq "flat"} {
 if {$session ni {flat views flat_top_reference}} {
     error "unknown session $session"
 }
-set inputs [list $build/$top/eco.v $build/$top/eco.spef]
+# Each level's layout is given by the path of its netlist without the
+# extension, beside its parasitics and views. FLAT_LAYOUTS names others, such
+# as an ECO's, as LEVEL=PATH.
+set layouts [dict create $top $build/$top/eco]
 foreach level $levels {
+    dict set layouts $level $build/$level/final
+}
+if {[info exists ::env(FLAT_LAYOUTS)]} {
+    foreach entry $::env(FLAT_LAYOUTS) {
+        lassign [split $entry =] level path
+        if {![dict exists $layouts $level] || $path eq ""} {
+            error "FLAT_LAYOUTS entry $entry is not LEVEL=PATH for a level"
+        }
+        dict set layouts $level $path
+    }
+}
+set inputs [list [dict get $layouts $top].v [dict get $layouts $top].spef]
+foreach level $levels {
+    set layout [dict get $layouts $level]
     if {$hierarchy eq "flat"} {
-        lappend inputs $build/$level/final.v $build/$level/final.spef
+        lappend inputs $layout.v $layout.spef
     } else {
-        lappend inputs $build/$level/${level}_$corner.lib $build/$level/$level.lef
+        lappend inputs [file dirname $layout]/${level}_$corner.lib [file dirname $layout]/$level.lef
     }
 }
 set libraries $::env([string toupper $corner]_LIBS)
@@ -64,15 +81,16 @@ foreach file $lefs {
 }
 if {$hierarchy eq "flat"} {
     foreach level $levels {
-        read_verilog $build/$level/final.v
+        read_verilog [dict get $layouts $level].v
     }
 } else {
     foreach level $levels {
-        read_liberty -corner $corner $build/$level/${level}_$corner.lib
-        read_lef $build/$level/$level.lef
+        set views [file dirname [dict get $layouts $level]]
+        read_liberty -corner $corner $views/${level}_$corner.lib
+        read_lef $views/$level.lef
     }
 }
-read_verilog $build/$top/eco.v
+read_verilog [dict get $layouts $top].v
 set scene [sta::find_scene $corner]
 
 # the register nearest the mean arrival, among the top's own registers
@@ -122,10 +140,10 @@ foreach mode {func shift} {
             error "$instance is not linked to its [expr {$hierarchy eq "flat" ? "netlist" : "view"}]"
         }
     }
-    read_spef $build/$top/eco.spef
+    read_spef [dict get $layouts $top].spef
     if {$hierarchy eq "flat"} {
         foreach {instance level} $partitions {
-            read_spef -path $instance $build/$level/final.spef
+            read_spef -path $instance [dict get $layouts $level].spef
         }
     }
     set ::clock_tree_built 1

@@ -86,6 +86,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--signoff-run", help="name of the level's sign-off run, the level's by default")
     parser.add_argument("--work", help="session results, by default build/LEVEL/handoff_timing")
     parser.add_argument("--partition", action="append", default=[])
     parser.add_argument("--run", help="command of one timing session, run for each corner")
@@ -122,7 +123,8 @@ def main():
         for corner in run_sessions(args.run, level, args.handoff, work, args.partition, args.extra_sdc):
             print(f"session {corner} ended with an error, see {os.path.join(work, corner + '.log')}")
 
-    report = os.path.join(args.signoff, level, "report.json")
+    run = os.path.join(args.signoff, args.signoff_run or level)
+    report = os.path.join(run, "report.json")
     try:
         with open(report) as handle:
             figures = json.load(handle)["figures"]
@@ -139,7 +141,7 @@ def main():
             continue
         inputs += [file for file in data["input"] if file not in inputs]
         for mode in MODES:
-            timing = os.path.join(args.signoff, level, "timing", mode, SIGNOFF_CORNERS[corner])
+            timing = os.path.join(run, "timing", mode, SIGNOFF_CORNERS[corner])
             for check in CHECKS:
                 name = f"{mode}/{corner}/{check}"
                 key = f"{check}_slack_{mode}_{SIGNOFF_CORNERS[corner]}_ns"

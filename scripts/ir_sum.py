@@ -44,7 +44,10 @@ def drops_of(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="a level's sign-off run under another name, such as an ECO's")
     args = parser.parse_args()
+    runs = dict(entry.split("=", 1) for entry in args.run)
 
     passed = failed = 0
 
@@ -59,7 +62,7 @@ def main():
     # drops of each level
     levels = {}
     for level in [TOP] + PARTITIONS:
-        drops, source = drops_of(os.path.join(args.signoff, level))
+        drops, source = drops_of(os.path.join(args.signoff, runs.get(level, level)))
         if drops is None:
             result(f"ir/{level}", False, source)
             continue

@@ -43,6 +43,8 @@ def main():
     parser.add_argument("sources", nargs="*", help="RTL files, all of rtl/ by default")
     parser.add_argument("--netlist", metavar="STAGE", help="simulate the netlists of this stage in place of the RTL")
     parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--file", action="append", default=[], metavar="LEVEL=FILE",
+                        help="with --netlist, a level's netlist from elsewhere, such as an ECO's")
     parser.add_argument("--work", help="simulation folder, build/mallet_csb/reset_xcheck by default")
     parser.add_argument("--drop-reset", metavar="FILE:REGISTER",
                         help="take the reset off a register in a copy of the RTL")
@@ -63,7 +65,13 @@ def main():
     work = Path(arguments.work or build / "mallet_csb" / "reset_xcheck").resolve()
     work.mkdir(parents=True, exist_ok=True)
     if arguments.netlist:
-        design = [build / level / f"{arguments.netlist}.v" for level in LEVELS]
+        netlists = {level: build / level / f"{arguments.netlist}.v" for level in LEVELS}
+        for entry in arguments.file:
+            level, _, path = entry.partition("=")
+            if level not in netlists or not path:
+                sys.exit(f"--file {entry}: not LEVEL=FILE for one of {' '.join(LEVELS)}")
+            netlists[level] = Path(path)
+        design = [netlists[level] for level in LEVELS]
         for path in design:
             if not path.exists():
                 sys.exit(f"{path} is missing")

@@ -537,6 +537,8 @@ def main():
     parser.add_argument("--stage", default="place", help="netlist of this stage (gplace, place, final)")
     parser.add_argument("--build", default=str(ROOT / "build"))
     parser.add_argument("--work", help="simulation folder, build/LEVEL/scan_shift by default")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a level's netlist from elsewhere, such as an ECO's")
     parser.add_argument("--cut", type=int, action="append", default=[], metavar="CHAIN",
                         help="cut the chain in a copy of the netlist")
     parser.add_argument("--invert", type=int, action="append", default=[], metavar="CHAIN",
@@ -553,8 +555,14 @@ def main():
     build = Path(arguments.build)
     work = Path(arguments.work or build / arguments.level / "scan_shift").resolve()
     work.mkdir(parents=True, exist_ok=True)
-    partitions = [build / part / f"{arguments.stage}.v" for part in PARTITIONS.get(arguments.level, [])]
-    netlist = build / arguments.level / f"{arguments.stage}.v"
+    netlists = {level: build / level / f"{arguments.stage}.v" for level in [arguments.level] + PARTITIONS.get(arguments.level, [])}
+    for entry in arguments.netlist:
+        level, _, path = entry.partition("=")
+        if level not in netlists or not path:
+            sys.exit(f"--netlist {entry}: not LEVEL=FILE for a level of {arguments.level}")
+        netlists[level] = Path(path)
+    partitions = [netlists[part] for part in PARTITIONS.get(arguments.level, [])]
+    netlist = netlists[arguments.level]
     for path in partitions + [netlist]:
         if not path.exists():
             sys.exit(f"{path} is missing")

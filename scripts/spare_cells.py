@@ -3,8 +3,9 @@
 
     scripts/spare_cells.py [--lef LEF ..] [-o FILE] LEVEL=DEF [LEVEL=DEF ..]
 
-Every cell named spare_<group>_<kind> in the DEF is listed with its master and
-the place of its lower left corner. With the cell LEFs, each level's summary
+Every cell named spare_<group>_<kind> in the DEF is listed with its master,
+the place of its lower left corner and, once a change has wired it into the
+design, the nets that it drives. With the cell LEFs, each level's summary
 also gives the spare cells' area. A level whose DEF holds no spare cell, or a
 spare cell that is not FIXED or FIRM in place, fails the run.
 """
@@ -30,7 +31,18 @@ def read_spares(path):
         if match:
             name, group, kind, master, status, x, y = match.groups()
             cells.append((int(group), kind, name, master, status, int(x) / units, int(y) / units))
-    return cells
+
+    # nets on a spare cell other than its group's tie net
+    used = defaultdict(list)
+    start = text.find("\nNETS ")
+    if start >= 0:
+        for record in text[start:text.index("END NETS", start)].split("\n    - ")[1:]:
+            net = record.split()[0]
+            if re.fullmatch(r"spare_\d+_low", net):
+                continue
+            for inst in re.findall(r"\(\s*(spare_\d+_\w+)\s+\S+\s*\)", record.split("+")[0]):
+                used[inst].append(net.replace("\\", ""))
+    return cells, used
 
 
 def read_sizes(paths):
@@ -63,7 +75,7 @@ def main():
     for entry in args.levels:
         level, _, path = entry.partition("=")
         try:
-            cells = read_spares(path)
+            cells, used = read_spares(path)
         except (OSError, ValueError, AttributeError) as error:
             print(f"FAIL {level}: {path} is no DEF with components ({error})", file=sys.stderr)
             failed = True
@@ -91,17 +103,21 @@ def main():
         title = f"{level}: {len(groups)} groups, {len(cells)} cells"
         if area is not None:
             title += f", {area:.2f} um2"
+        in_use = sorted(name for name in used if any(cell[2] == name for cell in cells))
+        if in_use:
+            title += f", {len(in_use)} in use"
         out.write(f"{title}\n{'-' * len(title)}\n\n")
-        out.write(f"From ``{path}``. Place of each cell's lower left corner in um.\n\n")
-        out.write(".. csv-table::\n   :header: Group, Cell, Master, x, y\n\n")
+        out.write(f"From ``{path}``. Place of each cell's lower left corner in um. A cell in use lists the nets on its pins.\n\n")
+        out.write(".. csv-table::\n   :header: Group, Cell, Master, x, y, In use\n\n")
         for group in sorted(groups):
             for _, kind, name, master, status, x, y in sorted(groups[group], key=lambda cell: (cell[6], cell[5])):
-                out.write(f"   {group}, {name}, {master}, {x:.3f}, {y:.3f}\n")
+                nets = " ".join(sorted(set(used.get(name, []))))
+                out.write(f"   {group}, {name}, {master}, {x:.3f}, {y:.3f}, \"{nets}\"\n")
         out.write("\n")
         if level_failed:
             failed = True
             continue
-        line = f"PASS {level}: {len(groups)} spare groups, {len(cells)} cells"
+        line = f"PASS {level}: {len(groups)} spare groups, {len(cells)} cells, {len(in_use)} in use"
         if area is not None:
             line += f", {area:.2f} um2"
         print(line, file=sys.stderr)
