@@ -362,6 +362,30 @@ measure-cases:
 
 .PHONY: measure measure-cases
 
+# The masks of release 1.3: the layers of each level's GDS that differ from
+# release 1.2's, which must be metal and via layers alone. The broadcaster in
+# the top's GDS must be its ECO layout, and the bank its release 1.2 one. The
+# comparison must fail on a copy of the broadcaster's layout with one cell
+# moved, on every base layer that the case lists.
+MASKS = build/masks
+
+masks:
+	@mkdir -p $(MASKS)/cases $(MEASURE_DIR)/cases
+	@failed=0; \
+	python3 scripts/gds_layers.py -o $(MASKS)/csb_bcast.rst build/csb_bcast/final.gds $(ECO)/csb_bcast/metal.gds \
+	    | tee $(MASKS)/csb_bcast.log || failed=1; \
+	python3 scripts/gds_layers.py -o $(MASKS)/mallet_csb.rst build/mallet_csb/eco.gds $(ECO)/mallet_csb/metal.gds \
+	    | tee $(MASKS)/mallet_csb.log || failed=1; \
+	python3 scripts/gds_layers.py --same-cell csb_bcast $(ECO)/csb_bcast/metal.gds $(ECO)/mallet_csb/metal.gds \
+	    | tee $(MASKS)/merged_csb_bcast.log || failed=1; \
+	python3 scripts/gds_layers.py --same-cell csb_bank build/csb_bank/final.gds $(ECO)/mallet_csb/metal.gds \
+	    | tee $(MASKS)/merged_csb_bank.log || failed=1; \
+	exit $$failed
+	python3 scripts/gds_layers.py --move-one-cell build/csb_bcast/final.gds $(MASKS)/cases/moved.gds
+	$(call measure_case,gds_layers_bad,python3 scripts/gds_layers.py build/csb_bcast/final.gds $(MASKS)/cases/moved.gds)
+
+.PHONY: masks
+
 # Every level to GDS and views, the sign-off command at every
 # level (partitions first, since the top's run needs their passing runs), the
 # own checks on the final netlists, and the hand-off views. A failure of one
@@ -399,6 +423,7 @@ signoff:
 	$(LEVEL_MAKE) measure || status=1; \
 	$(LEVEL_MAKE) measure-cases || status=1; \
 	$(LEVEL_MAKE) masks || status=1; \
+	$(LEVEL_MAKE) spare-table || status=1; \
 	$(LEVEL_MAKE) handoff || status=1; \
 	$(LEVEL_MAKE) LEVEL=csb_bank picture || status=1; \
 	$(LEVEL_MAKE) LEVEL=csb_bcast BUILD=$(ECO)/csb_bcast PICTURE_STAGE=metal picture || status=1; \
