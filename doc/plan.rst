@@ -1206,6 +1206,12 @@ comes no earlier than its fourth slot.
 each given an XOR with ``is_id``, which inverts them whenever the address is
 that of ``ID``. An edit at ``read_id`` would change bits 16 and 17 instead.
 
+The spare groups hold neither an OR gate nor a tie-high cell. The inverted
+reset is therefore a spare ``INVx1`` on the copy of the core reset nearest the
+two registers, and each OR is a spare ``AO22x1`` whose A pair takes the present
+D logic and whose B pair takes the inverted reset. Each XOR at the top is a
+spare ``XOR2x1``. The broadcaster uses three spare cells and the top two.
+
 Build
 ^^^^^
 
@@ -1227,8 +1233,8 @@ unused spare of its kind to the pins that it joins, and spare groups of the
 needed kinds stand within about 20 um of both stations. A picked spare's inputs
 leave the tie cell of its group, its output drives the change point, and only
 the changed nets are routed again. No cell is added, removed, moved or resized. The stage
-writes its netlist, ``metal.def``, ``metal.gds`` and, for the broadcaster, the
-LEF and timing views into ``build/eco/<level>/``, and writes nothing in
+writes its netlist, ``metal.def``, ``metal.gds``, the parasitics and the LEF
+and timing views into ``build/eco/<level>/``, and writes nothing in
 ``build/<level>/``. Every stage of the top, from synthesis to its hold ECO, is
 keyed on the broadcaster's views in ``build/csb_bcast/``, so a view written
 there would lay the top out again. The top's ECO stage, its GDS merge and its
