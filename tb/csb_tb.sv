@@ -252,14 +252,16 @@ module csb_tb;
     int     refresh_count [4] = '{default: 0};
     int     refresh_interval [4] = '{default: 0};
     longint refresh_last [4] = '{default: 0};
-    int     gap_value = 0;
-    int     gap_low = 0;
-    int     gap_high = 0;
+    int     gap_value = REFRESH_GAP_RESET;
+    int     gap_low = REFRESH_GAP_RESET;
+    int     gap_high = REFRESH_GAP_RESET;
     bit     gap_known = 1'b1;
     int     gap_writes = 0;
     longint gap_settle = 0;
     bit     kind_log_on = 1'b0;
     int     kind_log [$];
+    int     reset_slots [4] = '{default: 0};
+    int     reset_refresh [4][3] = '{default: '{default: 0}};
 
     // ring master
     ring_request_t requests [$];
@@ -402,9 +404,11 @@ module csb_tb;
         refresh_mode = 1;
         refresh_settle = 0;
         refresh_count = '{default: 0};
-        gap_value = 0;
-        gap_low = 0;
-        gap_high = gap_writes == 0 ? 0 : REFRESH_GAP_MAX;
+        reset_slots = '{default: 0};
+        reset_refresh = '{default: '{default: 0}};
+        gap_value = REFRESH_GAP_RESET;
+        gap_low = gap_writes == 0 ? REFRESH_GAP_RESET : 0;
+        gap_high = gap_writes == 0 ? REFRESH_GAP_RESET : REFRESH_GAP_MAX;
         gap_known = gap_writes == 0;
         core_generation++;
     endfunction
@@ -1030,6 +1034,24 @@ module csb_tb;
         end else if (refresh_count[macro] < REFRESH_GAP_MAX) begin
             refresh_count[macro]++;
         end
+
+        // slots of the first three refreshes since the core reset
+        reset_slots[macro]++;
+        for (int n = 0; n < 3; n++)
+            if (has_record && kind && reset_refresh[macro][n] == 0) begin
+                reset_refresh[macro][n] = reset_slots[macro];
+                break;
+            end
+    endfunction
+
+    // with nothing pending and no write of REFRESH_GAP since the core reset, each bank refreshes first in its
+    // slot G + 1 and then in every (G + 1)-th slot
+    function automatic void check_reset_refreshes();
+        for (int b = 0; b < 4; b++)
+            for (int n = 0; n < 3; n++)
+                if (reset_refresh[b][n] != (n + 1) * (REFRESH_GAP_RESET + 1))
+                    fail($sformatf("refresh %0d of bank %0d after the core reset in its slot %0d of %0d, slot %0d expected",
+                                   n + 1, b, reset_refresh[b][n], reset_slots[b], (n + 1) * (REFRESH_GAP_RESET + 1)));
     endfunction
 
     // slots rotate over the four mirror macros, and each macro walks its refresh groups in order
@@ -2042,6 +2064,7 @@ module csb_tb;
                 end
             end
             drain();
+            check_reset_refreshes();
         endtask
 
         // profiles used by several runs
@@ -2389,7 +2412,9 @@ module csb_tb;
                                    link_name(l), first_accept[l], ready_rise[l]));
             ring_check(3, 40, 0, 'hF << 22);
             ring_check(2, REG_THRESHOLD, THRESHOLD_RESET, 'h3FFFF);
-            ring_check(5, REG_REFRESH_GAP, 0);
+            ring_check(0, REG_ID, BLOCK_ID);
+            ring_check(5, REG_REFRESH_GAP, REFRESH_GAP_RESET);
+            check_reset_refreshes();
             wait_cycles(200);
             load_profile(4'hF, 0, realistic_profile());
             ring_write(5, REG_REFRESH_GAP, 5);
@@ -2405,7 +2430,7 @@ module csb_tb;
             wait_ready();
             ring_wait(timed);
             expect_status(timed, STATUS_ERROR);
-            ring_check(5, REG_REFRESH_GAP, 0);
+            ring_check(5, REG_REFRESH_GAP, REFRESH_GAP_RESET);
             load_profile(4'hF, 0, realistic_profile());
             wait_cycles(400);
             read_across_core_reset();
@@ -2437,6 +2462,7 @@ module csb_tb;
             else
                 fail($sformatf("access after a ring reset returned status %0d", requests[after].status));
             ring_check(0, REG_ID, BLOCK_ID);
+            ring_check(5, REG_REFRESH_GAP, REFRESH_GAP_RESET);
             wait_cycles(300);
             traffic_off();
             drain();
@@ -2673,7 +2699,7 @@ module csb_tb;
             ring_check(5, REG_CONTROL, 1, 1);
 
             // refresh gap, which a write above 255 leaves unchanged
-            ring_check(5, REG_REFRESH_GAP, 0);
+            ring_check(5, REG_REFRESH_GAP, REFRESH_GAP_RESET);
             ring_write(5, REG_REFRESH_GAP, 'h5A);
             ring_check(5, REG_REFRESH_GAP, 'h5A);
             ring_write(5, REG_REFRESH_GAP, REFRESH_GAP_MAX);
@@ -2762,13 +2788,10 @@ module csb_tb;
         endtask
 
         // refresh pacing on an idle switch
-        task automatic pace_idle();
-            int     burst;
-            int     longest;
-            longint since;
-
-            // at a gap of 1 each macro refreshes in every other slot, the four macros in a row
-            ring_write(5, REG_REFRESH_GAP, 1);
+        // At a gap of G any 4 x (G + 1) flits hold one refresh of each macro, and each macro refreshes in every
+        // (G + 1)-th of its slots. The longest run of refresh records is returned.
+        task automatic idle_pacing(input int gap, output int longest);
+            int burst;
             wait_cycles(80);
             kind_log.delete();
             kind_log_on = 1'b1;
@@ -2781,20 +2804,38 @@ module csb_tb;
                 burst = kind_log[k] == 2 ? burst + 1 : 0;
                 if (burst > longest)
                     longest = burst;
-                if (k < 7)
+                if (k < 4 * gap + 3)
                     continue;
                 refreshes = 0;
-                for (int j = k - 7; j <= k; j++)
+                for (int j = k - 4 * gap - 3; j <= k; j++)
                     if (kind_log[j] == 2)
                         refreshes++;
                 if (refreshes != 4)
-                    fail($sformatf("%0d refresh records in 8 flits at a gap of 1 on an idle switch", refreshes));
+                    fail($sformatf("%0d refresh records in %0d flits at a gap of %0d on an idle switch",
+                                   refreshes, 4 * gap + 4, gap));
             end
-            if (kind_log.size() < 60 || longest != 4)
-                fail($sformatf("at most %0d refresh records in a row at a gap of 1, 4 expected", longest));
+            if (kind_log.size() < 60)
+                fail($sformatf("%0d flits logged in 64 cycles", kind_log.size()));
             for (int b = 0; b < 4; b++)
-                if (refresh_interval[b] != 2)
-                    fail($sformatf("macro %0d refreshed %0d slots after its last at a gap of 1", b, refresh_interval[b]));
+                if (refresh_interval[b] != gap + 1)
+                    fail($sformatf("macro %0d refreshed %0d slots after its last at a gap of %0d",
+                                   b, refresh_interval[b], gap));
+        endtask
+
+        task automatic pace_idle();
+            int     longest;
+            longint since;
+
+            // the reset value, then 0 and 1
+            idle_pacing(REFRESH_GAP_RESET, longest);
+            ring_write(5, REG_REFRESH_GAP, 0);
+            idle_pacing(0, longest);
+
+            // at a gap of 1 the four macros refresh in a row
+            ring_write(5, REG_REFRESH_GAP, 1);
+            idle_pacing(1, longest);
+            if (longest != 4)
+                fail($sformatf("at most %0d refresh records in a row at a gap of 1, 4 expected", longest));
 
             // the counts stop at 255 while refresh is off, so at a gap of 255 every macro refreshes as soon as
             // refresh is on again, and then 256 of its slots later
@@ -2813,6 +2854,7 @@ module csb_tb;
                 if (refresh_last[b] <= since || refresh_interval[b] != 256)
                     fail($sformatf("macro %0d refreshed %0d slots after its last at a gap of 255", b, refresh_interval[b]));
             ring_write(5, REG_REFRESH_GAP, 0);
+            idle_pacing(0, longest);
         endtask
 
         // level changes in about half the slots while the gap is raised and lowered
@@ -3001,7 +3043,6 @@ module csb_tb;
             bit     passed;
             bit     returned;
             bank = stream_bank;
-
             // lane 3 takes the dequeues, so its queues start at depth 7
             for (int g = 0; g < 64; g++)
                 for (int j = 0; j < 4; j++)
