@@ -1734,6 +1734,9 @@ module csb_tb;
     // test sequences
     class sequences;
 
+        // write of a refresh gap of 0 in a run that gives figures
+        int zero_gap = -1;
+
         task automatic wait_cycles(input int count);
             repeat (count) @(tick);
         endtask
@@ -2040,6 +2043,8 @@ module csb_tb;
         task automatic finish_checks();
             drain();
             ring_wait_all();
+            if (zero_gap >= 0)
+                expect_status(zero_gap, STATUS_DONE);
             settle();
             check_ingress_view();
             check_counts();
@@ -2050,8 +2055,12 @@ module csb_tb;
                 fail("no counter writes were checked");
         endtask
 
-        task automatic start_run();
+        // A run that gives figures writes a refresh gap of 0 beside its probe events and does not wait for the
+        // write, so that its later steps keep the cycles that they had with a reset value of 0.
+        task automatic start_run(input bit measured);
             wait_ready();
+            if (measured)
+                zero_gap = ring_submit(5, 1'b1, REG_REFRESH_GAP, 0);
             for (int b = 0; b < BANKS; b++)
                 for (int m = 0; m < LANES; m++)
                     send(b, b * 1024 + m, 1 + 4 * b + m);
@@ -3231,7 +3240,7 @@ module csb_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("trace_queue=%h", trace_queue));
         $display("test %s", test_name);
-        seq.start_run();
+        seq.start_run(test_name == "workload" || test_name == "latency" || test_name == "staleness");
         case (test_name)
             "workload": seq.run_workload();
             "latency": seq.run_latency();
