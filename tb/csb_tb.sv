@@ -3052,6 +3052,7 @@ module csb_tb;
             bit     passed;
             bit     returned;
             bank = stream_bank;
+
             // lane 3 takes the dequeues, so its queues start at depth 7
             for (int g = 0; g < 64; g++)
                 for (int j = 0; j < 4; j++)
