@@ -472,9 +472,12 @@ G      Refresh records            Recovery from a lost flit
 
 From any moment, every group is refreshed at the update outputs within the
 recovery time of its gap plus 12 cycles, the path from a slot to the outputs.
-G resets to 0, which keeps the flit stream of release 1.0. With ``CONTROL[0]`` at 0 there is no refresh at all, and an
-entry that a lost flit left wrong stays wrong until its queue changes level
-again.
+From release 1.3, G resets to 3 on a core reset, so a pipe takes at most four
+refresh records in any 16 flits until software writes ``REFRESH_GAP``. A ring
+reset leaves G as it stands. In releases 1.1 and 1.2 G reset to 0, which kept
+the flit stream of release 1.0, and a write of 0 gives that stream in release
+1.3 too. With ``CONTROL[0]`` at 0 there is no refresh at all, and an entry that
+a lost flit left wrong stays wrong until its queue changes level again.
 
 Register ring
 -------------
@@ -654,6 +657,55 @@ register is not a metal-only change and takes a new layout of its level. A
 changed partition changes its views, so the top must be timed again on them,
 and a change at a partition's edge also needs the top's wires to follow.
 
+Release 1.3
+^^^^^^^^^^^
+
+Release 1.3 is the first metal-only change. It changes two reset values and
+nothing else, and the chip takes it as new metal and via masks on the base
+layers of release 1.2. Every cell of every level stands where it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Level
+     - Change
+     - Files for the chip
+   * - ``mallet_csb``
+     - ``ID`` reads 0x43534202
+     - new GDS, netlist, parasitics and Liberty views; LEF, pins and
+       constraints as in release 1.2
+   * - ``csb_bcast``
+     - ``REFRESH_GAP`` resets to 3
+     - new GDS, netlist, parasitics and Liberty views; LEF and pins as in
+       release 1.2
+   * - ``csb_bank``
+     - none
+     - the files of release 1.2
+
+The low byte of ``ID`` is the function revision, so software can tell the
+releases apart:
+
+=============== ===============
+Release         ``ID``
+=============== ===============
+1.0, 1.1, 1.2   0x43534201
+1.3             0x43534202
+=============== ===============
+
+The masks that differ from release 1.2 are M1 to M6 and V1 to V5, at the
+broadcaster and at the top. The top's M7 to M9, every via and metal layer
+of the bank, and every base layer of every level are those of release 1.2.
+``make masks`` compares the layouts layer by layer and fails where a base
+layer differs.
+
+The broadcaster took three spare cells (``spare_2_inv1``, ``spare_2_mux`` and
+``spare_5_mux``) and the top two (``spare_54_xor2`` and ``spare_65_xor2``).
+Left for a later change are all 18 groups of the bank, 60 spare gates in the
+broadcaster's 7 groups and 700 in the top's 78, as ``make spare-table`` lists
+them from the layouts of release 1.3. A further metal-only change must start
+from the release 1.3 layouts.
+
 Hand-off views
 --------------
 
@@ -668,9 +720,10 @@ sign-off run's, and the GDS, netlist and pin order are copied. The top's views
 all come from its database after the ECO stage, and those of the partitions
 from their final database. ``make signoff`` builds every level from a clean
 checkout to GDS and views, runs the checks and writes the hand-off. In release
-1.1 the bank's and the top's databases are those of release 1.0, built from
-commit f1539dc in ``build/base``, and the broadcaster's is the ECO of its
-release 1.0 database. The chip needs the views of ``mallet_csb``. Those of
+1.3 the bank's files come from its release 1.2 database in
+``build/csb_bank/``, and those of the broadcaster and the top from their ECO
+databases in ``build/eco/<level>/`` and their ECO sign-off runs. The manifest
+of each level says which release its files belong to. The chip needs the views of ``mallet_csb``. Those of
 the partitions allow flat timing across the hierarchy.
 
 .. list-table::
