@@ -53,13 +53,7 @@ connect $inverter [list A [$reset getName] Y eco_core_reset]
 
 foreach register $registers bit {0 1} {
     set logic [[$register findITerm D] getNet]
-    set driver ""
-    foreach iterm [$logic getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    set gate [take_spare mux [list $register $driver $inverter]]
+    set gate [take_spare mux [list $register [driver $logic] $inverter]]
     connect $gate [list A1 [$logic getName] A2 [$logic getName] B1 eco_core_reset B2 eco_core_reset \
         Y eco_refresh_gap_$bit]
     connect $register [list D eco_refresh_gap_$bit]

@@ -9,13 +9,7 @@ report_ends before
 set is_id [[[find_inst {u_regs.read_id$_DFF_P_}] findITerm D] getNet]
 foreach register $registers bit {0 1} {
     set logic [[$register findITerm D] getNet]
-    set driver ""
-    foreach iterm [$logic getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    set gate [take_spare xor2 [list $register $driver]]
+    set gate [take_spare xor2 [list $register [driver $logic]]]
     connect $gate [list A [$logic getName] B [$is_id getName] Y eco_read_value_$bit]
     connect $register [list D eco_read_value_$bit]
 }

@@ -85,6 +85,15 @@ proc connect {inst pins} {
     }
 }
 
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driving cell"
+}
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
