@@ -2409,6 +2409,7 @@ module csb_tb;
             load_profile(4'hF, 0, realistic_profile());
             wait_cycles(400);
             read_across_core_reset();
+            fill_across_core_reset();
             finish_checks();
         endtask
 
@@ -3171,6 +3172,31 @@ module csb_tb;
                                        offset));
                     wait_cycles(16);
                 end
+            end
+        endtask
+
+        // bursts from all five sources into every lane of every bank, between core resets
+        // A queue that has drained keeps its slot pointers where they stopped, so the bursts differ in length to
+        // leave the pointers at other slots when the next reset comes.
+        task automatic fill_across_core_reset();
+            longint base;
+            for (int round = 0; round < 3; round++) begin
+                core_reset(4);
+                wait_ready();
+                base = cycle + 4;
+                for (int target = 0; target < 16; target++) begin
+                    int bank;
+                    int lane;
+                    bank = target / 4;
+                    lane = target % 4;
+                    for (int n = 0; n < 2 + round; n++) begin
+                        for (int l = 0; l < 4; l++)
+                            send(l, bank * 1024 + 8 * (16 + 5 * n + l) + 4 * (n % 2) + lane, 1 + l + n, base + n);
+                        send(4 + bank, bank * 1024 + 8 * (16 + 5 * n + 4) + 4 * (n % 2) + lane, -1 - n, base + n);
+                    end
+                    base += 2 + round;
+                end
+                drain();
             end
         endtask
 
