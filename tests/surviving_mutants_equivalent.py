@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prove that the mutants left by the release 1.0 mutants check change no output of the block."""
+"""Prove that the survivors of the mutants checks change no output of the block."""
 
 import argparse
 import os
@@ -11,13 +11,16 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-# The mutants were drawn on the RTL of release 1.1, which release 1.2 changed
-# in these modules, so the proofs read that release's files from its commit.
+# The mutants of release 1.0 were drawn on the RTL of release 1.1, which release
+# 1.2 changed in some of these modules, so their proofs read that release's
+# files from its commit. The mutants of release 1.2 read the work tree.
 RELEASE_1_1 = "475b49f"
 
 
-def rtl_text(name):
-    return subprocess.run(["git", "-C", str(ROOT), "show", f"{RELEASE_1_1}:rtl/{name}"],
+def rtl_text(name, commit):
+    if commit is None:
+        return (ROOT / "rtl" / name).read_text()
+    return subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:rtl/{name}"],
                           check=True, capture_output=True, text=True).stdout
 
 # clk runs at 941 ps and ring_clk at 4.0 ns, so 4 or 5 rising edges of clk fall
@@ -286,73 +289,251 @@ endmodule
 """
 
 
+# the kit's clock gate, a latch that is open while CLK is low and an AND
+CLOCK_GATE = """
+module ICGx1_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enabled;
+
+    always @(*) begin
+        if (!CLK) begin
+            enabled = ENA || SE;
+        end
+    end
+
+    assign GCLK = CLK && enabled;
+
+endmodule
+"""
+
+# the bank's arbiter grants a source only while that source offers a head
+ARBITER_GRANTS = """
+module miter (
+    input wire clk, input wire rst_n, input wire enable, input wire admit, input wire write_enable,
+    input wire [6:0] write_address, input wire [4:0] source_valid, input wire [39:0] source_queue,
+    input wire [59:0] source_delta, input wire requantize_start, input wire ring_valid, input wire [7:0] ring_queue
+);
+
+    wire [4:0]  source_grant;
+    wire        requantize_running;
+    wire        ring_grant;
+    wire        read_clock_enable;
+    wire        issue;
+    wire [7:0]  issue_queue;
+    wire [11:0] issue_delta;
+
+    csb_bank_arbiter u_arbiter (
+        .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .enable (enable), .admit (admit),
+        .write_enable (write_enable), .write_address (write_address), .source_valid (source_valid),
+        .source_queue (source_queue), .source_delta (source_delta), .source_grant (source_grant),
+        .requantize_start (requantize_start), .requantize_running (requantize_running), .ring_valid (ring_valid),
+        .ring_queue (ring_queue), .ring_grant (ring_grant), .read_clock_enable (read_clock_enable),
+        .issue (issue), .issue_queue (issue_queue), .issue_delta (issue_delta)
+    );
+
+    always @(*) begin
+        assert ((source_grant & ~source_valid) == 5'd0);
+    end
+
+endmodule
+"""
+
+# events of lane 1 in the bank's input register and queue, counted at the ports of the input block from
+# the first core reset on
+INPUT_HELD = """
+    reg       reset_seen = 1'b0;
+    reg [3:0] held = 4'd0;
+
+    always @(posedge clk) begin
+        if (!bank_reset_n) begin
+            reset_seen <= 1'b1;
+            held <= 4'd0;
+        end else begin
+            held <= held + {3'd0, in_valid && in_queue[1:0] == 2'd1} - {3'd0, grant[1] && head_valid[1]};
+        end
+    end
+"""
+
+INPUT_WIRES = """
+    wire [3:0]  {side}in_credit;
+    wire [3:0]  {side}head_valid;
+    wire [31:0] {side}head_queue;
+    wire [47:0] {side}head_delta;
+"""
+
+
+def input_instance(side):
+    return f"""
+    csb_bank_input{'_b' if side else ''} u_{side or 'a_'}input (
+        .clk (clk), .rst_n (bank_reset_n), .scan_en (1'b0), .in_valid (in_valid), .in_queue (in_queue),
+        .in_delta (in_delta), .in_credit ({side}in_credit), .grant (grant), .head_valid ({side}head_valid),
+        .head_queue ({side}head_queue), .head_delta ({side}head_delta)
+    );
+"""
+
+
+# the top's channel to one source of a bank, with the reset registers of both levels, never leaves more
+# events of lane 1 in the bank's input register and queue than the queue's 4 entries
+INPUT_CREDITS = f"""
+module miter (
+    input wire clk, input wire rst_n, input wire push_valid, input wire [9:0] push_queue,
+    input wire [11:0] push_delta, input wire [3:0] grant
+);
+
+    reg top_reset_n = 1'b0;
+    reg bank_reset_n = 1'b0;
+
+    always @(posedge clk) begin
+        top_reset_n <= rst_n;
+        bank_reset_n <= rst_n;
+    end
+
+    wire        in_valid;
+    wire [9:0]  in_queue;
+    wire [11:0] in_delta;
+    wire        freed;
+{INPUT_WIRES.format(side='')}
+    csb_top_channel u_channel (
+        .clk (clk), .rst_n (top_reset_n), .scan_en (1'b0), .push_valid (push_valid), .push_queue (push_queue),
+        .push_delta (push_delta), .out_valid (in_valid), .out_queue (in_queue), .out_delta (in_delta),
+        .bank_credit (in_credit), .freed (freed)
+    );
+{input_instance('')}{INPUT_HELD}
+    always @(*) begin
+        assume (!grant[1] || head_valid[1]);
+        assert (!reset_seen || held <= 4'd4);
+    end
+
+endmodule
+"""
+
+# a mutant input block presents the heads and credits of the original wherever the arbiter grants only
+# offered heads and lane 1 holds no more events than its queue's entries
+INPUT_QUEUE = f"""
+module miter (
+    input wire clk, input wire rst_n, input wire in_valid, input wire [9:0] in_queue,
+    input wire [11:0] in_delta, input wire [3:0] grant
+);
+
+    reg bank_reset_n = 1'b0;
+
+    always @(posedge clk) begin
+        bank_reset_n <= rst_n;
+    end
+{INPUT_WIRES.format(side='')}{INPUT_WIRES.format(side='b_')}{input_instance('')}{input_instance('b_')}{INPUT_HELD}
+    always @(*) begin
+        assume ((grant & ~head_valid) == 4'd0);
+        if (reset_seen) begin
+{{bound}}            assert ({{in_credit, head_valid, head_queue, head_delta}}
+                    == {{b_in_credit, b_head_valid, b_head_queue, b_head_delta}});
+        end
+    end
+
+endmodule
+"""
+
+
 STATION_FILES = ["csb_ring_station.v", "csb_sync.v", "csb_bank_reset_sweep.v"]
 REGISTER_FILES = ["csb_bank_registers.v"]
+ARBITER_FILES = ["csb_bank_arbiter.v", "csb_clock_gate.v"]
+INPUT_FILES = ["csb_bank_input.v", "csb_bank_input_fifo.v", "csb_clock_gate.v"]
+CHANNEL_FILES = ["csb_top_channel.v"]
 
-# mutants: the file changed, the text replaced and its replacement, and the proofs that cover them
+CAPTURE = "wire capture = core_state == CORE_IDLE && !flush_request_sync && request_sync;"
+PROFILE_LOAD = ("            profile_register <= access_address[2:0];\n"
+                "            profile_data <= access_wdata[17:0];\n        end\n")
+PROFILE_LOAD_INVERTED = ("            profile_data <= access_wdata[17:0];\n        end\n"
+                         "        if (!(state == EXECUTE && select_profile && access_write)) begin\n"
+                         "            profile_register <= access_address[2:0];\n        end\n")
+LANE_WAITING = "lane_waiting[entry_queue[index][1:0]] = 1'b1;"
+
+# mutants: the commit of their sources (None for the work tree), their edits (the file, the text replaced
+# and its replacement) and the proofs that cover them
 MUTANTS = {
     "capture_without_request": (
-        "csb_ring_station.v",
-        "wire capture = core_state == CORE_IDLE && !flush_request_sync && request_sync;",
-        "wire capture = core_state == CORE_IDLE && !flush_request_sync && 1'b1;",
+        RELEASE_1_1,
+        [("csb_ring_station.v", CAPTURE, CAPTURE.replace("request_sync;", "1'b1;"))],
         ["station", "station_holds", "registers_ignore"],
     ),
     "write_data_every_cycle": (
-        "csb_ring_station.v",
-        "            access_wdata <= held_body[31:0];\n        end\n",
-        "        end\n        access_wdata <= held_body[31:0];\n",
+        RELEASE_1_1,
+        [("csb_ring_station.v", "            access_wdata <= held_body[31:0];\n        end\n",
+          "        end\n        access_wdata <= held_body[31:0];\n")],
         ["station", "station_holds", "registers_ignore"],
     ),
     "profile_register_inverted": (
-        "csb_bank_registers.v",
-        "            profile_register <= access_address[2:0];\n            profile_data <= access_wdata[17:0];\n        end\n",
-        "            profile_data <= access_wdata[17:0];\n        end\n"
-        "        if (!(state == EXECUTE && select_profile && access_write)) begin\n"
-        "            profile_register <= access_address[2:0];\n        end\n",
+        RELEASE_1_1,
+        [("csb_bank_registers.v", PROFILE_LOAD, PROFILE_LOAD_INVERTED)],
         ["station_holds", "registers"],
     ),
     "lane_waiting_entry2_reads_entry0": (
-        "csb_top_channel.v",
-        "lane_waiting[entry_queue[index][1:0]] = 1'b1;",
-        "lane_waiting[entry_queue[index == 2 ? 0 : index][1:0]] = 1'b1;",
+        RELEASE_1_1,
+        [("csb_top_channel.v", LANE_WAITING, LANE_WAITING.replace("[index]", "[index == 2 ? 0 : index]"))],
         ["channel"],
     ),
     # not equivalent, for a proof that must fail
     "lane_waiting_entry0_reads_entry2": (
-        "csb_top_channel.v",
-        "lane_waiting[entry_queue[index][1:0]] = 1'b1;",
-        "lane_waiting[entry_queue[index == 0 ? 2 : index][1:0]] = 1'b1;",
+        RELEASE_1_1,
+        [("csb_top_channel.v", LANE_WAITING, LANE_WAITING.replace("[index]", "[index == 0 ? 2 : index]"))],
         ["channel"],
     ),
     "capture_inverted": (
-        "csb_ring_station.v",
-        "wire capture = core_state == CORE_IDLE && !flush_request_sync && request_sync;",
-        "wire capture = !(core_state == CORE_IDLE && !flush_request_sync && request_sync);",
+        RELEASE_1_1,
+        [("csb_ring_station.v", CAPTURE,
+          "wire capture = !(core_state == CORE_IDLE && !flush_request_sync && request_sync);")],
         ["station"],
+    ),
+    # release 1.2, whose station, bank registers and reset sweep are those of release 1.1
+    "capture_request_stuck": (
+        None,
+        [("csb_ring_station.v", CAPTURE, CAPTURE.replace("request_sync;", "1'b1;"))],
+        ["station", "station_holds", "registers_ignore"],
+    ),
+    "profile_condition_inverted": (
+        None,
+        [("csb_bank_registers.v", PROFILE_LOAD, PROFILE_LOAD_INVERTED)],
+        ["station_holds", "registers"],
+    ),
+    # the clock of slot 0 in the input queue of lane 1 inverted at its gate
+    "slot_clock_inverted": (
+        None,
+        [("csb_bank_input_fifo.v", "module csb_bank_input_fifo (",
+          "module csb_bank_input_fifo #(\n    parameter INVERTED = 0\n) ("),
+         ("csb_bank_input_fifo.v", "            csb_clock_gate u_clock_gate (\n                .clk       (clk),",
+          "            csb_clock_gate u_clock_gate (\n                .clk       (INVERTED && slot == 0 ? !clk : clk),"),
+         ("csb_bank_input.v", "            csb_bank_input_fifo u_fifo (",
+          "            csb_bank_input_fifo #(\n                .INVERTED (lane == 1)\n            ) u_fifo (")],
+        ["arbiter_grants", "input_credits", "input_queue"],
     ),
 }
 
 DEFAULT = ["capture_without_request", "write_data_every_cycle", "profile_register_inverted",
-           "lane_waiting_entry2_reads_entry0"]
+           "lane_waiting_entry2_reads_entry0", "capture_request_stuck", "profile_condition_inverted",
+           "slot_clock_inverted"]
 
 
 def renamed(text, names):
     return re.sub(r"\b(" + "|".join(names) + r")\b", r"\1_b", text)
 
 
-def source(files):
-    return "".join(rtl_text(name) for name in files)
+def build(kind, mutant, commit):
+    edits = MUTANTS[mutant][1] if mutant else []
 
-
-def build(kind, mutant, folder):
-    name, old, new, _ = MUTANTS[mutant] if mutant else (None, None, None, None)
+    def source(files):
+        return "".join(rtl_text(name, commit) for name in files)
 
     def mutated(files):
-        text = source(files)
-        if name in files:
-            assert text.count(old) == 1, f"{mutant}: the text to replace is not found once in {name}"
-            text = text.replace(old, new)
-        return text
+        texts = {name: rtl_text(name, commit) for name in files}
+        for name, old, new in edits:
+            if name in texts:
+                assert texts[name].count(old) == 1, f"{mutant}: the text to replace is not found once in {name}"
+                texts[name] = texts[name].replace(old, new)
+        return "".join(texts.values())
 
     if kind == "station":
         golden = STATION + source(STATION_FILES)
@@ -368,6 +549,15 @@ def build(kind, mutant, folder):
         golden = source(REGISTER_FILES)
         candidate = renamed(mutated(REGISTER_FILES), ["csb_bank_registers"])
         return golden + candidate, REGISTERS_MITER
+    if kind == "arbiter_grants":
+        return CLOCK_GATE + source(ARBITER_FILES), ARBITER_GRANTS
+    if kind == "input_credits":
+        return CLOCK_GATE + source(CHANNEL_FILES + INPUT_FILES), INPUT_CREDITS
+    if kind == "input_queue":
+        golden = source(INPUT_FILES)
+        candidate = renamed(mutated(INPUT_FILES), ["csb_bank_input", "csb_bank_input_fifo", "csb_clock_gate"])
+        bound = "            assume (held <= 4'd4);\n" if args.credits else ""
+        return CLOCK_GATE + golden + candidate, INPUT_QUEUE.replace("{bound}", bound)
     raise ValueError(kind)
 
 
@@ -382,11 +572,11 @@ def kit_libraries():
 
 
 # the channel alone has one clock, and the equivalence checker settles it from the RTL
-def prove_channel(mutant, folder):
-    name, old, new, _ = MUTANTS[mutant]
+def prove_channel(mutant, commit, folder):
+    [(name, old, new)] = MUTANTS[mutant][1]
     for part in ["golden", "candidate", "ref", "net"]:
         (folder / part).mkdir(parents=True, exist_ok=True)
-    text = rtl_text(name)
+    text = rtl_text(name, commit)
     assert text.count(old) == 1, f"{mutant}: the text to replace is not found once in {name}"
     (folder / "golden" / name).write_text(text)
     (folder / "candidate" / name).write_text(text.replace(old, new))
@@ -398,11 +588,11 @@ def prove_channel(mutant, folder):
     return {0: 0, 1: 1}.get(run.returncode, 2)
 
 
-def prove(kind, mutant, folder):
+def prove(kind, mutant, commit, folder):
     folder.mkdir(parents=True, exist_ok=True)
     if kind == "channel":
-        return prove_channel(mutant, folder)
-    design, miter = build(kind, mutant, folder)
+        return prove_channel(mutant, commit, folder)
+    design, miter = build(kind, mutant, commit)
     (folder / "design.sv").write_text(design)
     (folder / "miter.sv").write_text(miter)
     script = (
@@ -453,11 +643,14 @@ def prove(kind, mutant, folder):
 
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("mutants", nargs="*", help="names from " + ", ".join(MUTANTS) + "; by default the first three")
+parser.add_argument("mutants", nargs="*",
+                    help="names from " + ", ".join(MUTANTS) + "; by default all that are equivalent")
 parser.add_argument("--work", default="/tmp/surviving_mutants", help="folder for the miters and logs")
 parser.add_argument("--seconds", type=int, default=900, help="time for each proof")
 parser.add_argument("--free-clocks", dest="ratio", action="store_false",
                     help="drop the clock ratio, under which the station mutants differ")
+parser.add_argument("--free-sources", dest="credits", action="store_false",
+                    help="drop the credit bound on the bank's input, under which the slot clock mutant differs")
 args = parser.parse_args()
 for mutant in args.mutants:
     if mutant not in MUTANTS:
@@ -468,11 +661,13 @@ shutil.rmtree(work, ignore_errors=True)
 done = {}
 worst = 0
 for mutant in args.mutants or DEFAULT:
-    for kind in MUTANTS[mutant][3]:
-        subject = mutant if kind in ("station", "registers", "channel") else None
-        if (kind, subject) not in done:
-            done[kind, subject] = prove(kind, subject, work / (f"{subject}.{kind}" if subject else kind))
-        result = done[kind, subject]
+    commit = MUTANTS[mutant][0]
+    for kind in MUTANTS[mutant][2]:
+        subject = mutant if kind in ("station", "registers", "channel", "input_queue") else None
+        if (kind, subject, commit) not in done:
+            folder = f"{subject}.{kind}" if subject else f"{kind}.{commit or 'tree'}"
+            done[kind, subject, commit] = prove(kind, subject, commit, work / folder)
+        result = done[kind, subject, commit]
         print(f"{mutant:33s} {kind:17s} {['proved', 'FAILED', 'undecided'][result]}", flush=True)
         worst = max(worst, result)
 sys.exit(worst)
