@@ -385,41 +385,49 @@ and fails on each.
 Surviving mutants of release 1.2
 --------------------------------
 
-The testbench is locked for release 1.2, so no survivor of the mutants check
-got a new test. The check passes its bars at every level with these
-survivors of its samples. Two of them change logic that release 1.2 added.
+The testbench was locked for release 1.2, so its survivors got their tests and
+proofs in release 1.3. One is caught now, and three are proved equivalent by
+``tests/surviving_mutants_equivalent.py`` (Yosys and ABC on this tree, since
+the equivalence tool left the largest without an answer) and stay survivors of
+the check, whose own proof does not settle them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 14 36 50
 
    * - Mutant
      - Change
-     - Why the testbench cannot tell it
-   * - mallet_csb 7
-     - The clock of one input queue slot's clock gate in bank 3 is inverted
-       at the gate.
-     - The slot's enable and data come from registers that change only on the
-       rising edge, so at RTL the slot takes the same value on the falling
-       edge half a cycle earlier. Only the timing of the netlist differs,
-       which the equivalence check of the netlist with the RTL would refuse.
+     - Release 1.3
    * - mallet_csb 108
      - The write pointer of one input queue of bank 3 ignores the core
        reset.
-     - The bench's simulator starts every register at 0, which is the
-       pointer's reset value. Only a core reset taken while that pointer
-       stands elsewhere, with events to follow in that queue, can show it,
-       and the mutant survived every run.
+     - Caught by the ``core_reset`` run, which now fills every lane of every
+       bank between three core resets, so every input queue's pointer stands
+       off slot 0 at a reset with events to follow. The scoreboard sees a
+       counter written with a depth that the reset should have dropped.
+   * - mallet_csb 7
+     - The clock of one input queue slot's clock gate in bank 3 is inverted
+       at the gate.
+     - Proved equivalent at the top. The slot loads the same values half a
+       cycle early, which shows only if a lane queue of 4 entries takes a
+       fifth event as its head leaves. The proof shows that the arbiter grants
+       only offered heads, that the top's channel with its 4 credits a lane
+       never leaves more than 4 events of a lane in the bank's input register
+       and queue, and that under these bounds the mutated input block gives
+       the same heads and credits. Without the credit bound the last part
+       fails, so a source of ``csb_bank`` that ignores its credits would see
+       the mutant. The wiring from the arbiter's grants to the input block
+       and from the channel to the bank was read, not proved.
+   * - mallet_csb 103
+     - The profile write condition of bank 3's registers is inverted.
+     - Proved equivalent, as the profile register survivor of release 1.0,
+       on this tree.
    * - csb_bank 100
      - The request synchronizer of the bank's ring station is stuck at 1 in
        the capture condition.
-     - Of the same kind as the station mutants 99 and 107 of release 1.0,
-       which capture without waiting for the request and were proved
-       equivalent. This one was neither proved nor run apart.
-   * - mallet_csb 103
-     - The profile write condition of bank 3's registers is inverted.
-     - The same logic as the profile write register survivor of release
-       1.0, which has no better test yet. Not proved.
+     - Proved equivalent, as the station mutants of release 1.0, on this
+       tree, with 4 or 5 rising edges of ``clk`` between two of ``ring_clk``,
+       as 941 ps and 4.0 ns give.
 
 Metal-only change of release 1.3
 --------------------------------
