@@ -426,8 +426,8 @@ signoff:
 	$(LEVEL_MAKE) spare-table || status=1; \
 	$(LEVEL_MAKE) handoff || status=1; \
 	$(LEVEL_MAKE) LEVEL=csb_bank picture || status=1; \
-	$(LEVEL_MAKE) LEVEL=csb_bcast BUILD=$(ECO)/csb_bcast PICTURE_STAGE=metal picture || status=1; \
-	$(LEVEL_MAKE) LEVEL=mallet_csb BUILD=$(ECO)/mallet_csb PICTURE_STAGE=metal picture || status=1; \
+	$(LEVEL_MAKE) LEVEL=csb_bcast metal-picture || status=1; \
+	$(LEVEL_MAKE) LEVEL=mallet_csb metal-picture || status=1; \
 	exit $$status
 
 # Views a chip team takes for each level, in build/handoff/<level>, as the
@@ -591,6 +591,9 @@ eco-sources: $(ECO_SRC)/applied
 # only build/eco/<level>, under names of its own, since every stage of the top
 # is keyed on the broadcaster's files in build/csb_bcast. The top's ECO reads
 # the broadcaster's ECO views and layout.
+# The hand-off reads an ECO folder as its BUILD, and must not see these rules
+# there, or its prerequisites would reach the flow's stages in that folder.
+ifeq ($(BUILD),build/$(LEVEL))
 ECO_FROM_csb_bcast = final
 ECO_FROM_mallet_csb = eco
 ECO_FROM = $(ECO_FROM_$(LEVEL))
@@ -614,9 +617,11 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 	$(SYNTHESIS) $(LEVEL) $(ECO_BUILD) $(ECO_RTL) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
 
 # The sign-off's frozen start is the release 1.2 DEF, taken before the ECO.
-$(ECO_BUILD)/start.def: $(BUILD)/$(ECO_FROM).def
+# The pins stand as in release 1.2, and so does their order.
+$(ECO_BUILD)/start.def $(ECO_BUILD)/pin_order.txt &: $(BUILD)/$(ECO_FROM).def $(BUILD)/pin_order.txt
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(BUILD)/$(ECO_FROM).def $(ECO_BUILD)/start.def
+	cp $(BUILD)/pin_order.txt $(ECO_BUILD)/pin_order.txt
 
 $(ECO_BUILD)/metal.stamp: $(BUILD)/$(ECO_FROM).odb $(BUILD)/$(ECO_FROM).spef $(ECO_BUILD)/start.def flow/metal.tcl \
     flow/$(LEVEL).metal.tcl flow/open.tcl flow/report.tcl $(ECO_COMMON) FORCE
@@ -665,9 +670,16 @@ endif
 
 .PRECIOUS: $(ECO_PARTITION_VIEWS) $(ECO_PARTITION_GDS)
 
+# The picture of the ECO layout replaces the level's own.
+metal-picture: $(ECO_BUILD)/metal.odb flow/picture.tcl flow/$(LEVEL).mk
+	@mkdir -p doc/images $(ECO_BUILD)/logs
+	RESULTS_DIR=$(ECO_BUILD) PICTURE=doc/images/$(LEVEL).png PICTURE_STAGE=metal $(PICTURE) flow/picture.tcl \
+	    2>&1 | tee $(ECO_BUILD)/logs/picture.log
+
 metal-synth: $(ECO_BUILD)/synth.v
-metal: $(ECO_BUILD)/metal.odb
+metal: $(ECO_BUILD)/metal.odb $(ECO_BUILD)/pin_order.txt
 metal-gds: $(ECO_BUILD)/metal.gds
 metal-views: $(foreach corner,slow fast typical,$(ECO_BUILD)/$(LEVEL)_$(corner).lib) $(ECO_BUILD)/$(LEVEL).lef
+endif
 
-.PHONY: metal-synth metal metal-gds metal-views
+.PHONY: metal-synth metal metal-gds metal-views metal-picture
