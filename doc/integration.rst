@@ -702,8 +702,9 @@ layer differs.
 The broadcaster took three spare cells (``spare_2_inv1``, ``spare_2_mux`` and
 ``spare_5_mux``) and the top two (``spare_54_xor2`` and ``spare_65_xor2``).
 Left for a later change are all 18 groups of the bank, 60 spare gates in the
-broadcaster's 7 groups and 700 in the top's 78, as ``make spare-table`` lists
-them from the layouts of release 1.3. A further metal-only change must start
+broadcaster's 7 groups and 700 in the top's 78. The run record *Spare cells of
+release 1.3* lists every spare cell with its place and marks those in use, as
+``make spare-table`` writes it from the layouts of release 1.3. A further metal-only change must start
 from the release 1.3 layouts.
 
 Hand-off views

@@ -512,3 +512,53 @@ column.
      - n/a
      - 0
      - 79,825 die
+   * - :doc:`r16_metal_eco`
+     - 27e809b
+     - csb_bcast
+     - metal ECO
+     - +20.3
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 2,599
+   * - :doc:`r16_metal_eco`
+     - 27e809b
+     - mallet_csb
+     - metal ECO
+     - +42.4
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 44,996
+   * - :doc:`r17_release_1_3`
+     - 64243bd
+     - csb_bank
+     - sign-off
+     - +19.5
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - 9,010 die
+   * - :doc:`r17_release_1_3`
+     - 64243bd
+     - csb_bcast_eco
+     - sign-off
+     - +21.7
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 4,688 die
+   * - :doc:`r17_release_1_3`
+     - 64243bd
+     - mallet_csb_eco
+     - sign-off
+     - +49.6
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 79,825 die
