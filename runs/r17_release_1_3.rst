@@ -53,6 +53,7 @@ build/signoff_release/NAME``)::
 
     SIGNOFF PASS csb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS csb_bcast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mallet_csb_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Figures
 -------
