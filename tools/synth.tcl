@@ -18,6 +18,11 @@ flow_source $env(PLATFORM_DIR)/setRC.tcl
 # Only DFFHQNx1 to x3 have a scan twin (SDFHx1 to x3) for the swap after the
 # floorplan. Clock gates are instantiated through csb_clock_gate, never inferred.
 set_dont_use $env(DONT_USE_CELLS)
+# Combinational cells in LVT alone (SYNTH_DONT_USE): the layout's repairs take
+# other flavours where a path needs them.
+if {[info exists env(SYNTH_DONT_USE)]} {
+    set_dont_use $env(SYNTH_DONT_USE)
+}
 
 # registers
 set_reset_inputs {rst_n ring_rst_n}
