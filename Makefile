@@ -31,24 +31,15 @@ export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
 # cells come from the LVT library alone, so registers and clock gates are LVT.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* DFFASR*
 
+# Synthesis maps to LVT alone, the first lever on every path. The layout's
+# timing repair may then take SLVT where LVT does not suffice, and the hold
+# repairs take slower flavours.
+export SYNTH_DONT_USE = *_ASAP7_75t_R *_ASAP7_75t_SL
+
 # Delay cells that only the hold repairs may take.
 export HOLD_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-# Spare cells: groups on a grid over the rows of every level, each of the
-# cells below on one tie cell. AO22 with one of the inverters makes the
-# multiplexer that a metal fix needs, since the kit has no MUX2. A level's
-# make file sets SPARE_CHANNEL_WIDTH where gaps between its blocks stay free.
-export SPARE_PITCH = 20
-export SPARE_CHANNEL_WIDTH = 0
-export SPARE_CELLS = nand2:NAND2x1_ASAP7_75t_R \
-    nor2:NOR2x1_ASAP7_75t_R \
-    inv1:INVx1_ASAP7_75t_R \
-    inv2:INVx2_ASAP7_75t_R \
-    buf:BUFx2_ASAP7_75t_R \
-    aoi22:AOI22x1_ASAP7_75t_R \
-    mux:AO22x1_ASAP7_75t_R \
-    xor2:XOR2x1_ASAP7_75t_R \
-    and2:AND2x2_ASAP7_75t_R
+include flow/spares.mk
 
 # design
 RTL_SHARED = rtl/csb_ring_station.v rtl/csb_sync.v rtl/csb_clock_gate.v
@@ -92,7 +83,7 @@ include tools/tools.mk
 # A stage runs again only when the content of one of its inputs or settings
 # changes. Each stamp holds a sum over them and is rewritten only when the sum
 # moves, so make compares the stage's result with the stamp's time.
-KIT = $(LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(HOLD_CELLS)
+KIT = $(LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(SYNTH_DONT_USE) $(HOLD_CELLS)
 define stamp
 	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
 	@{ sha1sum $(sort $(filter-out FORCE,$^)); echo '$(KIT)'; } | sha1sum > $@.new
@@ -121,7 +112,7 @@ $(BUILD)/scan.stamp: $(BUILD)/pdn.odb flow/scan.tcl $(FLOW_COMMON) FORCE
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp
 	$(LAYOUT) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
 
-$(BUILD)/spares.stamp: $(BUILD)/scan.odb flow/spares.tcl Makefile $(FLOW_COMMON) FORCE
+$(BUILD)/spares.stamp: $(BUILD)/scan.odb flow/spares.tcl flow/spares.mk $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/spares.odb $(BUILD)/spares.def &: $(BUILD)/spares.stamp
 	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(LOGS)/spares.log

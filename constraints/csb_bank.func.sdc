@@ -1,5 +1,6 @@
-set clk_period 941
-set ring_period 4000
+source constraints/csb_period.tcl
+set clk_period $func_clk_period
+set ring_period $func_ring_period
 source constraints/csb_clocks.tcl
 
 # The scan multiplexers pass functional data in this mode.
@@ -16,20 +17,20 @@ set ring [at_mean_arrival ring_clk]
 
 # event inputs
 set inputs [get_ports {in*_valid in*_queue[*] in*_delta[*]}]
-set_input_delay {*}$core -max 706 $inputs
+set_input_delay {*}$core -max $partition_core_outside $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 706 [get_ports {in*_credit[*]}]
+set_output_delay {*}$core -max $partition_core_outside [get_ports {in*_credit[*]}]
 set_output_delay {*}$core -min 0 [get_ports {in*_credit[*]}]
 
 # level changes
 set outputs [get_ports {chg_valid chg_queue[*] chg_level[*] ready}]
-set_output_delay {*}$core -max 706 $outputs
+set_output_delay {*}$core -max $partition_core_outside $outputs
 set_output_delay {*}$core -min 0 $outputs
-set_input_delay {*}$core -max 706 [get_ports chg_credit]
+set_input_delay {*}$core -max $partition_core_outside [get_ports chg_credit]
 set_input_delay {*}$core -min 0 [get_ports chg_credit]
 
 # core reset and bank number
-set_input_delay {*}$core -max 706 [get_ports {rst_n bank_id[*]}]
+set_input_delay {*}$core -max $partition_core_outside [get_ports {rst_n bank_id[*]}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n bank_id[*]}]
 
 # The bank number is tied in the top and never changes. The ring side takes
@@ -39,20 +40,20 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports {bank_id[*]}] 
 
 # register ring
 set inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring -max 3000 $inputs
+set_input_delay {*}$ring -max $partition_ring_outside $inputs
 set_input_delay {*}$ring -min 0 $inputs
 set outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring -max 3000 $outputs
+set_output_delay {*}$ring -max $partition_ring_outside $outputs
 set_output_delay {*}$ring -min 0 $outputs
 
 # scan, chains 0 to 12 on clk and chain 13 on ring_clk
 for {set chain 0} {$chain < 13} {incr chain} {
-    set_input_delay {*}$core -max 706 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$core -max $partition_core_outside [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$core -max 706 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core -max $partition_core_outside [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$ring -max 3000 [get_ports {scan_in[13]}]
+set_input_delay {*}$ring -max $partition_ring_outside [get_ports {scan_in[13]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[13]}]
-set_output_delay {*}$ring -max 3000 [get_ports {scan_out[13]}]
+set_output_delay {*}$ring -max $partition_ring_outside [get_ports {scan_out[13]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[13]}]

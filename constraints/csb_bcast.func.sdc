@@ -1,5 +1,6 @@
-set clk_period 941
-set ring_period 4000
+source constraints/csb_period.tcl
+set clk_period $func_clk_period
+set ring_period $func_ring_period
 source constraints/csb_clocks.tcl
 
 # The scan multiplexers pass functional data in this mode.
@@ -16,36 +17,36 @@ set ring [at_mean_arrival ring_clk]
 
 # level changes from the banks
 set inputs [get_ports {chg*_valid chg*_queue[*] chg*_level[*]}]
-set_input_delay {*}$core -max 706 $inputs
+set_input_delay {*}$core -max $partition_core_outside $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 706 [get_ports chg*_credit]
+set_output_delay {*}$core -max $partition_core_outside [get_ports chg*_credit]
 set_output_delay {*}$core -min 0 [get_ports chg*_credit]
 
 # update flits
 set outputs [get_ports {flit_valid flit_data[*] ready}]
-set_output_delay {*}$core -max 706 $outputs
+set_output_delay {*}$core -max $partition_core_outside $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # core reset
-set_input_delay {*}$core -max 706 [get_ports rst_n]
+set_input_delay {*}$core -max $partition_core_outside [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # register ring
 set inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring -max 3000 $inputs
+set_input_delay {*}$ring -max $partition_ring_outside $inputs
 set_input_delay {*}$ring -min 0 $inputs
 set outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring -max 3000 $outputs
+set_output_delay {*}$ring -max $partition_ring_outside $outputs
 set_output_delay {*}$ring -min 0 $outputs
 
 # scan, chains 0 to 6 on clk and chain 7 on ring_clk
 for {set chain 0} {$chain < 7} {incr chain} {
-    set_input_delay {*}$core -max 706 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$core -max $partition_core_outside [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$core -max 706 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core -max $partition_core_outside [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$ring -max 3000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -max $partition_ring_outside [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -max $partition_ring_outside [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]

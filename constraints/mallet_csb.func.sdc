@@ -1,5 +1,6 @@
-set clk_period 941
-set ring_period 4000
+source constraints/csb_period.tcl
+set clk_period $func_clk_period
+set ring_period $func_ring_period
 source constraints/csb_clocks.tcl
 
 # The scan multiplexers pass functional data in this mode.

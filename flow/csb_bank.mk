@@ -1,3 +1,7 @@
+# Threads of the layout tool, pinned so that a run repeats exactly: 8 for
+# the larger partition.
+THREADS = 8
+
 # floorplan
 export FLOORPLAN_TCL = flow/floorplan.tcl
 export CORE_UTILIZATION = 52

@@ -1,3 +1,7 @@
+# Threads of the layout tool, pinned so that a run repeats exactly: 4 for
+# the smaller partition, laid out beside the bank.
+THREADS = 4
+
 # floorplan
 export FLOORPLAN_TCL = flow/floorplan.tcl
 export CORE_UTILIZATION = 54

@@ -97,7 +97,7 @@ module csb_bcast_registers (
 
     always @(posedge gap_clk) begin
         if (!reset_n) begin
-            refresh_gap <= 8'd0;
+            refresh_gap <= 8'd3;
         end else begin
             refresh_gap <= refresh_gap_next;
         end

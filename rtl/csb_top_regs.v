@@ -13,7 +13,7 @@ module csb_top_regs (
     output reg  [7:0]   drops_clear
 );
 
-    localparam [31:0] BLOCK_ID = 32'h43534201;
+    localparam [31:0] BLOCK_ID = 32'h43534202;
 
     // address decode
     wire start = access_valid && !access_done;

@@ -4,6 +4,7 @@ import re
 import sys
 from pathlib import Path
 
+from period import read_periods
 from scan_shift import LEVELS, MACRO_MODELS, ROOT, cell_models, simulate
 
 OUTPUTS = [f"{link}{port}_{signal}" for link, signal in
@@ -87,7 +88,9 @@ def main():
     # the RTL takes its clock gate cells from the kit too
     sources = cell_models(work) + [ROOT / model for model in MACRO_MODELS] + design
     sources.append(ROOT / "tests" / "cases" / "reset_xcheck_bench.sv")
-    status, log = simulate(work, "reset_xcheck_bench", sources)
+    periods = read_periods(ROOT / "constraints" / "csb_period.tcl")
+    plusargs = [f"+clk_period_ns={periods['clk']}", f"+ring_period_ns={periods['ring_clk']}"]
+    status, log = simulate(work, "reset_xcheck_bench", sources, plusargs)
     results = {name: (int(unknown), int(samples), rest) for name, unknown, samples, rest
                in re.findall(r"^(\w+): (\d+) of (\d+) samples unknown(.*)$", log, re.M)}
 

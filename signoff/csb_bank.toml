@@ -17,27 +17,30 @@ sdc = ["constraints/csb_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/csb_bank.shift.sdc"]
 
+# Every port is registered at both ends: the logic at each end takes a quarter
+# of the period and the outside three quarters, as the constraints derive them
+# from the period (constraints/csb_period.tcl).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.706]
-output_ns = [0.0, 0.706]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_*[13]"
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

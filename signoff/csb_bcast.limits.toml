@@ -15,7 +15,7 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

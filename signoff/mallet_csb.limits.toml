@@ -12,7 +12,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -27,6 +27,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# 1.2 GHz grade: the port budgets stay in ns, since the chip keeps its floorplan and its wires to the pipes
 [[timing.port]]
 name = "enq*"
 modes = ["func"]

@@ -9,8 +9,17 @@ module reset_xcheck_bench;
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
 
-    always #0.47 clk = ~clk;
-    always #2.0 ring_clk = ~ring_clk;
+    // The periods come from the period file, through scripts/reset_xcheck.py.
+    real clk_period_ns;
+    real ring_period_ns;
+    initial begin
+        if (!$value$plusargs("clk_period_ns=%f", clk_period_ns) || !$value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
+            $fatal(1, "reset_xcheck_bench: +clk_period_ns and +ring_period_ns are needed");
+        end
+    end
+
+    always #(clk_period_ns / 2.0) clk = ~clk;
+    always #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
 
     logic rst_n = 1'b0;
     logic ring_rst_n = 1'b0;

@@ -1,0 +1,13 @@
+# The functional clock periods in ps. This is the one place that gives them:
+# the constraints of every level and mode source this file, and the scripts
+# and design files read it (scripts/period.py writes and checks the periods in
+# design.json and designs/*.json).
+set func_clk_period 833
+set func_ring_period 4000
+
+# Every partition port is registered at both ends, in the partition and in the
+# top or the next partition. The logic at each end takes a quarter of the
+# period and the top's wiring the rest, so a partition sees three quarters of
+# the period outside each of its ports.
+set partition_core_outside [expr {$func_clk_period - round($func_clk_period / 4.0)}]
+set partition_ring_outside [expr {$func_ring_period - round($func_ring_period / 4.0)}]
