@@ -804,3 +804,252 @@ typical timing models only, which every corner reads with a derate of 10%.
 Every view and figure that rests on them is an estimate, which covers the
 Liberty of every level, the slack of any path through a macro, and power and
 drop.
+
+Release history
+---------------
+
+A release is built by ``make signoff`` on a checkout of its commit with
+``build/`` empty. Releases 1.2 and 1.4 lay every level out anew on the
+floorplans of release 1.1, with the same outlines, pins, pin order, macro
+places and power grids, and at the top the same partition places and
+channels.
+
+Release 1.0
+^^^^^^^^^^^
+
+Commit f1539dc. Every level was laid out from its sources and signed off
+(run 8). The later commits up to 3449bdd change only CI, the floorplan check,
+the records and the README.
+
+Release 1.1
+^^^^^^^^^^^
+
+Commit 475b49f. Release 1.1 added refresh pacing to the broadcaster, laid in
+by an ECO of its release 1.0 layout (run 9), with self-contained hand-off
+constraints, tests for the surviving mutants of release 1.0 and the measured
+sizes in the plan. It took the bank's and the top's layouts from release 1.0,
+so its own commit builds release 1.0 first (``make base``).
+
+Release 1.2
+^^^^^^^^^^^
+
+Commit ade4d75 (runs 11 to 15). A first release run from ff374f3 (run 13)
+left the broadcaster's area goal and the bank's hand-off timing open. Release
+1.2 differs from release 1.1 in:
+
+* the RTL. Every register file's read and write clock and every group of
+  eight or more flip-flops with one load enable are gated through
+  ``csb_clock_gate``, with the whole load condition as the enable and a
+  registered superset where the exact enable settles too late (*Mallet-CSB
+  design plan*, section "Clock gating"). The function, the testbench and its
+  figures are unchanged.
+* the layouts. Every level is laid out anew from its sources, with spare cells
+  at every level (`Spare cells and metal-only changes`_), scan chains ordered
+  by clock gate, hold repaired on the routed extraction at every level, M6
+  derated by 0.10 in the partitions, the register files' gates placed at
+  their macro pins, and in the broadcaster those gates clocked from a driver
+  of their own beside the tree's root (*Mallet-CSB design plan*, section
+  "Register file clocks").
+* the bank's views, which carry no arc from ``bank_id`` (`Timing views and
+  exceptions`_).
+
+The pin, macro and grid scripts are those of release 1.1, and the
+partitions' LEF files are written by the same script, which obstructs every
+occupied layer over the whole outline, so no rule required a change to them.
+They were not compared file by file with release 1.1's, whose build was not
+kept.
+
+Release 1.3, 941 ps grade
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit 55f1f82. Its release run (run 18) was made from
+b6b8a2e, and the commits between change only the README and the records. A
+first release run from 64243bd (run 17) signed off every level but stopped at
+the hand-off.
+
+Release 1.3 is the metal-only change of release 1.2 described under `Spare
+cells and metal-only changes`_. Its tree built release 1.2 of every level from ``rtl/`` and the
+release 1.2 flow, applied ``eco/rtl.patch`` and ``eco/tb.patch`` to copies of
+the sources and laid the change into the routed databases of the broadcaster
+and the top in ``build/eco/<level>`` (*Mallet-CSB design plan*, section
+"Metal-only change (release 1.3)"). The bank's files are those of release
+1.2. From release 1.4 the two patches are part of ``rtl/`` and ``tb/`` and
+the ECO configurations have left the tree, so release 1.3 builds from its
+own commit only.
+
+Release 1.3 closed the following:
+
+* ``REFRESH_GAP`` resets to 3 and ``ID`` reads 0x43534202, in the
+  specification, the reference model, these notes and a patch of the RTL that
+  changes the two constants.
+* The change was laid into the routed release 1.2 layouts of the broadcaster
+  and the top by a scripted ECO stage (``flow/metal.tcl``). It took the
+  nearest unused spare cell of each kind by query, an inverter and two AO22 in
+  the broadcaster and two XOR2 at the top, rerouted only the 8 and 7 nets
+  whose pins changed, and added, removed, resized or moved no cell (run 16).
+  Release 1.2's layouts, rebuilt by release 1.3's tree, are equal to release
+  1.2's recorded ones.
+* Each ECO level had its own sign-off configuration, frozen against a copy of
+  its release 1.2 DEF, proved equal to the patched RTL's synthesis, and with
+  release 1.2's margins and power within 1% of release 1.2 as goals. The worst
+  paths into the changed D inputs had at least +217.0 ps of setup and
+  +69.7 ps of hold in the flow's timing (run 16).
+* The masks M1 to M6 and V1 to V5 differ at the broadcaster and the top, and
+  every base layer, V0 and every layer of the bank are equal. The broadcaster
+  merged into the top's GDS is its ECO GDS (``make masks``, whose bad case
+  with one moved cell fails).
+* The testbench reads ``ID`` and ``REFRESH_GAP`` after core and ring resets,
+  checks the pacing of each bank's first refresh records after a core reset
+  with no write and after writes of 0 and 255, and writes a gap of 0 at the
+  start of the figure runs.
+* Of release 1.2's surviving mutants, the top's 108 is caught by a new test,
+  and the top's 7 and 103 and the bank's 100 are proved equivalent
+  (*Mallet-CSB design review*, section "Surviving mutants of release 1.2").
+* CI applied the patches and ran the design and bench checks of both ECO
+  configurations.
+
+The recorded run ended in SIGNOFF PASS at ``csb_bank`` (28 checks),
+``csb_bcast_eco`` (29) and ``mallet_csb_eco`` (30), and the release bars,
+which allow nothing open, passed with 29, 30 and 31 checks. The pending list
+held ``route_overflow`` (see `Known limitations`_). The figures of run 18 are
+below, with those of release 1.2 (run 15) where they differ. Setup is at SS
+and 941 ps with 5% OCV, power at the workload at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Release 1.3 (run 18)
+   * - events per cycle, staleness, latency
+     - 7.967; 268 (workload) and 289 (directed) at ``REFRESH_GAP`` 0, 289 at
+       gap 3; 7 at each of the 20 (bank, link) pairs
+   * - setup, bank, broadcaster, top, flat
+     - +19.5, +21.7, +49.6 and +25.3 ps (release 1.2: +19.5, +22.5, +49.6,
+       +25.3)
+   * - hold at SS and FF
+     - +5.2, +8.3, +6.3 ps and flat +10.1 ps from the top's registers, as in
+       release 1.2
+   * - power
+     - 24.41, 19.22 and 127.01 mW, the top with its partitions (release 1.2:
+       24.41, 19.40, 127.18)
+   * - cell area without spare cells
+     - 3,454.4, 1,615.5 and 3,997.1 um2, those of release 1.2, against its
+       goals of 5% under release 1.1 (3,481.2, 1,616.1 and 4,301.0 um2;
+       release 1.1: 3,664.4, 1,701.2, 4,527.4). Spare cells add 16.80, 6.53
+       and 72.78 um2.
+   * - metal-only change
+     - no cell added, removed, resized or moved at the broadcaster and the top,
+       8 and 7 nets rerouted, the bank's GDS release 1.2's
+   * - static IR drop
+     - bank 0.202%, broadcaster 0.186%, top 1.11% (VDD) and 0.75% (VSS),
+       summed 1.32% (VDD) and 0.93% (VSS)
+   * - DRC and LVS
+     - no rule beyond a stock block's at any level, net trace clean
+   * - global route over derated capacity
+     - top 0, bank 1 and broadcaster 1 track (release 1.1: 138 and 18), as in
+       release 1.2 (runs 14 and 15). Detailed routing clean at every level.
+   * - synthesized cells
+     - 17,735, 8,574 and 18,078, the broadcaster and the top from release
+       1.3's RTL, whose layouts keep release 1.2's cells
+   * - outlines
+     - 9,010, 4,688 and 79,825 um2, those of release 1.1
+   * - SLVT share
+     - 3.88%, the bank counted four times
+   * - hand-off against sign-off
+     - within 0.1 ps (bank), 0.5 ps (broadcaster) and 0.1 ps (top)
+   * - lines, branches and mutants
+     - 100% and 100% at every level, mutants 100%, 100% and 96.7%, control
+       95%, 100% and 95% (bank, broadcaster, top)
+
+The latency run prints one line for each bank and link, and every line reads
+7 to 7 cycles: banks 0 to 3 from ``enq0`` to ``enq3``, and bank b from
+``deq``\ b. The directed staleness run aims a level change at the cycle after
+its group's scanner slot, with the other 63 groups of that mirror macro
+pending and the change queues full at full event load, and measures 289
+cycles. The plan's bound of 301 cycles counts the change queues and change
+buffer as full (32 cycles), which the credit loop never allows, so the
+measured path spends 24 cycles there.
+
+Known limitations
+-----------------
+
+* The partitions' last global routes in release 1.3 end 1 track (bank) and 1
+  track (broadcaster) over their derated capacity, each on one gcell edge
+  whose other layers have free tracks, and detailed routing resolves them with
+  no violation (pending item ``route_overflow``). The bank's lies in a cluster
+  of input-queue head multiplexers whose select nets have 20 to 60 pins, the
+  broadcaster's in the top gcell row at the north-west corner of port 1's
+  register file, where 16 flit outputs whose pins stand over the macro meet
+  the nets that cross over it. A placement aimed at 0.9 of routing capacity
+  and M6 without derating did not clear them (run 14). No check of the
+  sign-off command judges them. Release 1.4 requires no overflow at any
+  level.
+* The figure runs write a gap of 0 at their start without waiting, and the
+  first refresh records are paced at gap 3 until the write lands (96 fewer
+  refresh flits at the workload than in release 1.2). This put the
+  broadcaster's power of release 1.3 0.9% under release 1.2's, near the 1%
+  bound of its ECO goal.
+* The testbench's check of the first refresh records after a core reset
+  expects nothing pending in a bank's first 3 x (G + 1) slots. This holds for
+  the reset value 3, since the links become ready about 128 cycles after the
+  reset. A much larger reset value needs the check moved later.
+* The reference model starts its slot order at bank 0, while the design's
+  first flit after a reset carries a slot of bank 1. Its tests do not compare
+  bank order, and a comparison flit by flit would be one bank out.
+* The mask comparison compares shapes as drawn, not merged, so a shape cut in
+  two or moved to another level of the hierarchy counts as a change. It can
+  fail a metal-only change wrongly, never pass a changed base layer. A layer
+  that the kit's layer map does not name (31/0 in the bank) counts as a base
+  layer.
+* In release 1.3 the second AO22 of the broadcaster stands 16.8 um from its
+  register and the top's XORs about 20 um from theirs, as the spare grid of
+  20 um allows.
+* The proof of the top's mutant 7 rests on the wiring from the bank's arbiter
+  to its input block and from the top's channel to the bank, which was read
+  and not proved, and every Yosys and ABC proof starts from zeros.
+* M6 is derated by 0.10 in the partitions, against 0.25 on the other layers,
+  because over the register files it is the only free horizontal layer.
+* CI does not synthesize the top, whose synthesis reads the partitions' views
+  from their full layouts. ``make signoff`` does.
+* Three of the four survivors of release 1.2's mutants check change no output
+  of the block and stay survivors, because the check's own proof does not
+  settle them. ``tests/surviving_mutants_equivalent.py`` proves them on this
+  tree (*Mallet-CSB design review*, section "Surviving mutants of release
+  1.2"). The bank's mutant 100 and the top's mutant 103 are the station and
+  register mutants of release 1.0 drawn again. The top's mutant 7 clocks slot
+  0 of one input queue of bank 3 on the falling edge of ``clk``, which shows
+  only when a lane's queue of 4 entries takes a fifth event, and the 4
+  credits of the top's channel never allow that. A source of ``csb_bank``
+  that ignores its credits would see it. The fourth survivor, the top's
+  mutant 108, fails the ``core_reset`` run, since the testbench fills every
+  input queue between core resets.
+* Of the four proved mutants of release 1.0, only the top channel's is proved
+  by the equivalence tool. The bank's station and register mutants, on the
+  sources of release 1.1 and again on this tree, and the top's mutant 7 are
+  proved with Yosys and ABC, because the equivalence tool left them without
+  an answer. The station proofs hold only with 4 or 5 rising edges of ``clk``
+  between two of ``ring_clk``, as 941 ps and 4.0 ns give.
+* The bank's register block and the broadcaster's high-water counters are not
+  gated.
+* Layouts of nearly equal flows differ by several ps of setup, so a small
+  change to the flow can take a level under the release's margins again. In
+  release 1.3 the bank's hold at FF (+5.2 ps) stood just over its margin and
+  the broadcaster's cell area (1,615.5 um2) 0.6 um2 under its goal. The top's
+  own hold at FF fell from +8.3 ps (run 13) to +6.3 ps on the broadcaster's
+  new views.
+* The broadcaster's register files are clocked 34 to 47 ps ahead of its
+  registers at SS, which their input paths (over 400 ps of setup) and read
+  data (over 170 ps of hold) absorb. A change that shortens those margins
+  must look at it again. The bank's register files stay beside the leaves.
+* Power and static drop rest on the register-file macros' typical-only views
+  and the power per macro that the limits give, so they are estimates. The
+  analysis of the top loads each partition at the middle of its supply
+  straps.
+* The deck runs on 165 of the top's 825 windows of 10 um.
+* The two register-file wrappers repeat their clock gate instances, since
+  each is a module of its own size, and the hold mend and the buffer recovery
+  of the flow each have a small slack helper of their own.
+* Counted from the mean clock arrival over every register, partitions
+  included, flat hold at the fast corner reads lower than from the top's own
+  registers, on which the port budgets are defined.
