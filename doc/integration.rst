@@ -124,8 +124,9 @@ Clocks
 ------
 
 ``clk`` comes from the core clock tree of the chip and ``ring_clk`` from a
-separate source with no fixed phase to ``clk``. In mode ``shift`` both run at
-10 ns with ``scan_en`` high.
+separate source with no fixed phase to ``clk``. In mode ``func``, ``clk``
+runs at 833 ps (941 ps in release 1.3) and ``ring_clk`` at 4.0 ns. In mode
+``shift`` both run at 10 ns with ``scan_en`` high.
 
 ============== ============================== ==============================
 Level          ``clk`` pin                    ``ring_clk`` pin
@@ -212,11 +213,12 @@ The offset is the largest distance of a port register's arrival from the
 insertion delay. The registers behind the top's scan and reset ports include
 partition registers, which are counted with the top's ports. Every port
 register, and every top register at a partition pin, must lie within 5% of the
-period or 30 ps of the insertion delay, whichever is larger (47.1 ps for
-``clk`` and 200 ps for ``ring_clk``). All 404 groups of that run, in both
-modes, pass. The chip's registers on the links, the update outputs and the
-ring must see their clock one insertion delay after the block's clock pin for
-the outside budgets below to hold as given.
+period or 30 ps of the insertion delay, whichever is larger (41.7 ps for
+``clk`` at 833 ps and 200 ps for ``ring_clk``). All 404 groups of that run, in
+both modes, pass the bound of its period (47.1 ps at 941 ps). The chip's
+registers on the links, the update outputs and the ring must see their clock
+one insertion delay after the block's clock pin for the outside budgets below
+to hold as given.
 
 Port budgets
 ------------
@@ -235,39 +237,48 @@ credit and ready outputs                                    ``clk``      470 ps
 update outputs (``upd<p>_valid``, ``upd<p>_flit``)          ``clk``      470 ps
 ``rst_n``                                                   ``clk``      470 ps
 ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``               ``ring_clk`` 1,600 ps
-``scan_in`` and ``scan_out``, core chains                   ``clk``      470 ps
+``scan_in``, core chains                                    ``clk``      470 ps
+``scan_out``, core chains                                   ``clk``      @@scan_out_budget@@
 ``scan_in`` and ``scan_out`` bits 13, 27, 41, 55, 63, 79    ``ring_clk`` 1,600 ps
 =========================================================== ============ =========
+
+The top's budgets are given in ps and not as a share of the period, because
+the chip keeps its floorplan and its wires to the pipes between the grades.
+At 833 ps that leaves 363 ps inside the block. The core chains' scan outputs
+have a budget of their own in mode ``func``. They are wired from the last
+register of a partition's chain to the west edge with no register in the top,
+and the longest of them (``scan_out[54]``, from bank 3) had +71.6 ps at
+941 ps and would have about -36 ps at 833 ps with 470 ps outside.
 
 An event link keeps its full rate with up to 3 register stages added to its
 round trip in the chip, because its 8 credits cover a loop of 5 cycles
 (*Mallet-CSB design plan*, section "Credit loops").
 
 The partition budgets follow from the registers at both ends of every path
-between a partition and the top. Each end gets a quarter of the period (235 ps
-at 941 ps) for its register and the logic next to it, and the top's wiring
-between them gets the rest (470 ps). Seen from inside a partition, all but its
-own quarter lies outside, so its budgets are 941 - 235 = 706 ps against
-``clk``. The ring ports keep the same quarter of ``ring_clk`` (1,000 ps), which
-leaves 3,000 ps outside.
+between a partition and the top. Each end gets a quarter of the period (208 ps
+at 833 ps) for its register and the logic next to it, and the top's wiring
+between them gets the rest (417 ps). Seen from inside a partition, all but its
+own quarter lies outside, so its budgets are 833 - 208 = 625 ps against
+``clk`` (706 ps at 941 ps in release 1.3). The ring ports keep the same
+quarter of ``ring_clk`` (1,000 ps), which leaves 3,000 ps outside.
 
 ============== ========================================================== ============ =========
 Level          Ports, mode ``func``                                       Clock        Budget
 ============== ========================================================== ============ =========
-``csb_bank``   ``in<s>_*``, ``chg_*``, ``ready``, ``rst_n``, ``bank_id``,  ``clk``      706 ps
+``csb_bank``   ``in<s>_*``, ``chg_*``, ``ready``, ``rst_n``, ``bank_id``,  ``clk``      625 ps
                scan bits 0 to 12
 ``csb_bank``   ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, scan bit 13 ``ring_clk`` 3,000 ps
-``csb_bcast``  ``chg<b>_*``, ``flit_*``, ``ready``, ``rst_n``, scan bits  ``clk``      706 ps
+``csb_bcast``  ``chg<b>_*``, ``flit_*``, ``ready``, ``rst_n``, scan bits  ``clk``      625 ps
                0 to 6
 ``csb_bcast``  ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, scan bit 7  ``ring_clk`` 3,000 ps
 ============== ========================================================== ============ =========
 
 In mode ``shift`` every port of every level has 5,000 ps, half the shift
 period. Two timing exceptions apply. At every level, paths between the clock
-domains, which meet only in the ring stations, have a maximum delay of 941 ps
-with clock latency ignored and no hold check. ``bank_id`` is tied in the top
-and never changes, so its paths into ``ring_clk`` get one ring period
-(4,000 ps) with clock latency ignored.
+domains, which meet only in the ring stations, have a maximum delay of one
+functional core period (833 ps) in both modes, with clock latency ignored and
+no hold check. ``bank_id`` is tied in the top and never changes, so its paths
+into ``ring_clk`` get one ring period (4,000 ps) with clock latency ignored.
 
 Flat timing
 ^^^^^^^^^^^
@@ -275,9 +286,11 @@ Flat timing
 ``make measure`` also links the routed netlists of every level, the top's
 after its ECO stage, each with its own extracted parasitics, and times both
 modes with the committed constraints and propagated clocks. The worst slacks
-on the layouts of release 1.2 (run 15) are below, in ps, with the port
-budgets counted from the top's own registers, as the top's sign-off and its
-views count them. No path has negative slack.
+on the layouts of release 1.2 at 941 ps (run 15), which release 1.3 keeps,
+are below, in ps, with the port budgets counted from the top's own registers,
+as the top's sign-off and its views count them. No path has negative slack.
+Release 1.4's flat figures are given with its targets (*Mallet-CSB*, section
+"Targets and results").
 
 ===== ====== ===== =====
 Mode  Corner Setup Hold
@@ -335,13 +348,13 @@ timing cover them.
      - Arcs affected
      - View at those arcs
      - Open item
-   * - ``set_max_delay 941 -ignore_clock_latency -from clk -to ring_clk``
+   * - ``set_max_delay 833 -ignore_clock_latency -from clk -to ring_clk``
      - ``csb_clocks.tcl``, every level and mode
      - yes
      - none, because ``bank_id`` has no arc in the views
      - not changed
      - no
-   * - ``set_max_delay 941 -ignore_clock_latency -from ring_clk -to clk``
+   * - ``set_max_delay 833 -ignore_clock_latency -from ring_clk -to clk``
      - ``csb_clocks.tcl``, every level and mode
      - yes
      - none
@@ -458,16 +471,17 @@ budget, on top of the update records, for up to four refresh records in any
 4 x (G + 1) consecutive flits, and these four can arrive in consecutive cycles.
 The gap never holds back an update record.
 
-With no level change pending, the gap gives the following:
+With no level change pending, the gap gives the following, with times at
+833 ps:
 
 ====== ========================== ================================
 G      Refresh records            Recovery from a lost flit
 ====== ========================== ================================
-0      in every flit              256 cycles (0.24 us)
-1      4 in every 8 flits         512 cycles (0.48 us)
-3      4 in every 16 flits        1,024 cycles (0.96 us)
-15     4 in every 64 flits        4,096 cycles (3.85 us)
-255    4 in every 1,024 flits     65,536 cycles (61.7 us)
+0      in every flit              256 cycles (0.21 us)
+1      4 in every 8 flits         512 cycles (0.43 us)
+3      4 in every 16 flits        1,024 cycles (0.85 us)
+15     4 in every 64 flits        4,096 cycles (3.41 us)
+255    4 in every 1,024 flits     65,536 cycles (54.6 us)
 ====== ========================== ================================
 
 From any moment, every group is refreshed at the update outputs within the
@@ -559,9 +573,9 @@ macro rails                    M4, joined to the M5 straps  M4, joined to the M5
 Each partition is analysed with ideal supplies on its own M6 pins, with 1.5 mW
 for each 128x64 macro and 1.0 mW for each 64x64 macro. Because the macros have
 typical views only, the drops are estimates. The table gives the sign-off runs
-of release 1.0 (commit f1539dc). The top is fed from the bumps described
-below, and its analysis loads each partition at the middle of its supply
-straps with the power of the partition's own run.
+of release 1.0 (commit f1539dc) at 941 ps. The top is fed from the bumps
+described below, and its analysis loads each partition at the middle of its
+supply straps with the power of the partition's own run.
 
 ====================== ========= ========= =========
 Level                  Limit     ``VDD``   ``VSS``
@@ -690,7 +704,7 @@ releases apart:
 Release         ``ID``
 =============== ===============
 1.0, 1.1, 1.2   0x43534201
-1.3             0x43534202
+1.3, 1.4        0x43534202
 =============== ===============
 
 The masks that differ from release 1.2 are M1 to M6 and V1 to V5, at the
@@ -704,8 +718,73 @@ The broadcaster took three spare cells (``spare_2_inv1``, ``spare_2_mux`` and
 Left for a later change are all 18 groups of the bank, 60 spare gates in the
 broadcaster's 7 groups and 700 in the top's 78. The run record *Spare cells of
 release 1.3* lists every spare cell with its place and marks those in use, as
-``make spare-table`` writes it from the layouts of release 1.3. A further metal-only change must start
-from the release 1.3 layouts.
+``make spare-table`` writes it from the layouts of release 1.3. A further
+metal-only change of the 941 ps grade starts from the release 1.3 layouts,
+built from its own commit, and one of the 1.2 GHz grade from the release 1.4
+layouts and the spare table of its release run.
+
+1.2 GHz grade (release 1.4)
+---------------------------
+
+Release 1.4 is a faster grade of release 1.3. It runs ``clk`` at 833 ps
+(1.2 GHz) in mode ``func`` at SS 0.63 V 100 C, with the function, the
+floorplan and the ports of release 1.3, and every level is laid out anew.
+The chip takes its files in place of release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Item
+     - 941 ps grade (release 1.3)
+     - 1.2 GHz grade (release 1.4)
+   * - ``clk`` in mode ``func``
+     - 941 ps (1.0625 GHz)
+     - 833 ps (1.2 GHz)
+   * - timing views and hand-off SDC
+     - at 941 ps
+     - at 833 ps
+   * - partition budgets on ``clk``
+     - 706 ps
+     - 625 ps
+   * - crossing bound between the clocks
+     - 941 ps
+     - 833 ps
+   * - top's scan outputs of the core chains, mode ``func``
+     - 470 ps
+     - @@scan_out_budget@@
+   * - power at the workload, TT, top with its partitions
+     - 127.01 mW (run 18)
+     - at most 150 mW
+   * - GDS, netlist, parasitics and Liberty views
+     - release 1.2's layouts with the metal-only change
+     - new layouts, with SLVT cells on critical paths
+   * - ``ID``
+     - 0x43534202
+     - 0x43534202
+
+Power rises with the clock. The bound of 150 mW allows 125.0 pJ per cycle,
+4.6% more than release 1.3's 119.5 pJ.
+
+The following stay as in release 1.3, so the chip's verification and
+software carry over:
+
+* the outline, the pins and their order, the partition places, the macro
+  places, the power grids and supply pins, and the M7 reservation,
+* the function at every port, cycle for cycle: the latency of 7 at all 20
+  (bank, link) pairs, the 8 credits of each link, the timing of ``ready``, the
+  flit stream and its sequence, the refresh pacing and ``REFRESH_GAP``'s
+  reset value of 3,
+* the top's port budgets, 470 ps on ``clk`` and 1,600 ps on ``ring_clk``
+  outside the block, apart from the scan outputs above,
+* ``ring_clk`` at 4.0 ns, the shift clocks at 10 ns, the clock uncertainties
+  and the derates.
+
+Both grades read ``ID`` as 0x43534202, so software can't tell them apart by
+``ID``. The views of a grade must go with the netlist and GDS of the same
+grade. Release 1.3's views time release 1.3's cells at 941 ps, and release
+1.4's views describe other cells at 833 ps, so a mixed set gives timing that
+matches neither layout.
 
 Hand-off views
 --------------
@@ -721,11 +800,13 @@ sign-off run's, and the GDS, netlist and pin order are copied. The top's views
 all come from its database after the ECO stage, and those of the partitions
 from their final database. ``make signoff`` builds every level from a clean
 checkout to GDS and views, runs the checks and writes the hand-off. In release
-1.3 the bank's files come from its release 1.2 database in
-``build/csb_bank/``, and those of the broadcaster and the top from their ECO
+1.4 the files of every level come from its database in ``build/<level>/`` and
+its own sign-off run. In release 1.3 the bank's files came from its release
+1.2 database, and those of the broadcaster and the top from their ECO
 databases in ``build/eco/<level>/`` and their ECO sign-off runs. The manifest
-of each level says which release its files belong to. The chip needs the views of ``mallet_csb``. Those of
-the partitions allow flat timing across the hierarchy.
+of each level says which release its files belong to. The chip needs the views
+of ``mallet_csb``. Those of the partitions allow flat timing across the
+hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -797,8 +878,9 @@ uncertainty of ``clk`` raised to 40 ps. The check times the inputs of one
 gate that share a net one by one, as the sign-off does. A timer that times
 them as switching together reads more delay on such arcs: synthesis builds
 two-input AND-OR terms as AO32 cells with A2 and A3 on one net, and on the
-bank's clock-crossing logic such a timer read 9.3 ps more on one of them and
-the clock-crossing bounds 3.8 ps tighter (722.7 ps of slack against 726.5).
+bank's clock-crossing logic of release 1.2 such a timer read 9.3 ps more on
+one of them and the clock-crossing bounds 3.8 ps tighter at 941 ps (722.7 ps
+of slack against 726.5).
 The register-file macros have
 typical timing models only, which every corner reads with a derate of 10%.
 Every view and figure that rests on them is an estimate, which covers the
@@ -868,14 +950,14 @@ first release run from 64243bd (run 17) signed off every level but stopped at
 the hand-off.
 
 Release 1.3 is the metal-only change of release 1.2 described under `Spare
-cells and metal-only changes`_. Its tree built release 1.2 of every level from ``rtl/`` and the
-release 1.2 flow, applied ``eco/rtl.patch`` and ``eco/tb.patch`` to copies of
-the sources and laid the change into the routed databases of the broadcaster
-and the top in ``build/eco/<level>`` (*Mallet-CSB design plan*, section
-"Metal-only change (release 1.3)"). The bank's files are those of release
-1.2. From release 1.4 the two patches are part of ``rtl/`` and ``tb/`` and
-the ECO configurations have left the tree, so release 1.3 builds from its
-own commit only.
+cells and metal-only changes`_. Its tree built release 1.2 of every level from
+``rtl/`` and the release 1.2 flow, applied ``eco/rtl.patch`` and
+``eco/tb.patch`` to copies of the sources and laid the change into the routed
+databases of the broadcaster and the top in ``build/eco/<level>`` (*Mallet-CSB
+design plan*, section "Metal-only change (release 1.3)"). The bank's files are
+those of release 1.2. From release 1.4 the two patches are part of ``rtl/``
+and ``tb/`` and the ECO configurations have left the tree, so release 1.3
+builds from its own commit only.
 
 Release 1.3 closed the following:
 
@@ -971,6 +1053,15 @@ cycles. The plan's bound of 301 cycles counts the change queues and change
 buffer as full (32 cycles), which the credit loop never allows, so the
 measured path spends 24 cycles there.
 
+Release 1.4, 1.2 GHz grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit @@release_commit@@, release run @@release_run@@ from
+@@release_run_commit@@. Release 1.4 lays every level out anew at 833 ps on
+release 1.3's floorplans (`1.2 GHz grade (release 1.4)`_). Run 19 times
+release 1.3's layouts at 833 ps, and run 20 records the layout attempts of
+this grade.
+
 Known limitations
 -----------------
 
@@ -1029,7 +1120,8 @@ Known limitations
   sources of release 1.1 and again on this tree, and the top's mutant 7 are
   proved with Yosys and ABC, because the equivalence tool left them without
   an answer. The station proofs hold only with 4 or 5 rising edges of ``clk``
-  between two of ``ring_clk``, as 941 ps and 4.0 ns give.
+  between two of ``ring_clk``. 4.0 ns and 833 ps give 4.8 periods of ``clk``
+  in one of ``ring_clk``, and 941 ps gave 4.25.
 * The bank's register block and the broadcaster's high-water counters are not
   gated.
 * Layouts of nearly equal flows differ by several ps of setup, so a small
@@ -1040,8 +1132,10 @@ Known limitations
   new views.
 * The broadcaster's register files are clocked 34 to 47 ps ahead of its
   registers at SS, which their input paths (over 400 ps of setup) and read
-  data (over 170 ps of hold) absorb. A change that shortens those margins
-  must look at it again. The bank's register files stay beside the leaves.
+  data (over 170 ps of hold) absorb. These figures were measured on release
+  1.2's layouts at 941 ps, where the same paths at 833 ps would have 108 ps
+  less setup. A change that shortens those margins further must
+  look at it again. The bank's register files stay beside the leaves.
 * Power and static drop rest on the register-file macros' typical-only views
   and the power per macro that the limits give, so they are estimates. The
   analysis of the top loads each partition at the middle of its supply
@@ -1050,6 +1144,12 @@ Known limitations
 * The two register-file wrappers repeat their clock gate instances, since
   each is a module of its own size, and the hold mend and the buffer recovery
   of the flow each have a small slack helper of their own.
+* Release 1.3 and 1.4 read the same ``ID``, so only the files that the chip
+  was built with tell which grade it carries.
+* The top's port budgets stay 470 ps in ns, which leaves 363 ps inside the
+  block at 833 ps, and the core chains' scan outputs in mode ``func`` have a
+  budget of their own (@@scan_out_budget@@), since their wires from bank 3 to
+  the west edge no longer fit 363 ps.
 * Counted from the mean clock arrival over every register, partitions
   included, flat hold at the fast corner reads lower than from the top's own
   registers, on which the port budgets are defined.
