@@ -4,9 +4,10 @@ Mallet-CSB design plan
 Mallet-CSB keeps a signed depth counter for each of the 4,096 egress queues of
 a four-pipe switch, turns each depth into a 3-bit congestion level and
 broadcasts the level changes to the four ingress pipes. It is built in ASAP7
-for a core clock of 1.0625 GHz (941 ps). The ports, formats, registers and
-resets are specified in *Mallet-CSB interface*, and this plan does not repeat
-them.
+for a core clock of 1.2 GHz (833 ps) from release 1.4, and of 1.0625 GHz (941
+ps) up to release 1.3 (see `1.2 GHz grade (release 1.4)`_). The ports,
+formats, registers and resets are specified in *Mallet-CSB interface*, and
+this plan does not repeat them.
 
 Levels
 ------
@@ -576,7 +577,7 @@ Clocks and modes
 ============ ============ ======================== ==============
 Clock        Port         Mode ``func``            Mode ``shift``
 ============ ============ ======================== ==============
-``clk``      ``clk``      941 ps                   10 ns
+``clk``      ``clk``      833 ps                   10 ns
 ``ring_clk`` ``ring_clk`` 4.0 ns, asynchronous     10 ns
 ============ ============ ======================== ==============
 
@@ -590,31 +591,50 @@ figures that involve a macro are estimates.
 The two domains meet only in the ring stations. Each crossing is a four-phase
 handshake whose request and acknowledge pass through a ``csb_sync`` of two
 flip-flops, while the data stays stable in the sending domain. The crossing
-paths have a maximum delay of 941 ps with clock latency ignored, and no hold
-check. The data then settles before the synchronized request can be seen in the
-receiving domain. ``rst_n`` and ``ring_rst_n`` are synchronous data inputs.
+paths have a maximum delay of one functional core period (833 ps) in every
+mode, with clock latency ignored, and no hold check. The data then settles
+before the synchronized request can be seen in the receiving domain. The
+proofs of the stations' crossings assume 4 or 5 rising edges of ``clk``
+between two of ``ring_clk``. One ring period holds 4.0 / 0.833 = 4.8 periods
+of ``clk`` (4.25 at 941 ps), which gives exactly that. ``rst_n`` and
+``ring_rst_n`` are synchronous data inputs.
 
 Port budgets
 ^^^^^^^^^^^^
 
 The port budgets of the top count from the mean clock arrival at the port
 registers. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+The top's budgets are set in ps and not as a share of the period, because the
+chip keeps its floorplan and its wires to the pipes from one grade to the
+next. They stay at 470 ps outside the block, which leaves 833 - 470 = 363 ps
+inside for the port register and the wiring to it.
 
-================================================ ============= ==========
-Ports                                            Outside block Clock
-================================================ ============= ==========
-event inputs (``enq*``, ``deq*``)                470 ps        ``clk``
-credit and ready outputs                         470 ps        ``clk``
-update outputs (``upd*``)                        470 ps        ``clk``
-ring inputs and outputs                          1.6 ns        ``ring_clk``
-================================================ ============= ==========
+================================================ ============= ============= ==========
+Ports                                            Outside block Inside block  Clock
+================================================ ============= ============= ==========
+event inputs (``enq*``, ``deq*``)                470 ps        363 ps        ``clk``
+credit and ready outputs                         470 ps        363 ps        ``clk``
+update outputs (``upd*``)                        470 ps        363 ps        ``clk``
+ring inputs and outputs                          1.6 ns        2.4 ns        ``ring_clk``
+================================================ ============= ============= ==========
 
 Every partition port is registered at both ends, in the partition and in the
 top or the next partition. The budget of such a path gives 25% of the period
-(235 ps) to the logic at each end and the rest, 470 ps, to the wiring of the
-top between them. Seen from a partition, the outside takes 941 ps less its own
-235 ps, so the partition constraints set input and output delays of 706 ps
-against ``clk``. The ring ports take the same share of ``ring_clk``, 3,000 ps.
+(208 ps) to the logic at each end and the rest, 417 ps, to the wiring of the
+top between them. Seen from a partition, the outside takes 833 ps less its own
+208 ps, so the partition constraints set input and output delays of 625 ps
+against ``clk``. The ring ports take the same share of ``ring_clk``,
+3,000 ps. Both shares are computed from the period where it is set
+(``constraints/csb_period.tcl``), so they follow any change of it.
+
+The scan ports join the partitions' chains to the top's ports with no
+register in the top (*Mallet-CSB interface*, section "Partition ports"). A
+core chain's scan output is therefore one path from the last register of a
+partition's chain through the top's wiring to the west edge. The worst of
+them, ``scan_out[54]`` from bank 3, had +71.6 ps at 941 ps with 470 ps
+outside, and at 833 ps it would have about -36 ps. The scan outputs of the
+core chains get a budget of their own in mode ``func``, @@scan_out_budget@@.
+In mode ``shift`` they keep half the shift period.
 
 Clock gating
 ^^^^^^^^^^^^
@@ -766,19 +786,20 @@ In the broadcaster ``read_enable`` and ``write_enable`` of each mirror port are
 register outputs, and each serves directly as the enable of its gate.
 
 A macro clock pin loads about 25 fF, so each macro gate is an
-``ICGx8DC_ASAP7_75t_L`` placed next to its macro's clock pin, which it drives by
-one short net. The macro gates are the leaves of the tree. Their clock inputs
-come off the net before the tree is built, and each is connected afterwards
-beside the leaf buffer of the nearest register that shared its clock net. Hung
-so, a macro clock still arrives a gate's delay after the registers around it,
-and a register file asks 50 ps of hold on every input. In the broadcaster,
-whose macro input paths have over 400 ps of setup at SS, that cost some 410
-delay cells, so there the macro gates take their clock from a ``BUFx12f`` of
-their own, fed from the clock port beside the tree's root buffer. The
-macros' read clocks then lead the registers by 34 to 47 ps at SS, and the broadcaster's
-hold cells fell from 749 to 289 (run 14). The bank's read addresses have 51 ps
-of setup at SS, so its macro gates stay beside the leaves. A check in CI (``scripts/check_macro_clocks.py``)
-fails when a macro clock pin is not driven by a clock gate of its own.
+``ICGx8DC_ASAP7_75t_L`` placed next to its macro's clock pin, which it drives
+by one short net. The macro gates are the leaves of the tree. Their clock
+inputs come off the net before the tree is built, and each is connected
+afterwards beside the leaf buffer of the nearest register that shared its
+clock net. Hung so, a macro clock still arrives a gate's delay after the
+registers around it, and a register file asks 50 ps of hold on every input. In
+the broadcaster, whose macro input paths had over 400 ps of setup at SS at 941
+ps, that cost some 410 delay cells, so there the macro gates take their clock
+from a ``BUFx12f`` of their own, fed from the clock port beside the tree's
+root buffer. The macros' read clocks then lead the registers by 34 to 47 ps at
+SS, and the broadcaster's hold cells fell from 749 to 289 (run 14). The bank's
+read addresses had 51 ps of setup at SS at 941 ps, so its macro gates stay
+beside the leaves. A check in CI (``scripts/check_macro_clocks.py``) fails
+when a macro clock pin is not driven by a clock gate of its own.
 
 Scan through the gates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -793,10 +814,11 @@ judges the functional constraints as written. Stitching keeps the registers
 behind one clock gate together in a chain, because a link between two branches
 needs hold buffers in mode ``shift`` and a link inside one branch does not.
 
-Sign-off holds the power at the workload to that of release 1.1 in each
-partition (38.84 mW for a bank, 33.55 mW for the broadcaster) and to 150 mW at
-the top, partitions included. The cell area without spare cells must be at
-least 5% below that of release 1.1 at every level.
+In release 1.2 sign-off held the power at the workload to that of release
+1.1 in each partition (38.84 mW for a bank, 33.55 mW for the broadcaster) and
+to 150 mW at the top, partitions included, and the cell area without spare
+cells to at least 5% below that of release 1.1 at every level. Release 1.4
+replaces these goals (see `1.2 GHz grade (release 1.4)`_).
 
 Floorplan
 ---------
@@ -959,7 +981,8 @@ M6 and M7 pads stay within the deck's 0.64 um because every stack lands on the
 crossing of two straps no wider than 0.608 um. Stacks from M5 to M8 whose M7
 pad would touch a reserved stripe are left out.
 
-A bank draws 38.8 mW at the workload, 55.4 mA on each rail at 0.7 V. Its 15 VDD
+A bank drew 38.8 mW at the workload in release 1.1 at 941 ps, 55.4 mA on
+each rail at 0.7 V. Its 15 VDD
 straps are crossed by 21 joint stripes of each rail, which gives 315 VDD joints
 (352 for VSS). A V6 array of 49 cuts at 8.2 ohm a cut is 0.17 ohm, a V7 array of
 56 cuts 0.15 ohm and a V8 array of 80 cuts at 6.3 ohm 0.08 ohm. With the current
@@ -998,8 +1021,9 @@ The bank is the tightest level. It holds 5,042 flip-flops in both domains,
 mainly 1,900 in the five inputs and their lane queues, 1,856 in the four lane
 pipelines and 576 in the profiles.
 
-Flip-flops, clock gates and clock buffers use LVT cells. SLVT cells are used
-only on paths that need them, at most 32% of the cells.
+Flip-flops, clock gates and clock buffers use LVT cells. Synthesis maps to LVT
+alone, and the timing repair of the layout takes SLVT cells only on paths that
+need them, at most 32% of the cells.
 
 Spare cells
 ^^^^^^^^^^^
@@ -1151,7 +1175,8 @@ Metal-only change (release 1.3)
 -------------------------------
 
 Release 1.3 changes the reset value of ``REFRESH_GAP`` and the value of ``ID``,
-and nothing else of release 1.2. The chip takes it as new metal and via masks
+and nothing else of release 1.2. It builds from its own commit, and this
+section describes that tree. The chip takes it as new metal and via masks
 on the release 1.2 base layers, so every cell of every level stays where it
 stands, and the new logic is made of spare cells only (see `Spare cells`_).
 
@@ -1273,3 +1298,109 @@ of 0 need a write of 0 first. ``equiv`` and ``rtl`` of each ECO configuration
 prove the changed netlist against the patched RTL. The digest of the
 broadcaster layout merged into the top's GDS must equal that of the
 broadcaster's ``metal.gds``.
+
+1.2 GHz grade (release 1.4)
+---------------------------
+
+Release 1.4 is a faster speed grade of release 1.3, with ``clk`` at 833 ps
+(1.2 GHz) in mode ``func`` at SS 0.63 V 100 C, for a switch of 28.9 Tb/s.
+Nothing at any port changes, cycle for cycle: the latency of 7 at all 20
+(bank, link) pairs, the 8 credits of each link, the timing of ``ready``, the
+flit stream and its sequence, the refresh pacing, ``ID`` (0x43534202) and the
+reset value 3 of ``REFRESH_GAP``. The chip's verification and software
+therefore carry over, and the testbench of release 1.3 is kept unchanged. The
+outlines, the top's pins and pin order, the partition places, the macro
+places and the power grids are those of release 1.3, so the chip takes the
+new views in place.
+
+Clocks
+^^^^^^
+
+The periods are set in one place, ``constraints/csb_period.tcl``
+(``func_clk_period`` 833 and ``func_ring_period`` 4000, in ps). The
+constraints of every level and mode source it, the partition budgets and the
+crossing bound follow from it, ``scripts/period.py`` writes and checks the
+period in the design files, and the reset check's bench takes its clocks from
+it. ``ring_clk`` stays at 4.0 ns and the shift clocks at 10 ns, and the clock
+uncertainties and derates are those of `Clocks and modes`_. The budgets at
+833 ps are derived in `Port budgets`_.
+
+Goals
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Goal
+     - Bound
+   * - setup slack at every level and flat
+     - at least +15 ps
+   * - hold slack at every level and flat
+     - at least +5 ps
+   * - power at the workload, TT, top with its partitions
+     - at most 150 mW
+   * - starting utilization on release 1.3's outlines
+     - at most 53% (bank) and 55% (broadcaster)
+   * - placed cell area without spare cells
+     - at most 5% above release 1.3's at each level: 3,627.1 um2 (bank),
+       1,696.3 um2 (broadcaster) and 4,197.0 um2 (top)
+   * - threshold voltages
+     - LVT unrestricted, SLVT at most 32% of the cells
+   * - global routing
+     - no overflow at any level
+
+The period is 108 ps shorter than release 1.3's. Release 1.3's worst setup
+slacks at 941 ps (bank +19.5 ps, broadcaster +21.7 ps, top +49.6 ps, flat
++25.3 ps) are all smaller than that, so no level meets 833 ps as laid out,
+and every level is laid out anew from its sources on the kept floorplans. Run 19 gives the gap of each level on release
+1.3's layouts at 833 ps, and run 20 the layout attempts of this grade.
+
+Speed is bought with area here, so the area goals of release 1.2 (5% under
+release 1.1) are replaced by a bound of 5% over release 1.3's placed cell
+area without spare cells (3,454.4, 1,615.5 and 3,997.1 um2). The outlines
+were derived at 52% and 54% (see `Outlines`_), and the larger cells may raise
+the starting utilization by one point, to 53% and 55%.
+
+Synthesis maps to LVT alone, the first lever on every path. The timing repair
+of the layout then takes SLVT cells on the paths where LVT does not suffice,
+and no other step places them.
+
+Power rises with the clock. Release 1.3 drew 127.01 mW at 1.0625 GHz,
+119.5 pJ per cycle, and 150 mW at 1.2 GHz is 125.0 pJ per cycle, so the
+larger and faster cells may cost at most 4.6% more energy per cycle. The grid
+was derived for a bank of 38.8 mW (see `Power grid and IR drop`_). Release
+1.3's bank (24.41 mW) would draw about 27.6 mW at 1.2 GHz if all of its power
+scaled with the clock, so the grid of release 1.3 is kept, and the sign-off's
+static drop check judges each level.
+
+Paths and crossings
+^^^^^^^^^^^^^^^^^^^
+
+The long wires from the port strips to the channel registers (edges 0 and 1
+in `Pipeline and latency`_) must fit in 833 ps. The stage that section allows
+on all 20 paths would make the latency 8 and is not open to this grade.
+
+The crossings' bound of one core period follows the period to 833 ps, and a
+ring period of 4.0 ns holds 4.8 periods of ``clk``. The station proofs,
+which assume 4 or 5 rising edges of ``clk`` between two of ``ring_clk``, hold
+for this grade.
+
+The top's port budgets stay 470 ps in ns and the core chains' scan outputs
+have a budget of their own in mode ``func`` (see `Port budgets`_). Global
+routing must end with no overflow at any level, which closes release 1.3's
+last tracks over at the partitions.
+
+The staleness bound, the credit loops and the refresh pacing are counted in
+cycles and stand as derived. In time they shorten with the period: 320 cycles
+are 267 ns at 833 ps.
+
+Release 1.3's metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3's patches are part of ``rtl/`` and ``tb/``, and its ECO
+configurations and its two ECO edit scripts leave the tree. Releases 1.3 and
+earlier build from their own commits. The spare cells, their table, the
+metal-only stage (``flow/metal.tcl``) and the mask comparison
+(``scripts/gds_layers.py``) stay for the next metal-only change of this grade,
+which starts from the layouts of release 1.4.
