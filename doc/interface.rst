@@ -25,7 +25,7 @@ pipes 2 and 3 on the south edge.
 ========================= ====== ======== ==================================================
 Port                      Dir    Width    Description
 ========================= ====== ======== ==================================================
-``clk``                   in     1        core clock, 941 ps
+``clk``                   in     1        core clock, 833 ps (941 ps up to release 1.3)
 ``rst_n``                 in     1        core reset, active low, synchronous to ``clk``
 ``enq<p>_valid``          in     1        enqueue event valid
 ``enq<p>_queue``          in     12       global queue number
