@@ -372,7 +372,8 @@ draw after the refresh pacing change.
      - proof
 
 The station proofs assume 4 or 5 rising edges of ``clk`` between two of
-``ring_clk``, as 941 ps and 4.0 ns give. With free clocks they fail for both
+``ring_clk``, as 833 ps and 4.0 ns give (4.8 periods of ``clk`` in one of
+``ring_clk``), and as 941 ps gave (4.25). With free clocks they fail for both
 csb_bank mutants, on runs in which ring resets follow each other within a few
 cycles of a fast ``ring_clk``. The equivalence checker ended these station
 and register proofs after 15 minutes without a relation between the
@@ -427,7 +428,7 @@ the check, whose own proof does not settle them.
        the capture condition.
      - Proved equivalent, as the station mutants of release 1.0, on this
        tree, with 4 or 5 rising edges of ``clk`` between two of ``ring_clk``,
-       as 941 ps and 4.0 ns give.
+       as 833 ps and 4.0 ns give, and 941 ps before them.
 
 Metal-only change of release 1.3
 --------------------------------
@@ -495,3 +496,60 @@ sound:
        ``eco.def``, taken before the ECO. The ECO stages write files of their
        own names, and ``files.def`` of each ECO configuration names them.
      - ``frozen`` in each ECO configuration
+
+1.2 GHz grade (release 1.4)
+---------------------------
+
+The change review of the 1.2 GHz grade took the plan of release 1.4 and found
+the three faults below, each with a failing case. Each fix is now a rule of
+*Mallet-CSB design plan*, sections "Port budgets" and "1.2 GHz grade (release
+1.4)", and the run named with it covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 32 8 24 14
+
+   * -
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Top port budgets taken as a share of the period shrink the chip's part
+     - Scaled with the period as the partition budgets are, the top's 470 ps
+       at 941 ps become 416 ps at 833 ps. The chip keeps its floorplan and
+       its wires to the pipes, which were built against 470 ps, so a link
+       wire that uses its full budget fails in the chip by 54 ps while the
+       block's sign-off passes.
+     - high
+     - The top's port budgets stay 470 ps in ns (1,600 ps on the ring), and
+       the block closes in the 363 ps that remain inside. Only the partition
+       budgets are shares of the period.
+     - the sign-off's ``sdc`` and slack checks (run @@release_run@@)
+   * - S2
+     - New outlines would move the partitions under the chip
+     - Larger and faster cells raise the cell area. Outlines resized to it
+       move the partition pins, places and channels, so the chip can't take
+       the new views in place. Kept outlines with no bound let utilization
+       climb on partitions whose global routes already ended 1 track over at
+       941 ps.
+     - medium
+     - The outlines, pins, partition places, macro places and grids stay those
+       of release 1.3. The starting utilization is at most 53% (bank) and 55%
+       (broadcaster), and the placed cell area without spare cells at most 5%
+       above release 1.3's at each level.
+     - the die goals, the floorplan check on the kept outlines and the area
+       goals (run @@release_run@@)
+   * - S3
+     - The top's scan outputs miss setup in mode ``func``
+     - At 941 ps the worst path across a partition boundary ended at
+       ``scan_out[54]`` with +71.6 ps, wired from a bank register to the west
+       edge with no register in the top. At 833 ps, with 470 ps outside, it
+       would have about -36 ps, and setup of the top and of flat timing in
+       mode ``func`` would fail.
+     - high
+     - The scan outputs of the core chains get a budget of their own in mode
+       ``func``, @@scan_out_budget@@.
+     - setup of mode ``func`` at the top and in flat timing (run
+       @@release_run@@)
