@@ -8,9 +8,11 @@ A second reading added five cases (S1 to S5), and the first workload run one
 more (W1). The change review of refresh pacing, after release 1.0, added the P
 rows, and the change review of power and area recovery for release 1.2 (clock
 gates on the register files and enable registers, spare cells) added the G
-rows. Each finding led to the fix shown, which *Mallet-CSB design plan* now
-states as a rule of the design, and the testbench run or check named with it
-covers it. Smaller findings went into the plan directly: the threshold select
+rows. The change reviews of release 1.3 and of the 1.2 GHz grade have tables
+of their own below, and the rows S1 to S3 of the 1.2 GHz grade are not those
+of the second reading. Each finding led to the fix shown, which *Mallet-CSB
+design plan* now states as a rule of the design, and the testbench run or
+check named with it covers it. Smaller findings went into the plan directly: the threshold select
 moved to the add stage, the first utilization estimates were corrected to 52%
 and 54%, and the round-robin pick spans the 64 groups of one mirror macro.
 

@@ -1004,8 +1004,9 @@ and 941 ps with 5% OCV, power at the workload at TT.
    * - Figure
      - Release 1.3 (run 18)
    * - events per cycle, staleness, latency
-     - 7.967; 268 (workload) and 289 (directed) at ``REFRESH_GAP`` 0, 289 at
-       gap 3; 7 at each of the 20 (bank, link) pairs
+     - 7.967 events per cycle, staleness 268 (workload) and 289 (directed) at
+       ``REFRESH_GAP`` 0 and 289 at gap 3, latency 7 at each of the 20 (bank,
+       link) pairs
    * - setup, bank, broadcaster, top, flat
      - +19.5, +21.7, +49.6 and +25.3 ps (release 1.2: +19.5, +22.5, +49.6,
        +25.3)
@@ -1017,8 +1018,8 @@ and 941 ps with 5% OCV, power at the workload at TT.
        24.41, 19.40, 127.18)
    * - cell area without spare cells
      - 3,454.4, 1,615.5 and 3,997.1 um2, those of release 1.2, against its
-       goals of 5% under release 1.1 (3,481.2, 1,616.1 and 4,301.0 um2;
-       release 1.1: 3,664.4, 1,701.2, 4,527.4). Spare cells add 16.80, 6.53
+       goals of 5% under release 1.1 (3,481.2, 1,616.1 and 4,301.0 um2,
+       against release 1.1's 3,664.4, 1,701.2 and 4,527.4). Spare cells add 16.80, 6.53
        and 72.78 um2.
    * - metal-only change
      - no cell added, removed, resized or moved at the broadcaster and the top,
@@ -1143,7 +1144,7 @@ Known limitations
 * The deck runs on 165 of the top's 825 windows of 10 um.
 * The two register-file wrappers repeat their clock gate instances, since
   each is a module of its own size, and the hold mend and the buffer recovery
-  of the flow each have a small slack helper of their own.
+  of the flow each have a small slack procedure of their own.
 * Release 1.3 and 1.4 read the same ``ID``, so only the files that the chip
   was built with tell which grade it carries.
 * The top's port budgets stay 470 ps in ns, which leaves 363 ps inside the
