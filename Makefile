@@ -353,6 +353,39 @@ measure-cases:
 
 .PHONY: measure measure-cases
 
+# Setup at the slow corner in mode func of release 1.3's routed layouts,
+# against the constraints of this tree, by path group, unit and stage. The
+# layouts, their sign-off parasitics and the partitions' views come from
+# the build folder of that release (GAP_FROM). The bank is also timed at the
+# sign-off's 941 ps, where it must match that sign-off run.
+GAP_FROM ?= build
+GAP_DIR = build/gap
+GAP_TABLE = scripts/gap_table.py --run '$(LAYOUT) scripts/gap_table.tcl'
+GAP_KIT = SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)"
+GAP_VIEWS = $(GAP_FROM)/csb_bank/csb_bank_slow.lib $(GAP_FROM)/eco/csb_bcast/csb_bcast_slow.lib
+GAP_csb_bank = --layout $(GAP_FROM)/csb_bank/final.odb --spef $(GAP_FROM)/signoff/csb_bank/parasitics/SS.spef
+GAP_csb_bcast = --layout $(GAP_FROM)/eco/csb_bcast/metal.odb --spef $(GAP_FROM)/signoff/csb_bcast_eco/parasitics/SS.spef
+GAP_mallet_csb = --layout $(GAP_FROM)/eco/mallet_csb/metal.odb --spef $(GAP_FROM)/signoff/mallet_csb_eco/parasitics/SS.spef
+
+gap-table:
+	@mkdir -p $(GAP_DIR)
+	@failed=0; \
+	$(GAP_KIT) $(GAP_TABLE) csb_bank $(GAP_csb_bank) --work $(GAP_DIR)/csb_bank || failed=1; \
+	$(GAP_KIT) $(GAP_TABLE) csb_bcast $(GAP_csb_bcast) --work $(GAP_DIR)/csb_bcast || failed=1; \
+	SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS) $(GAP_VIEWS)" $(GAP_TABLE) mallet_csb $(GAP_mallet_csb) \
+	    --work $(GAP_DIR)/mallet_csb || failed=1; \
+	$(GAP_KIT) $(GAP_TABLE) csb_bank $(GAP_csb_bank) --work $(GAP_DIR)/csb_bank_941 --period 941 \
+	    --signoff $(GAP_FROM)/signoff/csb_bank || failed=1; \
+	exit $$failed
+
+# A session that lacks its stage rows must fail, not give empty tables.
+gap-cases:
+	@mkdir -p $(MEASURE_DIR)/cases
+	$(call measure_case,gap_table_bad,scripts/gap_table.py csb_bank --session tests/cases/gap_table_bad.tsv \
+	    --work $(MEASURE_DIR)/cases/gap_table_bad)
+
+.PHONY: gap-table gap-cases
+
 # The masks of release 1.3: the layers of each level's GDS that differ from
 # release 1.2's, which must be metal and via layers alone. The broadcaster in
 # the top's GDS must be its ECO layout, and the bank its release 1.2 one. The
