@@ -378,10 +378,10 @@ gap-table:
 	    --signoff $(GAP_FROM)/signoff/csb_bank || failed=1; \
 	exit $$failed
 
-# A session that lacks its stage rows must fail, not give empty tables.
+# A timing table that lacks its stage rows must fail, not give empty tables.
 gap-cases:
 	@mkdir -p $(MEASURE_DIR)/cases
-	$(call measure_case,gap_table_bad,scripts/gap_table.py csb_bank --session tests/cases/gap_table_bad.tsv \
+	$(call measure_case,gap_table_bad,scripts/gap_table.py csb_bank --timing tests/cases/gap_table_bad.tsv \
 	    --work $(MEASURE_DIR)/cases/gap_table_bad)
 
 .PHONY: gap-table gap-cases

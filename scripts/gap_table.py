@@ -16,7 +16,7 @@ TOLERANCE_PS = 3.0
 PERIOD_FILE = os.path.join("constraints", "csb_period.tcl")
 PERIOD_LINE = re.compile(r"^set func_clk_period [0-9.]+$", re.MULTILINE)
 
-# fields after the tag of each row of a session
+# fields after the tag of each row of a timing table
 FIELDS = {"input": 2, "clock": 2, "group": 1, "end": 8, "start": 3, "stage": 13, "done": 0}
 NUMBERS = {"clock": [1], "end": [3], "stage": [2, 5, 6, 7, 8]}
 COUNTS = {"start": [1, 2], "stage": [3, 4, 9, 10]}
@@ -63,20 +63,20 @@ def stage_constraints(root, work, period):
     return copy
 
 
-def run_session(command, args, root, work):
-    for name in ["session.tsv", "session.log"]:
+def run_timer(command, args, root, work):
+    for name in ["timing.tsv", "timing.log"]:
         if os.path.exists(os.path.join(work, name)):
             os.remove(os.path.join(work, name))
     environment = dict(os.environ, LEVEL=args.level, LAYOUT_DB=os.path.abspath(args.layout),
                        SPEF=os.path.abspath(args.spef), CONSTRAINTS_ROOT=os.path.abspath(root),
                        WORK=os.path.abspath(work))
-    with open(os.path.join(work, "session.log"), "w") as log:
+    with open(os.path.join(work, "timing.log"), "w") as log:
         status = subprocess.call(shlex.split(command), env=environment, stdout=log, stderr=subprocess.STDOUT)
     if status:
-        raise Failure(f"the timing session ended with status {status}, see {work}/session.log")
+        raise Failure(f"the timer ended with status {status}, see {work}/timing.log")
 
 
-def read_session(path):
+def read_timing(path):
     if not os.path.isfile(path):
         raise Failure(f"{path} is missing")
     rows = {tag: [] for tag in FIELDS}
@@ -85,9 +85,9 @@ def read_session(path):
             row = line.rstrip("\n").split("\t")
             tag = row[0]
             if tag not in FIELDS or len(row) != FIELDS[tag] + 1:
-                raise Failure(f"{path} line {number} is not a row of a session: {line.strip()[:80]}")
+                raise Failure(f"{path} line {number} is not a row of a timing table: {line.strip()[:80]}")
             if rows["done"]:
-                raise Failure(f"{path} line {number} follows the end of the session")
+                raise Failure(f"{path} line {number} follows the end of the table")
             try:
                 for index in NUMBERS.get(tag, []):
                     row[index + 1] = float(row[index + 1])
@@ -164,7 +164,7 @@ def compare_signoff(run, rows, scale):
     theirs = figures["period_clk_ns"] * 1000.0
     ours = {name: period for name, period in rows["clock"]}["clk"]
     if abs(theirs - ours) > 0.01:
-        raise Failure(f"the sign-off timed clk at {theirs:g} ps and the session at {ours:g} ps")
+        raise Failure(f"the sign-off timed clk at {theirs:g} ps and the timer at {ours:g} ps")
     groups = read_groups(os.path.join(run, "timing", "func", "SS", "setup.rpt"), scale)
     if not groups:
         raise Failure(f"{run}/timing/func/SS/setup.rpt has no path group")
@@ -177,7 +177,7 @@ def compare_signoff(run, rows, scale):
         difference = None if mine is None or signed is None else mine - signed
         lines.append([group, figure(mine), figure(signed), figure(difference)])
         if difference is None or abs(difference) > TOLERANCE_PS:
-            failures.append(f"group {group}: session {figure(mine)} ps, sign-off {figure(signed)} ps")
+            failures.append(f"group {group}: timer {figure(mine)} ps, sign-off {figure(signed)} ps")
     overall = figures["setup_slack_func_SS_ns"] * 1000.0
     lines.append(["level", figure(min(worst.values())), figure(overall), figure(min(worst.values()) - overall)])
     if abs(min(worst.values()) - overall) > TOLERANCE_PS:
@@ -193,8 +193,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--root", default=".", help="project root whose constraints are read")
     parser.add_argument("--period", type=float, help="core period in ps in place of the period file's")
-    parser.add_argument("--run", help="command of the timing session")
-    parser.add_argument("--session", help="tables from this session file, without running one")
+    parser.add_argument("--run", help="command of the timer run")
+    parser.add_argument("--timing", help="tables from this timing table, without running the timer")
     parser.add_argument("--signoff", help="sign-off run folder timed at the same period, to compare with")
     parser.add_argument("--margin", type=float, default=MARGIN_PS)
     args = parser.parse_args()
@@ -204,12 +204,12 @@ def main():
         if os.path.exists(os.path.join(args.work, name)):
             os.remove(os.path.join(args.work, name))
     try:
-        if args.session:
-            session = args.session
+        if args.timing:
+            timing = args.timing
             period = args.period
         else:
             if not (args.layout and args.spef and args.run):
-                raise Failure("--layout, --spef and --run are needed to run a session")
+                raise Failure("--layout, --spef and --run are needed to run the timer")
             for path in [args.layout, args.spef]:
                 if not os.path.isfile(path):
                     raise Failure(f"{path} is missing")
@@ -218,15 +218,15 @@ def main():
             if args.period is not None:
                 root = stage_constraints(args.root, args.work, args.period)
                 period = args.period
-            run_session(args.run, args, root, args.work)
-            session = os.path.join(args.work, "session.tsv")
-        rows = read_session(session)
+            run_timer(args.run, args, root, args.work)
+            timing = os.path.join(args.work, "timing.tsv")
+        rows = read_timing(timing)
         clocks = {name: value for name, value in rows["clock"]}
         if "clk" not in clocks or (period is not None and abs(clocks["clk"] - period) > 0.01):
-            raise Failure(f"the session timed clk at {clocks.get('clk')} ps, not {period:g} ps")
+            raise Failure(f"the timer timed clk at {clocks.get('clk')} ps, not {period:g} ps")
         groups, units, stages = tables(rows, args.margin)
     except (Failure, OSError, KeyError, json.JSONDecodeError) as error:
-        print(f"FAIL {args.level}/session: {error}")
+        print(f"FAIL {args.level}/timing: {error}")
         return 1
 
     work = args.work
@@ -252,7 +252,7 @@ def main():
         except (Failure, OSError, KeyError, json.JSONDecodeError) as error:
             print(f"FAIL {args.level}/signoff: {error}")
             return 1
-        write_table(os.path.join(work, "signoff.tsv"), ["group", "session_ps", "signoff_ps", "difference_ps"], lines)
+        write_table(os.path.join(work, "signoff.tsv"), ["group", "timer_ps", "signoff_ps", "difference_ps"], lines)
         for line in lines:
             print("  sign-off " + "  ".join(line))
         for text in failures:

@@ -6,9 +6,9 @@ set spef $::env(SPEF)
 set root $::env(CONSTRAINTS_ROOT)
 set out $::env(WORK)
 file mkdir $out
-file delete $out/session.tsv
+file delete $out/timing.tsv
 
-set table [open $out/session.tsv w]
+set table [open $out/timing.tsv w]
 proc row {args} {
     puts $::table [join $args \t]
 }
@@ -257,4 +257,4 @@ dict for {unit objects} $starts {
 
 row done
 close $table
-puts "wrote $out/session.tsv"
+puts "wrote $out/timing.tsv"
