@@ -562,3 +562,33 @@ column.
      - n/a
      - 0
      - 79,825 die
+   * - :doc:`r18_gap_833`
+     - fc007e6
+     - csb_bank
+     - timing at 833 ps
+     - -74.6
+     - -5,577
+     - n/a
+     - n/a
+     - n/a
+     - 9,010 die
+   * - :doc:`r18_gap_833`
+     - fc007e6
+     - csb_bcast_eco
+     - timing at 833 ps
+     - -4.4
+     - -55
+     - n/a
+     - n/a
+     - n/a
+     - 4,688 die
+   * - :doc:`r18_gap_833`
+     - fc007e6
+     - mallet_csb_eco
+     - timing at 833 ps
+     - -58.5
+     - -1,774
+     - n/a
+     - n/a
+     - n/a
+     - 79,825 die
