@@ -242,12 +242,12 @@ final finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: doc/images/$(LEVEL).png
 
-# The spare cells of every level's release 1.3 layout, with their places and
-# the ones in use.
+# The spare cells of every level's layout, with their places and the ones in
+# use.
 SPARE_TABLE ?= build/spare_cells.rst
 spare-table:
 	python3 scripts/spare_cells.py $(addprefix --lef ,$(SC_LEF)) -o $(SPARE_TABLE) \
-	    csb_bank=build/csb_bank/final.def csb_bcast=$(ECO)/csb_bcast/metal.def mallet_csb=$(ECO)/mallet_csb/metal.def
+	    csb_bank=build/csb_bank/final.def csb_bcast=build/csb_bcast/final.def mallet_csb=build/mallet_csb/eco.def
 abstract views: $(foreach corner,slow fast typical,$(BUILD)/$(LEVEL)_$(corner).lib) $(BUILD)/$(LEVEL).lef
 
 # CI runs the bank through global placement and fails on a warning of
@@ -314,21 +314,17 @@ FLAT_TIMING = $(LAYOUT) scripts/flat_timing.tcl
 FLAT_VIEWS = SLOW_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIB_FILES) $(MACRO_LIBS)" \
     ADDITIONAL_LEFS="$(filter-out $(PARTITION_VIEWS),$(ADDITIONAL_LEFS))"
 
-# Release 1.3 is measured on the broadcaster's and the top's ECO layouts and
-# sign-off runs, with the bank's of release 1.2.
-FLAT_VIEWS += FLAT_LAYOUTS="mallet_csb=$(ECO)/mallet_csb/metal csb_bcast=$(ECO)/csb_bcast/metal"
-MEASURE_RUNS = --run mallet_csb=mallet_csb_eco --run csb_bcast=csb_bcast_eco
 
 measure:
 	@mkdir -p $(MEASURE_DIR)
 	@failed=0; \
-	$(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR) --signoff build/signoff/mallet_csb_eco/timing --run '$(FLAT_TIMING)' \
+	$(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR) --signoff build/signoff/mallet_csb/timing --run '$(FLAT_TIMING)' \
 	    | tee $(MEASURE_DIR)/flat_timing.log || failed=1; \
 	scripts/clock_arrival.py $(MEASURE_DIR)/clock_arrivals_slow.tsv $(MEASURE_DIR)/clock_arrivals_fast.tsv \
 	    | tee $(MEASURE_DIR)/clock_arrival.log || failed=1; \
 	scripts/slvt_share.py | tee $(MEASURE_DIR)/slvt_share.log || failed=1; \
-	scripts/ir_sum.py $(MEASURE_RUNS) | tee $(MEASURE_DIR)/ir_sum.log || failed=1; \
-	scripts/bench_figures.py $(MEASURE_RUNS) | tee $(MEASURE_DIR)/bench_figures.log || failed=1; \
+	scripts/ir_sum.py | tee $(MEASURE_DIR)/ir_sum.log || failed=1; \
+	scripts/bench_figures.py | tee $(MEASURE_DIR)/bench_figures.log || failed=1; \
 	exit $$failed
 
 # Each measurement must fail on its bad case, with every failure that the
@@ -345,7 +341,7 @@ endef
 measure-cases:
 	@mkdir -p $(MEASURE_DIR)/cases
 	$(call measure_case,flat_timing_bad,EXTRA_SDC=tests/cases/flat_timing_bad.sdc $(FLAT_VIEWS) scripts/flat_timing.py $(MEASURE_DIR)/cases/flat_timing_bad \
-	    --signoff build/signoff/mallet_csb_eco/timing --run '$(FLAT_TIMING)')
+	    --signoff build/signoff/mallet_csb/timing --run '$(FLAT_TIMING)')
 	$(call measure_case,clock_arrival_bad,scripts/clock_arrival.py tests/cases/clock_arrival_bad.tsv)
 	$(call measure_case,slvt_share_bad,scripts/slvt_share.py --build tests/cases/slvt_share_bad)
 	$(call measure_case,ir_sum_bad,scripts/ir_sum.py --signoff tests/cases/ir_sum_bad)
@@ -386,25 +382,16 @@ gap-cases:
 
 .PHONY: gap-table gap-cases
 
-# The masks of release 1.3: the layers of each level's GDS that differ from
-# release 1.2's, which must be metal and via layers alone. The broadcaster in
-# the top's GDS must be its ECO layout, and the bank its release 1.2 one. The
-# comparison must fail on a copy of the broadcaster's layout with one cell
-# moved, on every base layer that the case lists.
+# The masks of a metal-only change: the layers of a level's ECO layout that
+# differ from the layout it was laid into, which must be metal and via layers
+# alone. The comparison must fail on a copy of the layout with one cell moved,
+# on every base layer that the case lists.
 MASKS = build/masks
 
 masks:
 	@mkdir -p $(MASKS)/cases $(MEASURE_DIR)/cases
-	@failed=0; \
-	python3 scripts/gds_layers.py -o $(MASKS)/csb_bcast.rst build/csb_bcast/final.gds $(ECO)/csb_bcast/metal.gds \
-	    | tee $(MASKS)/csb_bcast.log || failed=1; \
-	python3 scripts/gds_layers.py -o $(MASKS)/mallet_csb.rst build/mallet_csb/eco.gds $(ECO)/mallet_csb/metal.gds \
-	    | tee $(MASKS)/mallet_csb.log || failed=1; \
-	python3 scripts/gds_layers.py --same-cell csb_bcast $(ECO)/csb_bcast/metal.gds $(ECO)/mallet_csb/metal.gds \
-	    | tee $(MASKS)/merged_csb_bcast.log || failed=1; \
-	python3 scripts/gds_layers.py --same-cell csb_bank build/csb_bank/final.gds $(ECO)/mallet_csb/metal.gds \
-	    | tee $(MASKS)/merged_csb_bank.log || failed=1; \
-	exit $$failed
+	python3 scripts/gds_layers.py -o $(MASKS)/$(LEVEL).rst $(BUILD)/$(ECO_FROM_$(LEVEL)).gds $(ECO)/$(LEVEL)/metal.gds \
+	    | tee $(MASKS)/$(LEVEL).log
 	python3 scripts/gds_layers.py --move-one-cell build/csb_bcast/final.gds $(MASKS)/cases/moved.gds
 	$(call measure_case,gds_layers_bad,python3 scripts/gds_layers.py build/csb_bcast/final.gds $(MASKS)/cases/moved.gds)
 
@@ -416,43 +403,54 @@ masks:
 # step does not stop the others, and the target fails if any step failed.
 LEVELS = csb_bank csb_bcast mallet_csb
 
-# The partitions' sign-off runs go side by side, each in its own folder, and
-# the top's follows them, since it takes each partition's power and verdict
-# from its run. A release run adds SIGNOFF_ARGS="--release --record".
+# The partitions are laid out side by side, each on the threads that its make
+# file pins, and their sign-off runs too, each in its own folder. The top's
+# run follows them, since it takes each partition's power and verdict from its
+# run. A release run adds SIGNOFF_ARGS="--release --record".
 SIGNOFF_ARGS =
-SIGNOFF_PARTITIONS = csb_bank csb_bcast_eco
-SIGNOFF_TOP = mallet_csb_eco
-ECO_NETLISTS = csb_bcast=$(ECO)/csb_bcast/metal.v mallet_csb=$(ECO)/mallet_csb/metal.v
 SIGNOFF_JOBS = 7
 SIGNOFF_JOBS_TOP = 14
 
+partitions:
+	@status=0; pids=; \
+	for level in $(PARTITIONS_mallet_csb); do $(LEVEL_MAKE) LEVEL=$$level gds abstract & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+
 signoff:
-	$(LEVEL_MAKE) LEVEL=mallet_csb views
-	for level in $(PARTITIONS_mallet_csb); do $(LEVEL_MAKE) LEVEL=$$level gds || exit 1; done
-	$(LEVEL_MAKE) LEVEL=mallet_csb eco eco-gds
+	$(LEVEL_MAKE) partitions
+	$(LEVEL_MAKE) LEVEL=mallet_csb views eco-gds
 	scripts/bump_sources.py build/mallet_csb/eco.def signoff/mallet_csb.power.toml
-	$(LEVEL_MAKE) LEVEL=csb_bcast metal-synth metal metal-views metal-gds
-	$(LEVEL_MAKE) LEVEL=mallet_csb metal-synth metal metal-views metal-gds
 	@mkdir -p build/signoff; status=0; pids=; \
-	for config in $(SIGNOFF_PARTITIONS); do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	for level in $(PARTITIONS_mallet_csb); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	signoff run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) > build/signoff/$(SIGNOFF_TOP).log 2>&1 || status=1; \
-	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOP); do tail -n 1 build/signoff/$$config.log; done; \
-	$(LEVEL_MAKE) LEVEL=csb_bank SCAN_STAGE=final scan-check || status=1; \
-	$(LEVEL_MAKE) LEVEL=csb_bcast SCAN_STAGE=final SCAN_NETLISTS="$(ECO_NETLISTS)" scan-check || status=1; \
-	$(LEVEL_MAKE) LEVEL=mallet_csb SCAN_STAGE=final SCAN_NETLISTS="$(ECO_NETLISTS)" scan-check || status=1; \
-	$(LEVEL_MAKE) RESET_STAGE=final RESET_NETLISTS="$(ECO_NETLISTS)" RESET_RTL=eco reset-check || status=1; \
+	signoff run signoff/mallet_csb.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) > build/signoff/mallet_csb.log 2>&1 || status=1; \
+	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
+	for level in $(LEVELS); do $(LEVEL_MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
+	$(LEVEL_MAKE) RESET_STAGE=final reset-check || status=1; \
+	$(LEVEL_MAKE) period-check || status=1; \
 	$(LEVEL_MAKE) measure || status=1; \
 	$(LEVEL_MAKE) measure-cases || status=1; \
-	$(LEVEL_MAKE) masks || status=1; \
 	$(LEVEL_MAKE) spare-table || status=1; \
 	$(LEVEL_MAKE) handoff || status=1; \
 	$(LEVEL_MAKE) LEVEL=csb_bank picture || status=1; \
-	$(LEVEL_MAKE) LEVEL=csb_bcast metal-picture || status=1; \
-	$(LEVEL_MAKE) LEVEL=mallet_csb metal-picture || status=1; \
+	$(LEVEL_MAKE) LEVEL=csb_bcast picture || status=1; \
+	$(LEVEL_MAKE) LEVEL=mallet_csb PICTURE_STAGE=eco picture || status=1; \
 	exit $$status
+
+# The periods of the design files against the period file, and the check's
+# bad case, whose limits and design file give release 1.3's period.
+period:
+	python3 scripts/period.py
+
+period-check:
+	@mkdir -p $(MEASURE_DIR)/cases
+	python3 scripts/period.py --check
+	$(call measure_case,period_bad,python3 scripts/period.py --check --root tests/cases/period_bad)
+
+.PHONY: partitions period period-check
 
 # Views a chip team takes for each level, in build/handoff/<level>, as the
 # manifest there lists them. They are written from the databases as they
@@ -468,20 +466,13 @@ HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
 HANDOFF_RUN = $(LEVEL)
 HANDOFF_PARTITION_GDS = $(foreach part,$(PARTITIONS),$(HANDOFF_FROM)/$(part)/final.gds)
 
-# Release 1.3 hands off the bank as released in 1.2, and the broadcaster and
-# the top from their ECO.
-HANDOFF_RELEASE_csb_bank = These files are those of release 1.2, which release 1.3 leaves unchanged at this level.
-HANDOFF_RELEASE_csb_bcast = These files are those of release 1.3, the metal-only change laid into the layout of release 1.2.
-HANDOFF_RELEASE_mallet_csb = $(HANDOFF_RELEASE_csb_bcast)
+HANDOFF_RELEASE = These files are those of release 1.4, the 1.2 GHz grade, laid out from its sources.
 
 handoff:
 	@status=0; \
-	$(LEVEL_MAKE) LEVEL=csb_bank BUILD=$(HANDOFF_FROM)/csb_bank handoff-level || status=1; \
-	$(LEVEL_MAKE) LEVEL=csb_bcast BUILD=$(HANDOFF_FROM)/eco/csb_bcast VIEWS_STAGE=metal HANDOFF_RUN=csb_bcast_eco \
-	    handoff-level || status=1; \
-	$(LEVEL_MAKE) LEVEL=mallet_csb BUILD=$(HANDOFF_FROM)/eco/mallet_csb VIEWS_STAGE=metal HANDOFF_RUN=mallet_csb_eco \
-	    HANDOFF_PARTITION_GDS="$(HANDOFF_FROM)/csb_bank/final.gds $(HANDOFF_FROM)/eco/csb_bcast/metal.gds" \
-	    handoff-level || status=1; \
+	for level in $(LEVELS); do \
+	    $(LEVEL_MAKE) LEVEL=$$level BUILD=$(HANDOFF_FROM)/$$level handoff-level || status=1; \
+	done; \
 	$(LEVEL_MAKE) LEVEL=csb_bank handoff-cases || status=1; \
 	exit $$status
 
@@ -580,7 +571,7 @@ handoff-cases:
 $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_CHECK)/handoff_timing.tsv \
     scripts/handoff_manifest.py
 	scripts/handoff_manifest.py $(LEVEL) --stage $(VIEWS_STAGE) --build $(BUILD) --handoff $(HANDOFF) \
-	    --signoff $(HANDOFF_SIGNOFF) --signoff-run $(HANDOFF_RUN) --release "$(HANDOFF_RELEASE_$(LEVEL))" \
+	    --signoff $(HANDOFF_SIGNOFF) --signoff-run $(HANDOFF_RUN) --release "$(HANDOFF_RELEASE)" \
 	    --timing $(HANDOFF_CHECK)/handoff_timing.tsv \
 	    $(addprefix --partition ,$(PARTITIONS)) $(addprefix --macro ,$(basename $(notdir $(MACRO_LIBS))))
 
@@ -595,9 +586,10 @@ handoff-level: $(HANDOFF_DIR)/manifest.rst
 
 .PHONY: signoff handoff handoff-level handoff-cases
 
-# Release 1.3 is a metal-only change of the broadcaster and the top. Its RTL
-# and testbench are copies of rtl/ and tb/ with the patches in eco/ applied,
-# so that the tree itself still builds release 1.2.
+# A metal-only change of the broadcaster or the top, as release 1.3 was of
+# release 1.2, takes its RTL and testbench as copies of rtl/ and tb/ with the
+# patches in eco/ applied, so that the tree itself still builds the layout
+# that the change is laid into.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 $(ECO_SRC)/applied: $(wildcard rtl/*.v tb/*.sv) $(ECO_PATCHES)
@@ -611,10 +603,11 @@ eco-sources: $(ECO_SRC)/applied
 
 .PHONY: eco-sources
 
-# The ECO of a level is laid into its routed release 1.2 database and writes
-# only build/eco/<level>, under names of its own, since every stage of the top
-# is keyed on the broadcaster's files in build/csb_bcast. The top's ECO reads
-# the broadcaster's ECO views and layout.
+# The ECO of a level is laid into its routed database and writes only
+# build/eco/<level>, under names of its own, since every stage of the top is
+# keyed on the broadcaster's files in build/csb_bcast. The top's ECO reads the
+# broadcaster's ECO views and layout, and flow/<level>.metal.tcl gives the
+# edits of the change.
 # The hand-off reads an ECO folder as its BUILD, and must not see these rules
 # there, or its prerequisites would reach the flow's stages in that folder.
 ifeq ($(BUILD),build/$(LEVEL))
@@ -632,7 +625,7 @@ ECO_COMMON = flow/libs.tcl flow/$(LEVEL).mk tools/tools.mk $(LAYOUT_SETUP) $(SDC
 
 $(ECO_RTL): $(ECO_SRC)/applied ;
 
-# the patched RTL, synthesized as release 1.2's
+# the patched RTL, synthesized as the layout's own
 $(ECO_BUILD)/synth.stamp: $(ECO_RTL) $(SDC) tools/synth.tcl $(ECO_PARTITION_VIEWS) FORCE
 	$(stamp)
 $(ECO_BUILD)/synth.v: ADDITIONAL_LIBS = $(MACRO_LIBS) $(filter %_slow.lib,$(ECO_PARTITION_VIEWS))
@@ -640,8 +633,8 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 	@mkdir -p $(ECO_BUILD)/logs
 	$(SYNTHESIS) $(LEVEL) $(ECO_BUILD) $(ECO_RTL) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
 
-# The sign-off's frozen start is the release 1.2 DEF, taken before the ECO.
-# The pins stand as in release 1.2, and so does their order.
+# The sign-off's frozen start is the DEF taken before the ECO. The pins stand
+# as before the change, and so does their order.
 $(ECO_BUILD)/start.def $(ECO_BUILD)/pin_order.txt &: $(BUILD)/$(ECO_FROM).def $(BUILD)/pin_order.txt
 	@mkdir -p $(@D)
 	cp $(BUILD)/$(ECO_FROM).def $(ECO_BUILD)/start.def

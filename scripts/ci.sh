@@ -29,12 +29,6 @@ for level in $levels; do
     start $level.function signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
 done
 
-# release 1.3's patched sources and testbench
-make eco-sources
-for config in csb_bcast_eco mallet_csb_eco; do
-    start $config.function signoff run signoff/$config.toml --only design,bench
-done
-
 # bank through global placement, with its equivalence proof
 make ci-flow
 make LEVEL=csb_bank BUILD=build/ci/csb_bank SCAN_STAGE=gplace scan-check
@@ -65,6 +59,11 @@ expect_failures() {
         fi
     done < $bad.expected
 }
+
+# periods of the design files
+bad=tests/cases/period_bad
+expect_failures period $bad python3 scripts/period.py --check --root $bad
+python3 scripts/period.py --check || failed=1
 
 # floorplan targets
 bad=tests/cases/check_floorplan_bad

@@ -1,116 +1,0 @@
-include = "signoff/csb_bcast.limits.toml"
-design = "designs/csb_bcast_eco.json"
-
-[files]
-synth = "build/eco/csb_bcast/synth.v"
-def = "build/eco/csb_bcast/metal.def"
-gds = "build/eco/csb_bcast/metal.gds"
-
-# The release 1.2 layout as routed, copied before the change.
-[frozen]
-start = "build/eco/csb_bcast/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "release 1.3 changes the metal and via layers of release 1.2 alone, through its spare cells"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/csb_bcast.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/csb_bcast.shift.sdc"]
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.706]
-output_ns = [0.0, 0.706]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "ring_*"
-modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*[7]"
-modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
-model = ["tb/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_station.request*", "u_station.flush_request*", "u_station.acknowledge*", "u_station.flush_acknowledge*"]
-reason = "four-phase request and acknowledge of the ring station, and its flush after a ring reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_station.held_header*", "u_station.held_body*", "u_station.result_error*", "u_station.result_rdata*"]
-reason = "the ring word and the result are held by their sender until the synchronized request or acknowledge has been seen"
-
-[[coverage.exclude]]
-module = "csb_ring_station"
-text = ["default: begin"]
-reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that this recovery arm catches"
-
-[[allow]]
-what = "constant_output"
-names = ["flit_data[16]", "flit_data[17]", "flit_data[18]", "flit_data[19]", "flit_data[20]", "flit_data[21]", "flit_data[22]", "flit_data[23]", "flit_data[24]", "flit_data[25]", "flit_data[26]", "flit_data[27]", "flit_data[28]", "flit_data[29]", "flit_data[30]", "flit_data[31]", "flit_data[32]", "flit_data[33]", "flit_data[34]", "flit_data[35]", "flit_data[36]", "flit_data[37]", "flit_data[38]", "flit_data[39]", "flit_data[40]", "flit_data[41]", "flit_data[42]", "flit_data[43]", "flit_data[44]", "flit_data[45]", "flit_data[46]"]
-reason = "a flit carries one record of at most 72 bits from bit 118 down, so bits 46 to 16 are always zero and are driven as constants"
-
-# Release 1.3 targets: a metal-only change on the release 1.2 layout, the
-# release 1.2 margins, and power within 1% of release 1.2's 19.40 mW.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.015
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.005
-
-[[goal]]
-figure = "power_mw"
-min = 19.20
-max = 19.59
