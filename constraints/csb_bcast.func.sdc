@@ -41,9 +41,9 @@ set_output_delay {*}$ring -min 0 $outputs
 
 # scan, chains 0 to 6 on clk and chain 7 on ring_clk
 for {set chain 0} {$chain < 7} {incr chain} {
-    set_input_delay {*}$core -max $partition_core_outside [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$core -max $scan_core_outside [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$core -max $partition_core_outside [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core -max $scan_core_outside [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$ring -max $partition_ring_outside [get_ports {scan_in[7]}]

@@ -11,3 +11,11 @@ set func_ring_period 4000
 # the period outside each of its ports.
 set partition_core_outside [expr {$func_clk_period - round($func_clk_period / 4.0)}]
 set partition_ring_outside [expr {$func_ring_period - round($func_ring_period / 4.0)}]
+
+# In mode func the scan ports carry only the chains' ends, which nothing
+# captures: the scan multiplexers pass functional data, and the chip's test
+# logic takes the outputs in mode shift alone. They keep a quarter of the
+# period outside, the share of a registered port's own logic, and the rest
+# covers the wire to the first or from the last flip-flop of a chain, which
+# stands wherever the chain's placement leaves it.
+set scan_core_outside [expr {round($func_clk_period / 4.0)}]

@@ -46,7 +46,7 @@ for {set chain 0} {$chain < 80} {incr chain} {
         set budget 1600
     } else {
         set clock $core
-        set budget 470
+        set budget $scan_core_outside
     }
     set_input_delay {*}$clock -max $budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$chain\]"]

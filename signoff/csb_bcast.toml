@@ -17,6 +17,18 @@ sdc = ["constraints/csb_bcast.func.sdc"]
 name = "shift"
 sdc = ["constraints/csb_bcast.shift.sdc"]
 
+# In mode func the scan ports carry only the chains' ends, which nothing
+# captures, since the scan multiplexers pass functional data and the chip's
+# test logic takes the outputs in mode shift alone: a quarter of the period
+# outside, as the constraints derive it.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Every port is registered at both ends: the logic at each end takes a quarter
 # of the period and the outside three quarters, as the constraints derive them
 # from the period (constraints/csb_period.tcl).

@@ -43,11 +43,15 @@ input_ns = [0.0, 1.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# In mode func the scan ports carry only the chains' ends, which nothing
+# captures, since the scan multiplexers pass functional data and the chip's
+# test logic takes the outputs in mode shift alone: a quarter of the period
+# outside, as the constraints derive it.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
