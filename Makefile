@@ -431,6 +431,7 @@ signoff:
 	for level in $(LEVELS); do $(LEVEL_MAKE) LEVEL=$$level SCAN_STAGE=final scan-check || status=1; done; \
 	$(LEVEL_MAKE) RESET_STAGE=final reset-check || status=1; \
 	$(LEVEL_MAKE) period-check || status=1; \
+	$(LEVEL_MAKE) release-rtl || status=1; \
 	$(LEVEL_MAKE) measure || status=1; \
 	$(LEVEL_MAKE) measure-cases || status=1; \
 	$(LEVEL_MAKE) spare-table || status=1; \
@@ -439,6 +440,17 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=csb_bcast picture || status=1; \
 	$(LEVEL_MAKE) LEVEL=mallet_csb PICTURE_STAGE=eco picture || status=1; \
 	exit $$status
+
+# The RTL against release 1.3's with its patch, file by file, and its bad
+# case: a copy with REFRESH_GAP resetting to release 1.2's value.
+release-rtl:
+	@mkdir -p $(MEASURE_DIR)/cases/release_rtl_bad
+	python3 scripts/release_rtl.py
+	cp rtl/*.v $(MEASURE_DIR)/cases/release_rtl_bad/
+	sed -i "s/refresh_gap <= 8'd3;/refresh_gap <= 8'd0;/" $(MEASURE_DIR)/cases/release_rtl_bad/csb_bcast_registers.v
+	$(call measure_case,release_rtl_bad,python3 scripts/release_rtl.py --rtl $(MEASURE_DIR)/cases/release_rtl_bad)
+
+.PHONY: release-rtl
 
 # The periods of the design files against the period file, and the check's
 # bad case, whose limits and design file give release 1.3's period.

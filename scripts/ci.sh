@@ -65,6 +65,9 @@ bad=tests/cases/period_bad
 expect_failures period $bad python3 scripts/period.py --check --root $bad
 python3 scripts/period.py --check || failed=1
 
+# RTL against release 1.3's, with its bad case
+make release-rtl || failed=1
+
 # floorplan targets
 bad=tests/cases/check_floorplan_bad
 expect_failures check_floorplan $bad python3 scripts/check_floorplan.py csb_bank $bad.def $bad.mk --pending /dev/null
