@@ -35,7 +35,16 @@ export PLACE_DENSITY = 0.62
 export SCAN_BAND_MACROS = fakeregfile_*
 export PIN_STRIP_MACROS = fakeregfile_*
 export PIN_STRIP_WIDTH = 3.0
-export SETUP_SLACK_MARGIN = 20
+
+# Setup repair aims 35 ps over the clock. At 833 ps an aim of 20 ps left the
+# lanes' level loops and the input ports under the release margin after the
+# global route. Hold repair may spend setup down to that margin, 15 ps: the
+# input ports carry both the worst setup and the worst hold paths, since their
+# registers are clocked about 30 ps before the mean arrival at the slow corner
+# and after it at the fast one, and with 35 ps held back the routed hold
+# repair stopped short of its margin.
+export SETUP_SLACK_MARGIN = 35
+export HOLD_SETUP_MARGIN = 15
 
 # picture, one colour for each module
 export PICTURE_MODULES = lanes[0] lanes[1] lanes[2] lanes[3] sources u_profiles u_ring_station u_registers

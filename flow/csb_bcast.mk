@@ -32,7 +32,16 @@ export SCAN_RING_CHAINS = 7
 # placement, with the scan snake cut into bands at the macros
 export PLACE_DENSITY = 0.64
 export SCAN_BAND_MACROS = fakeregfile_*
-export SETUP_SLACK_MARGIN = 20
+
+# Setup repair aims 35 ps over the clock. At 833 ps an aim of 20 ps left the
+# lanes' level loops and the input ports under the release margin after the
+# global route. Hold repair may spend setup down to that margin, 15 ps: the
+# input ports carry both the worst setup and the worst hold paths, since their
+# registers are clocked about 30 ps before the mean arrival at the slow corner
+# and after it at the fast one, and with 35 ps held back the routed hold
+# repair stopped short of its margin.
+export SETUP_SLACK_MARGIN = 35
+export HOLD_SETUP_MARGIN = 15
 
 # picture, one colour for each module
 export PICTURE_MODULES = port u_scanner u_packer u_framer u_station u_registers

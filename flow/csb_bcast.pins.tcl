@@ -12,7 +12,10 @@ place_edge east M4 [dict get $chg 1] 0.80 0.97
 place_edge east M4 [dict get $chg 3] 0.03 0.20
 
 # The flit leaves to the north, where the top keeps its first register stage.
-place_edge north M5 [list flit_valid {*}[bus flit_data 128] ready] 0.25 0.75
+# Its pins stand in the gap between the two northern register files (25.7 to
+# 42.6 um). Pins over a macro drew their nets along the top row of gcells
+# over its corner, which was the last track over at global route.
+place_edge north M5 [list flit_valid {*}[bus flit_data 128] ready] 0.390 0.626
 
 # ring and scan toward the west edge of the die, clock and reset from the south
 set west [list ring_in_valid {*}[bus ring_in_data 64] ring_clk ring_rst_n]

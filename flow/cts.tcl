@@ -196,7 +196,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # Hold repair keeps the setup margin. Without it the delay cells went onto
 # input paths whose register clock arrives early, and took them to +5 ps.
-repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

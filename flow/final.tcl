@@ -18,7 +18,7 @@ if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
     # the slew on the tree of scan_en.
     repair_design -slew_margin 5
 
-    repair_hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    repair_hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) \
         {*}$::env(ECO_HOLD_REPAIR_ARGS)
 
     # The delay cells drive weakly, and on some routed wires their slew went
@@ -30,7 +30,7 @@ if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
     # are mended by slower flavours of their own cells and by buffers on the
     # early branch only.
     source flow/mend_hold.tcl
-    mend_hold $::env(ROUTED_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+    mend_hold $::env(ROUTED_HOLD_MARGIN) $::env(HOLD_SETUP_MARGIN) {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
     # new and resized cells, and their nets
     set changed [incremental_legalize]

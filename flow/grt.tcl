@@ -21,13 +21,13 @@ report_stage grt_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 
 # Hold buffers that the tree stage put in on estimated wires and that the
 # global routes no longer need are taken out again, and slew is repaired
 # where that left a driver with too much load.
 source flow/recover.tcl
-recover_buffers {hold*} $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
+recover_buffers {hold*} $::env(HOLD_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN)
 repair_design
 detailed_placement
 check_placement -verbose

@@ -1,3 +1,6 @@
+# Threads of the layout tool, pinned so that a run repeats exactly.
+THREADS = 8
+
 # floorplan
 export FLOORPLAN_TCL = flow/mallet_csb.floorplan.tcl
 export CORE_ASPECT_RATIO = 0.769
@@ -34,7 +37,10 @@ export SPARE_CHANNEL_WIDTH = 12
 # placement
 export PLACE_DENSITY = 0.40
 export KEEP_PORT_BUFFERS = 1
-export SETUP_SLACK_MARGIN = 10
+# Setup repair aims 30 ps over the clock, and hold repair may spend setup
+# down to the release margin of 15 ps.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SETUP_MARGIN = 15
 
 # picture, one colour for each partition and for the channels and flit
 # stages of the top
