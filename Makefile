@@ -432,6 +432,7 @@ signoff:
 	$(LEVEL_MAKE) RESET_STAGE=final reset-check || status=1; \
 	$(LEVEL_MAKE) period-check || status=1; \
 	$(LEVEL_MAKE) release-rtl || status=1; \
+	$(LEVEL_MAKE) top-pins || status=1; \
 	$(LEVEL_MAKE) measure || status=1; \
 	$(LEVEL_MAKE) measure-cases || status=1; \
 	$(LEVEL_MAKE) spare-table || status=1; \
@@ -451,6 +452,17 @@ release-rtl:
 	$(call measure_case,release_rtl_bad,python3 scripts/release_rtl.py --rtl $(MEASURE_DIR)/cases/release_rtl_bad)
 
 .PHONY: release-rtl
+
+# The top's LEF pins and outline against release 1.3's, since the chip takes
+# the new views in place, and the bad case: a copy with one pin moved.
+TOP_LEF = build/mallet_csb/mallet_csb.lef
+top-pins: $(TOP_LEF)
+	@mkdir -p $(MEASURE_DIR)/cases
+	python3 scripts/lef_pins.py $(TOP_LEF) tests/release_1_3_pins_mallet_csb.txt | tee $(MEASURE_DIR)/top_pins.log
+	python3 scripts/lef_pins.py $(TOP_LEF) --shift-pin enq0_valid $(MEASURE_DIR)/cases/top_pins_bad.lef
+	$(call measure_case,top_pins_bad,python3 scripts/lef_pins.py $(MEASURE_DIR)/cases/top_pins_bad.lef tests/release_1_3_pins_mallet_csb.txt)
+
+.PHONY: top-pins
 
 # The periods of the design files against the period file, and the check's
 # bad case, whose limits and design file give release 1.3's period.
