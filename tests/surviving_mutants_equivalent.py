@@ -23,8 +23,14 @@ def rtl_text(name, commit):
     return subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:rtl/{name}"],
                           check=True, capture_output=True, text=True).stdout
 
-# clk runs at 941 ps and ring_clk at 4.0 ns, so 4 or 5 rising edges of clk fall
-# between two rising edges of ring_clk
+sys.path.insert(0, str(ROOT / "scripts"))
+from period import read_periods  # noqa: E402
+
+# Between two rising edges of ring_clk fall as many rising edges of clk as the
+# periods allow, 4 or 5 at 833 ps and 4.0 ns.
+PERIODS = read_periods(ROOT / "constraints" / "csb_period.tcl")
+CLK_RISES_LEAST = int(PERIODS["ring_clk"] // PERIODS["clk"])
+CLK_RISES_MOST = -int(-PERIODS["ring_clk"] // PERIODS["clk"])
 CLOCK_RATIO = """
     reg       clk_before = 1'b0;
     reg       ring_before = 1'b0;
@@ -46,7 +52,7 @@ CLOCK_RATIO = """
 
     always @(*) begin
         if (ring_rise && ring_seen) begin
-            assume (clk_rises + clk_rise >= 4 && clk_rises + clk_rise <= 5);
+            assume (clk_rises + clk_rise >= LEAST && clk_rises + clk_rise <= MOST);
         end
     end
 """
@@ -539,7 +545,8 @@ def build(kind, mutant, commit):
         golden = STATION + source(STATION_FILES)
         candidate = renamed(STATION + mutated(STATION_FILES), ["station_side", "csb_ring_station", "csb_sync",
                                                                "csb_bank_reset_sweep"])
-        miter = STATION_MITER.replace("{ratio}", CLOCK_RATIO if args.ratio else "")
+        ratio = CLOCK_RATIO.replace("LEAST", str(CLK_RISES_LEAST)).replace("MOST", str(CLK_RISES_MOST))
+        miter = STATION_MITER.replace("{ratio}", ratio if args.ratio else "")
         return golden + candidate, miter
     if kind == "station_holds":
         return STATION + source(STATION_FILES), STATION_HOLDS
