@@ -15,23 +15,35 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# With both corners loaded, as in the layout flow, one reference register
+# must serve both corners and can stand several ps from the mean at either,
+# while sign-off times one corner at a time. The flow then gives the register
+# nearest the mean at the slow corner for maximum delays and the one nearest
+# the mean at the fast corner for minimum delays.
+set core_min $core
+set ring_min $ring
+if {[info commands corner_references] ne ""} {
+    lassign [corner_references clk] core core_min
+    lassign [corner_references ring_clk] ring ring_min
+}
+
 # event inputs
 set inputs [get_ports {in*_valid in*_queue[*] in*_delta[*]}]
 set_input_delay {*}$core -max $partition_core_outside $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core_min -min 0 $inputs
 set_output_delay {*}$core -max $partition_core_outside [get_ports {in*_credit[*]}]
-set_output_delay {*}$core -min 0 [get_ports {in*_credit[*]}]
+set_output_delay {*}$core_min -min 0 [get_ports {in*_credit[*]}]
 
 # level changes
 set outputs [get_ports {chg_valid chg_queue[*] chg_level[*] ready}]
 set_output_delay {*}$core -max $partition_core_outside $outputs
-set_output_delay {*}$core -min 0 $outputs
+set_output_delay {*}$core_min -min 0 $outputs
 set_input_delay {*}$core -max $partition_core_outside [get_ports chg_credit]
-set_input_delay {*}$core -min 0 [get_ports chg_credit]
+set_input_delay {*}$core_min -min 0 [get_ports chg_credit]
 
 # core reset and bank number
 set_input_delay {*}$core -max $partition_core_outside [get_ports {rst_n bank_id[*]}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n bank_id[*]}]
+set_input_delay {*}$core_min -min 0 [get_ports {rst_n bank_id[*]}]
 
 # The bank number is tied in the top and never changes. The ring side takes
 # its station number from it, so these paths get one ring period in place of
@@ -41,19 +53,19 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports {bank_id[*]}] 
 # register ring
 set inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -max $partition_ring_outside $inputs
-set_input_delay {*}$ring -min 0 $inputs
+set_input_delay {*}$ring_min -min 0 $inputs
 set outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -max $partition_ring_outside $outputs
-set_output_delay {*}$ring -min 0 $outputs
+set_output_delay {*}$ring_min -min 0 $outputs
 
 # scan, chains 0 to 12 on clk and chain 13 on ring_clk
 for {set chain 0} {$chain < 13} {incr chain} {
     set_input_delay {*}$core -max $scan_core_outside [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$core_min -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$core -max $scan_core_outside [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core_min -min 0 [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$ring -max $partition_ring_outside [get_ports {scan_in[13]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[13]}]
+set_input_delay {*}$ring_min -min 0 [get_ports {scan_in[13]}]
 set_output_delay {*}$ring -max $partition_ring_outside [get_ports {scan_out[13]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[13]}]
+set_output_delay {*}$ring_min -min 0 [get_ports {scan_out[13]}]

@@ -6,10 +6,13 @@ set func_clk_period 833
 set func_ring_period 4000
 
 # Every partition port is registered at both ends, in the partition and in the
-# top or the next partition. The logic at each end takes a quarter of the
-# period and the top's wiring the rest, so a partition sees three quarters of
-# the period outside each of its ports.
-set partition_core_outside [expr {$func_clk_period - round($func_clk_period / 4.0)}]
+# top or the next partition. The logic at each end (input buffer and decode,
+# or clock-to-output and output buffer) does not shrink with the period, and
+# the port registers stand up to 35 ps from the mean clock arrival, so each
+# end keeps 30% of the period (250 ps, against 235 ps at 941 ps) and the top's
+# wiring between two partitions the rest (333 ps). The ring keeps a quarter of
+# its own period at each end.
+set partition_core_outside [expr {$func_clk_period - round(0.30 * $func_clk_period)}]
 set partition_ring_outside [expr {$func_ring_period - round($func_ring_period / 4.0)}]
 
 # In mode func the scan ports carry only the chains' ends, which nothing

@@ -38,13 +38,12 @@ export PIN_STRIP_WIDTH = 3.0
 
 # Setup repair aims 35 ps over the clock. At 833 ps an aim of 20 ps left the
 # lanes' level loops and the input ports under the release margin after the
-# global route. Hold repair may spend setup down to that margin, 15 ps: the
-# input ports carry both the worst setup and the worst hold paths, since their
-# registers are clocked about 30 ps before the mean arrival at the slow corner
-# and after it at the fast one, and with 35 ps held back the routed hold
-# repair stopped short of its margin.
+# global route. Hold repair may spend setup down to 20 ps, the release margin
+# and 5 ps for the extraction: the input ports carry both the worst setup and
+# the worst hold paths, since their registers are clocked about 30 ps before
+# the mean arrival at the slow corner and after it at the fast one.
 export SETUP_SLACK_MARGIN = 35
-export HOLD_SETUP_MARGIN = 15
+export HOLD_SETUP_MARGIN = 20
 
 # picture, one colour for each module
 export PICTURE_MODULES = lanes[0] lanes[1] lanes[2] lanes[3] sources u_profiles u_ring_station u_registers
@@ -56,9 +55,10 @@ export CTS_MAX_SKEW = 40
 export HOLD_SLACK_MARGIN = 6
 
 # Hold is repaired once more on the routed extraction. The margin is the 5 ps
-# that sign-off must show and 5 ps more, because the flow's extraction leaves
-# out the resistance of the vias.
-export ROUTED_HOLD_MARGIN = 10
+# that sign-off must show, 5 ps for the resistance of the vias, which the
+# flow's extraction leaves out, and 2 ps for the registers that the flow and
+# sign-off take as the mean clock arrival on their own extractions.
+export ROUTED_HOLD_MARGIN = 12
 
 # routing
 # M6 is derated by 0.10 only. Over the register files M6 is the only free

@@ -35,13 +35,12 @@ export SCAN_BAND_MACROS = fakeregfile_*
 
 # Setup repair aims 35 ps over the clock. At 833 ps an aim of 20 ps left the
 # lanes' level loops and the input ports under the release margin after the
-# global route. Hold repair may spend setup down to that margin, 15 ps: the
-# input ports carry both the worst setup and the worst hold paths, since their
-# registers are clocked about 30 ps before the mean arrival at the slow corner
-# and after it at the fast one, and with 35 ps held back the routed hold
-# repair stopped short of its margin.
+# global route. Hold repair may spend setup down to 20 ps, the release margin
+# and 5 ps for the extraction: the input ports carry both the worst setup and
+# the worst hold paths, since their registers are clocked about 30 ps before
+# the mean arrival at the slow corner and after it at the fast one.
 export SETUP_SLACK_MARGIN = 35
-export HOLD_SETUP_MARGIN = 15
+export HOLD_SETUP_MARGIN = 20
 
 # picture, one colour for each module
 export PICTURE_MODULES = port u_scanner u_packer u_framer u_station u_registers
@@ -59,11 +58,11 @@ export CTS_MAX_SKEW = 40
 export MACRO_CLOCK_DRIVER = BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 6
 
-# Hold is repaired once more on the routed extraction, with the bank's margin:
-# the 5 ps that sign-off must show and 5 ps for the resistance of the vias,
-# which the flow's extraction leaves out. Sign-off read this level's hold
-# 2.2 ps better than the flow did.
-export ROUTED_HOLD_MARGIN = 10
+# Hold is repaired once more on the routed extraction. The margin is the 5 ps
+# that sign-off must show, 5 ps for the resistance of the vias, which the
+# flow's extraction leaves out, and 2 ps for the registers that the flow and
+# sign-off take as the mean clock arrival on their own extractions.
+export ROUTED_HOLD_MARGIN = 12
 
 # routing
 # M6 is derated by 0.10 only, as in the bank: over a register file it is the

@@ -11,6 +11,30 @@ proc read_constraints {} {
     set_false_path -from [get_ports scan_en]
 }
 
+# With both corners loaded, the constraints take the register nearest the
+# mean clock arrival at each corner from this proc, as sign-off does in its
+# sessions of one corner each: the slow corner's for maximum delays, the fast
+# corner's for minimum delays. Before the tree, or with one corner, both are
+# the constraints' own reference.
+proc corner_references {clock} {
+    set found {}
+    if {[info commands ::clock_arrival::sinks] ne ""} {
+        set found [::clock_arrival::sinks $clock]
+    }
+    if {![dict exists $found slow] || ![dict exists $found fast]} {
+        set reference [at_mean_arrival $clock]
+        return [list $reference $reference]
+    }
+    set references {}
+    foreach corner {slow fast} {
+        set pins [dict get $found $corner]
+        set mean [::clock_arrival::mean $pins]
+        set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+        lappend references [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+    }
+    return $references
+}
+
 # Behind the tree the port budgets count from the mean clock arrival at the
 # registers, which the constraints take once this is set.
 if {$::env(PREVIOUS_STAGE) ni {scan spares gplace place}} {

@@ -29,14 +29,14 @@ output_pct = [0.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Every port is registered at both ends: the logic at each end takes a quarter
-# of the period and the outside three quarters, as the constraints derive them
-# from the period (constraints/csb_period.tcl).
+# Every port is registered at both ends: the logic at each end keeps 30% of
+# the period and the outside takes 70%, as the constraints derive them from
+# the period (constraints/csb_period.tcl). The ring keeps a quarter of its own.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0.0, 75.0]
-output_pct = [0.0, 75.0]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -96,9 +96,10 @@ module = "csb_ring_station"
 text = ["default: begin"]
 reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that this recovery arm catches"
 
-# Release 1.2 targets: power at the workload no higher than release 1.1's
-# (38.84 mW), and cell area at least 5% under
-# release 1.1's 3,664.42 um2 without the spare cells (18 groups of 0.93312 um2).
+# Release 1.4 targets: power at the workload no higher than release 1.1's
+# (38.84 mW), and cell area without the spare cells (18 groups of 0.93312 um2) at most 5%
+# above release 1.3's 3,454.42 um2, since the 833 ps grade buys speed with area.
+# These replace the cut of release 1.2.
 [[goal]]
 figure = "power_mw"
 max = 38.84
@@ -106,4 +107,4 @@ max = 38.84
 [[goal]]
 figure = "cell_area_without_spares_um2"
 value = "cell_area_um2 - 16.80"
-max = 3481.2
+max = 3627.1

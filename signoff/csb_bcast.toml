@@ -29,14 +29,14 @@ output_pct = [0.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Every port is registered at both ends: the logic at each end takes a quarter
-# of the period and the outside three quarters, as the constraints derive them
-# from the period (constraints/csb_period.tcl).
+# Every port is registered at both ends: the logic at each end keeps 30% of
+# the period and the outside takes 70%, as the constraints derive them from
+# the period (constraints/csb_period.tcl). The ring keeps a quarter of its own.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0.0, 75.0]
-output_pct = [0.0, 75.0]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -96,9 +96,10 @@ what = "constant_output"
 names = ["flit_data[16]", "flit_data[17]", "flit_data[18]", "flit_data[19]", "flit_data[20]", "flit_data[21]", "flit_data[22]", "flit_data[23]", "flit_data[24]", "flit_data[25]", "flit_data[26]", "flit_data[27]", "flit_data[28]", "flit_data[29]", "flit_data[30]", "flit_data[31]", "flit_data[32]", "flit_data[33]", "flit_data[34]", "flit_data[35]", "flit_data[36]", "flit_data[37]", "flit_data[38]", "flit_data[39]", "flit_data[40]", "flit_data[41]", "flit_data[42]", "flit_data[43]", "flit_data[44]", "flit_data[45]", "flit_data[46]"]
 reason = "a flit carries one record of at most 72 bits from bit 118 down, so bits 46 to 16 are always zero and are driven as constants"
 
-# Release 1.2 targets: power at the workload no higher than release 1.1's
-# (33.55 mW), and cell area at least 5% under
-# release 1.1's 1,701.15 um2 without the spare cells (7 groups of 0.93312 um2).
+# Release 1.4 targets: power at the workload no higher than release 1.1's
+# (33.55 mW), and cell area without the spare cells (7 groups of 0.93312 um2) at most 5%
+# above release 1.3's 1,615.52 um2, since the 833 ps grade buys speed with area.
+# These replace the cut of release 1.2.
 [[goal]]
 figure = "power_mw"
 max = 33.55
@@ -106,4 +107,4 @@ max = 33.55
 [[goal]]
 figure = "cell_area_without_spares_um2"
 value = "cell_area_um2 - 6.53"
-max = 1616.1
+max = 1696.3

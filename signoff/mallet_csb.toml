@@ -161,9 +161,10 @@ what = "constant_output"
 names = ["upd0_flit[16]", "upd0_flit[17]", "upd0_flit[18]", "upd0_flit[19]", "upd0_flit[20]", "upd0_flit[21]", "upd0_flit[22]", "upd0_flit[23]", "upd0_flit[24]", "upd0_flit[25]", "upd0_flit[26]", "upd0_flit[27]", "upd0_flit[28]", "upd0_flit[29]", "upd0_flit[30]", "upd0_flit[31]", "upd0_flit[32]", "upd0_flit[33]", "upd0_flit[34]", "upd0_flit[35]", "upd0_flit[36]", "upd0_flit[37]", "upd0_flit[38]", "upd0_flit[39]", "upd0_flit[40]", "upd0_flit[41]", "upd0_flit[42]", "upd0_flit[43]", "upd0_flit[44]", "upd0_flit[45]", "upd0_flit[46]", "upd1_flit[16]", "upd1_flit[17]", "upd1_flit[18]", "upd1_flit[19]", "upd1_flit[20]", "upd1_flit[21]", "upd1_flit[22]", "upd1_flit[23]", "upd1_flit[24]", "upd1_flit[25]", "upd1_flit[26]", "upd1_flit[27]", "upd1_flit[28]", "upd1_flit[29]", "upd1_flit[30]", "upd1_flit[31]", "upd1_flit[32]", "upd1_flit[33]", "upd1_flit[34]", "upd1_flit[35]", "upd1_flit[36]", "upd1_flit[37]", "upd1_flit[38]", "upd1_flit[39]", "upd1_flit[40]", "upd1_flit[41]", "upd1_flit[42]", "upd1_flit[43]", "upd1_flit[44]", "upd1_flit[45]", "upd1_flit[46]", "upd2_flit[16]", "upd2_flit[17]", "upd2_flit[18]", "upd2_flit[19]", "upd2_flit[20]", "upd2_flit[21]", "upd2_flit[22]", "upd2_flit[23]", "upd2_flit[24]", "upd2_flit[25]", "upd2_flit[26]", "upd2_flit[27]", "upd2_flit[28]", "upd2_flit[29]", "upd2_flit[30]", "upd2_flit[31]", "upd2_flit[32]", "upd2_flit[33]", "upd2_flit[34]", "upd2_flit[35]", "upd2_flit[36]", "upd2_flit[37]", "upd2_flit[38]", "upd2_flit[39]", "upd2_flit[40]", "upd2_flit[41]", "upd2_flit[42]", "upd2_flit[43]", "upd2_flit[44]", "upd2_flit[45]", "upd2_flit[46]", "upd3_flit[16]", "upd3_flit[17]", "upd3_flit[18]", "upd3_flit[19]", "upd3_flit[20]", "upd3_flit[21]", "upd3_flit[22]", "upd3_flit[23]", "upd3_flit[24]", "upd3_flit[25]", "upd3_flit[26]", "upd3_flit[27]", "upd3_flit[28]", "upd3_flit[29]", "upd3_flit[30]", "upd3_flit[31]", "upd3_flit[32]", "upd3_flit[33]", "upd3_flit[34]", "upd3_flit[35]", "upd3_flit[36]", "upd3_flit[37]", "upd3_flit[38]", "upd3_flit[39]", "upd3_flit[40]", "upd3_flit[41]", "upd3_flit[42]", "upd3_flit[43]", "upd3_flit[44]", "upd3_flit[45]", "upd3_flit[46]"]
 reason = "a flit carries one record of at most 72 bits from bit 118 down, so bits 46 to 16 of every update output are always zero and are driven as constants"
 
-# Release 1.2 targets: power at the workload at most 150 mW at the top,
-# partitions included, and cell area at least 5% under
-# release 1.1's 4,527.37 um2 without the spare cells (78 groups of 0.93312 um2).
+# Release 1.4 targets: power at the workload at most 150 mW at the top,
+# partitions included, and cell area without the spare cells (78 groups of 0.93312 um2) at
+# most 5% above release 1.3's 3,997.12 um2, since the 833 ps grade buys speed
+# with area. These replace the cut of release 1.2.
 [[goal]]
 figure = "power_mw"
 max = 150.0
@@ -171,4 +172,4 @@ max = 150.0
 [[goal]]
 figure = "cell_area_without_spares_um2"
 value = "cell_area_um2 - 72.78"
-max = 4301.0
+max = 4197.0
