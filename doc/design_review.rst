@@ -551,7 +551,10 @@ the three faults below, each with a failing case. Each fix is now a rule of
        would have about -36 ps, and setup of the top and of flat timing in
        mode ``func`` would fail.
      - high
-     - The scan outputs of the core chains get a budget of their own in mode
-       ``func``, @@scan_out_budget@@.
+     - The scan ports of the core chains get a budget of their own in mode
+       ``func`` at every level, 208 ps (a quarter of the period). In that mode
+       the chain ends carry nothing that is captured, because the scan
+       multiplexers pass functional data and the chip's test logic takes the
+       scan outputs in mode ``shift`` alone.
      - setup of mode ``func`` at the top and in flat timing (run
        @@release_run@@)

@@ -237,39 +237,45 @@ credit and ready outputs                                    ``clk``      470 ps
 update outputs (``upd<p>_valid``, ``upd<p>_flit``)          ``clk``      470 ps
 ``rst_n``                                                   ``clk``      470 ps
 ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``               ``ring_clk`` 1,600 ps
-``scan_in``, core chains                                    ``clk``      470 ps
-``scan_out``, core chains                                   ``clk``      @@scan_out_budget@@
+``scan_in`` and ``scan_out``, core chains                   ``clk``      208 ps
 ``scan_in`` and ``scan_out`` bits 13, 27, 41, 55, 63, 79    ``ring_clk`` 1,600 ps
 =========================================================== ============ =========
 
 The top's budgets are given in ps and not as a share of the period, because
 the chip keeps its floorplan and its wires to the pipes between the grades.
-At 833 ps that leaves 363 ps inside the block. The core chains' scan outputs
-have a budget of their own in mode ``func``. They are wired from the last
-register of a partition's chain to the west edge with no register in the top,
-and the longest of them (``scan_out[54]``, from bank 3) had +71.6 ps at
-941 ps and would have about -36 ps at 833 ps with 470 ps outside.
+At 833 ps that leaves 363 ps inside the block. The core chains' scan ports
+have a budget of their own in mode ``func``, 208 ps (a quarter of the
+period), at every level. In that mode the chain ends carry nothing that is
+captured, because the scan multiplexers pass functional data and the chip's
+test logic takes the scan outputs in mode ``shift`` alone. The scan outputs
+are wired from the last register of a partition's chain to the west edge
+with no register in the top, and the longest of them (``scan_out[54]``, from
+bank 3) had +71.6 ps at 941 ps and would have about -36 ps at 833 ps with
+470 ps outside.
 
 An event link keeps its full rate with up to 3 register stages added to its
 round trip in the chip, because its 8 credits cover a loop of 5 cycles
 (*Mallet-CSB design plan*, section "Credit loops").
 
 The partition budgets follow from the registers at both ends of every path
-between a partition and the top. Each end gets a quarter of the period (208 ps
-at 833 ps) for its register and the logic next to it, and the top's wiring
-between them gets the rest (417 ps). Seen from inside a partition, all but its
-own quarter lies outside, so its budgets are 833 - 208 = 625 ps against
-``clk`` (706 ps at 941 ps in release 1.3). The ring ports keep the same
-quarter of ``ring_clk`` (1,000 ps), which leaves 3,000 ps outside.
+between a partition and the top. The logic at each end does not shrink with
+the period, and the port registers stand up to 35 ps from the mean clock
+arrival, so each end keeps 30% of the period (250 ps at 833 ps, against
+235 ps in release 1.3) for its register and the logic next to it. The top's
+wiring between two partitions gets the rest (333 ps). Seen from inside a
+partition, 70% of the period lies outside, so its budgets are 583 ps against
+``clk`` (706 ps at 941 ps in release 1.3). The ring ports keep a quarter of
+``ring_clk`` (1,000 ps) at each end, which leaves 3,000 ps outside. The
+scan ports of the core chains have 208 ps outside, as at the top.
 
 ============== ========================================================== ============ =========
 Level          Ports, mode ``func``                                       Clock        Budget
 ============== ========================================================== ============ =========
-``csb_bank``   ``in<s>_*``, ``chg_*``, ``ready``, ``rst_n``, ``bank_id``,  ``clk``      625 ps
-               scan bits 0 to 12
+``csb_bank``   ``in<s>_*``, ``chg_*``, ``ready``, ``rst_n``, ``bank_id``   ``clk``      583 ps
+``csb_bank``   scan bits 0 to 12                                          ``clk``      208 ps
 ``csb_bank``   ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, scan bit 13 ``ring_clk`` 3,000 ps
-``csb_bcast``  ``chg<b>_*``, ``flit_*``, ``ready``, ``rst_n``, scan bits  ``clk``      625 ps
-               0 to 6
+``csb_bcast``  ``chg<b>_*``, ``flit_*``, ``ready``, ``rst_n``             ``clk``      583 ps
+``csb_bcast``  scan bits 0 to 6                                           ``clk``      208 ps
 ``csb_bcast``  ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, scan bit 7  ``ring_clk`` 3,000 ps
 ============== ========================================================== ============ =========
 
@@ -746,13 +752,13 @@ The chip takes its files in place of release 1.3's.
      - at 833 ps
    * - partition budgets on ``clk``
      - 706 ps
-     - 625 ps
+     - 583 ps
    * - crossing bound between the clocks
      - 941 ps
      - 833 ps
-   * - top's scan outputs of the core chains, mode ``func``
+   * - top's scan ports of the core chains, mode ``func``
      - 470 ps
-     - @@scan_out_budget@@
+     - 208 ps (a quarter of the period)
    * - power at the workload, TT, top with its partitions
      - 127.01 mW (run 18)
      - at most 150 mW
@@ -776,7 +782,7 @@ software carry over:
   flit stream and its sequence, the refresh pacing and ``REFRESH_GAP``'s
   reset value of 3,
 * the top's port budgets, 470 ps on ``clk`` and 1,600 ps on ``ring_clk``
-  outside the block, apart from the scan outputs above,
+  outside the block, apart from the scan ports above,
 * ``ring_clk`` at 4.0 ns, the shift clocks at 10 ns, the clock uncertainties
   and the derates.
 
@@ -1148,9 +1154,9 @@ Known limitations
 * Release 1.3 and 1.4 read the same ``ID``, so only the files that the chip
   was built with tell which grade it carries.
 * The top's port budgets stay 470 ps in ns, which leaves 363 ps inside the
-  block at 833 ps, and the core chains' scan outputs in mode ``func`` have a
-  budget of their own (@@scan_out_budget@@), since their wires from bank 3 to
-  the west edge no longer fit 363 ps.
+  block at 833 ps, and the core chains' scan ports in mode ``func`` have a
+  budget of their own, 208 ps (a quarter of the period), since the scan
+  outputs' wires from bank 3 to the west edge no longer fit 363 ps.
 * Counted from the mean clock arrival over every register, partitions
   included, flat hold at the fast corner reads lower than from the top's own
   registers, on which the port budgets are defined.

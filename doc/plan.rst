@@ -616,25 +616,37 @@ event inputs (``enq*``, ``deq*``)                470 ps        363 ps        ``c
 credit and ready outputs                         470 ps        363 ps        ``clk``
 update outputs (``upd*``)                        470 ps        363 ps        ``clk``
 ring inputs and outputs                          1.6 ns        2.4 ns        ``ring_clk``
+scan ports of the core chains                    208 ps        625 ps        ``clk``
 ================================================ ============= ============= ==========
 
 Every partition port is registered at both ends, in the partition and in the
-top or the next partition. The budget of such a path gives 25% of the period
-(208 ps) to the logic at each end and the rest, 417 ps, to the wiring of the
-top between them. Seen from a partition, the outside takes 833 ps less its own
-208 ps, so the partition constraints set input and output delays of 625 ps
-against ``clk``. The ring ports take the same share of ``ring_clk``,
-3,000 ps. Both shares are computed from the period where it is set
-(``constraints/csb_period.tcl``), so they follow any change of it.
+top or the next partition. The logic at each end (input buffer and decode, or
+clock-to-output and output buffer) does not shrink with the period, and the
+port registers stand up to 35 ps from the mean clock arrival. Each end
+therefore keeps 30% of the period, 250 ps at 833 ps against 235 ps at 941 ps,
+and the top's wiring between two partitions gets the rest, 333 ps. Seen from
+a partition, the outside takes 70% of the period, so the partition
+constraints set input and output delays of 583 ps against ``clk``. The ring
+ports keep a quarter of ``ring_clk`` at each end, which leaves 3,000 ps
+outside. Both shares are computed from the period where it is set
+(``constraints/csb_period.tcl``), so they follow any change of it. A quarter
+of the period at each end (625 ps outside) was tried first, in the layouts of
+run 20, and left the bank's input ports too little time for both their setup
+and their hold buffers.
 
 The scan ports join the partitions' chains to the top's ports with no
 register in the top (*Mallet-CSB interface*, section "Partition ports"). A
 core chain's scan output is therefore one path from the last register of a
 partition's chain through the top's wiring to the west edge. The worst of
 them, ``scan_out[54]`` from bank 3, had +71.6 ps at 941 ps with 470 ps
-outside, and at 833 ps it would have about -36 ps. The scan outputs of the
-core chains get a budget of their own in mode ``func``, @@scan_out_budget@@.
-In mode ``shift`` they keep half the shift period.
+outside, and at 833 ps it would have about -36 ps. In mode ``func`` the chain
+ends carry nothing that is captured, because the scan multiplexers pass
+functional data and the chip's test logic takes the scan outputs in mode
+``shift`` alone. The ``scan_in`` and ``scan_out`` ports of the core chains
+therefore get a budget of their own in mode ``func`` at every level, 208 ps
+(a quarter of the period) outside. The ring chains keep the ring's budgets,
+3,000 ps at the partitions and 1.6 ns at the top. In mode ``shift`` every
+scan port keeps half the shift period.
 
 Clock gating
 ^^^^^^^^^^^^
@@ -1386,7 +1398,7 @@ ring period of 4.0 ns holds 4.8 periods of ``clk``. The station proofs,
 which assume 4 or 5 rising edges of ``clk`` between two of ``ring_clk``, hold
 for this grade.
 
-The top's port budgets stay 470 ps in ns and the core chains' scan outputs
+The top's port budgets stay 470 ps in ns and the core chains' scan ports
 have a budget of their own in mode ``func`` (see `Port budgets`_). Global
 routing must end with no overflow at any level, which closes release 1.3's
 last tracks over at the partitions.
