@@ -634,6 +634,19 @@ of the period at each end (625 ps outside) was tried first, in the layouts of
 run 20, and left the bank's input ports too little time for both their setup
 and their hold buffers.
 
+The budgets count from the mean clock arrival at the registers. The
+constraints take the register nearest that mean, as the sign-off's
+``at_mean_arrival`` picks it, as the reference of every port delay. Sign-off
+times one corner in each run and so takes the nearest register at each
+corner. The layout flow loads both corners in one run, where a single
+register must be near the mean at both, and the one it took stood up to 8 ps
+from the fast corner's mean. The bank's input ports then passed hold in the
+flow and missed it by 2.3 ps at sign-off (``in2_queue[0]`` to
+``event_lane[1]``, run 20). When the flow provides ``corner_references``,
+the constraints therefore take the register nearest the slow corner's mean
+for maximum delays and the one nearest the fast corner's mean for minimum
+delays. In a run of one corner nothing changes.
+
 The scan ports join the partitions' chains to the top's ports with no
 register in the top (*Mallet-CSB interface*, section "Partition ports"). A
 core chain's scan output is therefore one path from the last register of a
@@ -1377,6 +1390,19 @@ the starting utilization by one point, to 53% and 55%.
 Synthesis maps to LVT alone, the first lever on every path. The timing repair
 of the layout then takes SLVT cells on the paths where LVT does not suffice,
 and no other step places them.
+
+Setup repair aims 35 ps over the clock in the partitions and 30 ps at the
+top. An aim of 20 ps left the lanes' level loops and the input ports under
+the release margin after the global route. Hold repair may spend setup
+down to 20 ps in the partitions and 15 ps at the top. The input ports carry
+both the worst setup and the worst hold paths, because their registers are
+clocked before the mean arrival at the slow corner and after it at the fast
+one. The partitions repair hold once more on the routed extraction to 12 ps,
+which is the 5 ps that sign-off must show, 5 ps for the via resistance that
+the flow's extraction leaves out and 2 ps for the reference registers (see
+`Port budgets`_). The broadcaster's flit pins stand between its two northern
+register files (25.7 to 42.6 um of its width), off the macros, because pins
+over a macro drew their nets along the top row of gcells over its corner.
 
 Power rises with the clock. Release 1.3 drew 127.01 mW at 1.0625 GHz,
 119.5 pJ per cycle, and 150 mW at 1.2 GHz is 125.0 pJ per cycle, so the
