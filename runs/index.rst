@@ -592,3 +592,23 @@ column.
      - n/a
      - n/a
      - 79,825 die
+   * - :doc:`r20_layouts_1_4`
+     - b42adf5
+     - csb_bank
+     - grt and sign-off slack
+     - +18.7
+     - 0
+     - +9.1
+     - 1
+     - 0
+     - n/a
+   * - :doc:`r20_layouts_1_4`
+     - b42adf5
+     - csb_bcast
+     - grt and sign-off slack
+     - +27.6
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - n/a
