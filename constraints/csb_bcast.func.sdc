@@ -9,8 +9,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Every port is registered at both ends, so the partition keeps a quarter of
-# the period on each side and the rest is outside.
+# Every port is registered at both ends, so the partition keeps 30% of the
+# period on each side and the rest is outside (csb_period.tcl).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
