@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import sys
@@ -7,6 +8,10 @@ import sys
 SLVT_LIMIT = 32.0
 LEVELS = ["mallet_csb", "csb_bank", "csb_bcast"]
 COPIES = {"mallet_csb": 1, "csb_bank": 4, "csb_bcast": 1}
+# leakage at the workload's corner (TT) of release 1.3's sign-off runs (run 18),
+# in mW, the top's without its partitions
+RELEASE_1_3_LEAKAGE = {"mallet_csb": 0.0262, "csb_bank": 0.5464, "csb_bcast": 0.5258}
+RUNS = {"mallet_csb": "mallet_csb", "csb_bank": "csb_bank", "csb_bcast": "csb_bcast"}
 STAGES = ["final", "place"]
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\(")
 CELL = re.compile(r"_ASAP7_75t_(SL|L|R)$")
@@ -37,6 +42,23 @@ def netlist_of(folder):
     return paths[0] if paths else None
 
 
+def percent(counts, flavour):
+    total = sum(counts.values())
+    return f"{100.0 * counts[flavour] / total:.1f} %" if total else "-"
+
+
+def leakage(signoff, level):
+    report = os.path.join(signoff, RUNS[level], "report.json")
+    if not os.path.isfile(report):
+        return f"leakage not read, {report} is missing"
+    with open(report) as handle:
+        figures = json.load(handle).get("figures", {})
+    value = figures.get("leakage_power_mw")
+    if value is None:
+        return f"leakage not read, {report} gives no leakage_power_mw"
+    return f"leakage {value:.4f} mW against release 1.3's {RELEASE_1_3_LEAKAGE[level]:.4f} mW"
+
+
 def share(counts):
     total = sum(counts.values())
     return 100.0 * counts["SL"] / total if total else None
@@ -45,6 +67,7 @@ def share(counts):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", default="build/signoff", help="sign-off runs, for the leakage")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -72,7 +95,8 @@ def main():
         counts = count_cells(path)
         total = sum(counts.values())
         judge(level, share(counts),
-              f"{counts['SL']} of {total} cells (LVT {counts['L']}, RVT {counts['R']}) in {path}")
+              f"{counts['SL']} of {total} cells (LVT {counts['L']} or {percent(counts, 'L')}, "
+              f"RVT {counts['R']} or {percent(counts, 'R')}) in {path}; {leakage(args.signoff, level)}")
         for flavour in block:
             block[flavour] += COPIES[level] * counts[flavour]
 
