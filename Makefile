@@ -433,6 +433,7 @@ signoff:
 	$(LEVEL_MAKE) period-check || status=1; \
 	$(LEVEL_MAKE) release-rtl || status=1; \
 	$(LEVEL_MAKE) top-pins || status=1; \
+	$(LEVEL_MAKE) floorplan-check || status=1; \
 	$(LEVEL_MAKE) measure || status=1; \
 	$(LEVEL_MAKE) measure-cases || status=1; \
 	$(LEVEL_MAKE) spare-table || status=1; \
@@ -452,6 +453,17 @@ release-rtl:
 	$(call measure_case,release_rtl_bad,python3 scripts/release_rtl.py --rtl $(MEASURE_DIR)/cases/release_rtl_bad)
 
 .PHONY: release-rtl
+
+# The partitions' floorplans on release 1.3's outlines, with their starting
+# utilization, from the globally placed layouts.
+floorplan-check:
+	@status=0; \
+	for level in $(PARTITIONS_mallet_csb); do \
+	    python3 scripts/check_floorplan.py $$level build/$$level/gplace.def flow/$$level.mk || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: floorplan-check
 
 # The top's LEF pins and outline against release 1.3's, since the chip takes
 # the new views in place, and the bad case: a copy with one pin moved.

@@ -10,6 +10,7 @@ from collections import defaultdict
 TARGETS = {
     "csb_bank": {
         "utilization": 52.0,
+        "utilization_max": 53.0,
         "aspect": 2.0,
         "top_layer": "M6",
         "sides": [
@@ -26,6 +27,7 @@ TARGETS = {
     },
     "csb_bcast": {
         "utilization": 54.0,
+        "utilization_max": 55.0,
         "aspect": 1.0,
         "top_layer": "M6",
         "sides": [
@@ -380,6 +382,11 @@ def main():
         wanted = target["utilization"]
         results.check("utilization", abs(measured - wanted) <= UTILIZATION_POINTS,
                       f"{measured:.1f}% of the core is cells and macros, target {wanted:.0f}% within {UTILIZATION_POINTS:.0f} points")
+        # The 833 ps grade keeps release 1.3's outlines, on which the starting
+        # utilization may grow by one point at most.
+        if target.get("utilization_max") is not None:
+            results.check("utilization/most", measured <= target["utilization_max"],
+                          f"{measured:.1f}% of the core is cells and macros, at most {target['utilization_max']:.0f}%")
         stated = settings.get("CORE_UTILIZATION")
         if stated:
             results.check("utilization/setting", abs(float(stated) - wanted) < 0.5, f"CORE_UTILIZATION is {stated}, target {wanted:.0f}")
