@@ -432,6 +432,35 @@ the check, whose own proof does not settle them.
        tree, with 4 or 5 rising edges of ``clk`` between two of ``ring_clk``,
        as 833 ps and 4.0 ns give, and 941 ps before them.
 
+Surviving mutants of release 1.4
+--------------------------------
+
+The testbench is locked for release 1.4 too, and the RTL equals release 1.3's,
+so the mutants check draws the same mutants. At 833 ps the ring's accesses
+fall on other core cycles, and one mutant that the testbench caught at 941 ps
+survives. The survivors of the sign-off runs of release 1.4 are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mutant
+     - Change
+     - Release 1.4
+   * - csb_bcast 101
+     - ``capture`` of the broadcaster's ring station is inverted.
+     - Not equivalent, and not caught. Caught at 941 ps by the
+       ``core_reset`` run. Its proof (``capture_inverted`` in
+       ``tests/surviving_mutants_equivalent.py``) fails at 4 or 5 rising
+       edges of ``clk`` between two of ``ring_clk``, so some order of ring
+       and core edges shows it, and the locked testbench no longer produces
+       one. Listed as a weakness in the integration notes.
+   * - mallet_csb 7, mallet_csb 103, csb_bank 100
+     - As in release 1.3.
+     - Proved equivalent as in release 1.3. The station and register proofs
+       were run again at the clock ratio of 833 ps and 4.0 ns (4.8), which
+       the proof script takes from the period file.
+
 Metal-only change of release 1.3
 --------------------------------
 

@@ -1072,17 +1072,27 @@ this grade.
 Known limitations
 -----------------
 
-* The partitions' last global routes in release 1.3 end 1 track (bank) and 1
-  track (broadcaster) over their derated capacity, each on one gcell edge
-  whose other layers have free tracks, and detailed routing resolves them with
-  no violation (pending item ``route_overflow``). The bank's lies in a cluster
-  of input-queue head multiplexers whose select nets have 20 to 60 pins, the
-  broadcaster's in the top gcell row at the north-west corner of port 1's
-  register file, where 16 flit outputs whose pins stand over the macro meet
-  the nets that cross over it. A placement aimed at 0.9 of routing capacity
-  and M6 without derating did not clear them (run 14). No check of the
-  sign-off command judges them. Release 1.4 requires no overflow at any
-  level.
+* The last global route of every level ends 1 track over its derated
+  capacity, on one gcell edge whose other layers have free tracks, and
+  detailed routing resolves it with no violation (pending item
+  ``route_overflow``). Release 1.4 requires no overflow, so this target is
+  missed. The bank's edge lies on M6 at the west edge of lane 1's register
+  file, where M6 is the only horizontal layer over the macros. The router
+  ends its rounds once every edge left over has free tracks, and eight
+  attempts (M6 without derating, every layer at 0.20, 0.22 and 0.15 on the
+  last route, a last route without timing, room made around the cells at each
+  edge over, placement aimed at 0.9 of routing capacity, a lower placement
+  density, the broadcaster's flit pins off its register files) each left 1 or
+  2 tracks at edges that moved from run to run (run 20). No check of the
+  sign-off command judges global-route overflow.
+* The locked testbench of release 1.4 does not catch the broadcaster's
+  mutant 101 (``capture`` of its ring station inverted), which the same
+  testbench caught at 941 ps in its ``core_reset`` run (run 18). The mutant
+  is not equivalent: its proof in ``tests/surviving_mutants_equivalent.py``
+  (``capture_inverted``) fails at the clock ratio of 4 or 5, so some
+  sequence of ring and core edges shows it. At 833 ps the testbench's ring
+  accesses no longer land on such a sequence, and the testbench may not
+  change in this release. The control mutants check still passes at 95%.
 * The figure runs write a gap of 0 at their start without waiting, and the
   first refresh records are paced at gap 3 until the write lands (96 fewer
   refresh flits at the workload than in release 1.2). This put the
