@@ -406,7 +406,10 @@ LEVELS = csb_bank csb_bcast mallet_csb
 # The partitions are laid out side by side, each on the threads that its make
 # file pins, and their sign-off runs too, each in its own folder. The top's
 # run follows them, since it takes each partition's power and verdict from its
-# run. A release run adds SIGNOFF_ARGS="--release --record".
+# run. A release run records with SIGNOFF_ARGS=--record, and its release bars
+# follow on the same databases in runs of their own (signoff run
+# signoff/LEVEL.toml --release --out build/signoff_release/LEVEL), since the
+# command refuses to record and judge release bars in one run.
 SIGNOFF_ARGS =
 SIGNOFF_JOBS = 7
 SIGNOFF_JOBS_TOP = 14

@@ -557,7 +557,7 @@ the three faults below, each with a failing case. Each fix is now a rule of
      - The top's port budgets stay 470 ps in ns (1,600 ps on the ring), and
        the block closes in the 363 ps that remain inside. Only the partition
        budgets are shares of the period.
-     - the sign-off's ``sdc`` and slack checks (run @@release_run@@)
+     - the sign-off's ``sdc`` and slack checks (run 21)
    * - S2
      - New outlines would move the partitions under the chip
      - Larger and faster cells raise the cell area. Outlines resized to it
@@ -571,7 +571,7 @@ the three faults below, each with a failing case. Each fix is now a rule of
        (broadcaster), and the placed cell area without spare cells at most 5%
        above release 1.3's at each level.
      - the die goals, the floorplan check on the kept outlines and the area
-       goals (run @@release_run@@)
+       goals (run 21)
    * - S3
      - The top's scan outputs miss setup in mode ``func``
      - At 941 ps the worst path across a partition boundary ended at
@@ -586,4 +586,4 @@ the three faults below, each with a failing case. Each fix is now a rule of
        multiplexers pass functional data and the chip's test logic takes the
        scan outputs in mode ``shift`` alone.
      - setup of mode ``func`` at the top and in flat timing (run
-       @@release_run@@)
+       21)

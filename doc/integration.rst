@@ -1063,8 +1063,8 @@ measured path spends 24 cycles there.
 Release 1.4, 1.2 GHz grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Commit @@release_commit@@, release run @@release_run@@ from
-@@release_run_commit@@. Release 1.4 lays every level out anew at 833 ps on
+Commit 3e7bf91, release run 21 from
+3e7bf91. Release 1.4 lays every level out anew at 833 ps on
 release 1.3's floorplans (`1.2 GHz grade (release 1.4)`_). Run 19 times
 release 1.3's layouts at 833 ps, and run 20 records the layout attempts of
 this grade.

@@ -612,3 +612,33 @@ column.
      - 1
      - 0
      - n/a
+   * - :doc:`r21_release_1_4`
+     - 3e7bf91
+     - csb_bank
+     - release sign-off
+     - +18.7
+     - 0
+     - +9.1
+     - 1
+     - 0
+     - 4,644
+   * - :doc:`r21_release_1_4`
+     - 3e7bf91
+     - csb_bcast
+     - release sign-off
+     - +27.6
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 2,568
+   * - :doc:`r21_release_1_4`
+     - 3e7bf91
+     - mallet_csb
+     - release sign-off
+     - +27.7
+     - 0
+     - +5.1
+     - 1
+     - 0
+     - 44,841

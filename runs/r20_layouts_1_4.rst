@@ -285,10 +285,19 @@ carry the partition budgets of a quarter of the period, so the top must be
 laid out again on run H's partitions, and the 333 ps of wiring between two
 partitions has not yet been checked in a layout.
 
+The top was then laid out to its hold ECO on run H's partition views. The
+flow read setup +16.4 ps (at ``enq2_queue[2]`` into its link register, whose
+clock arrives 41 ps before the mean at SS) and hold +10.1 ps, with 1 track
+over at the global route and no router violation. A sign-off run of all its
+checks on that layout passed slack (+27.7 / +5.1 ps), power (142.65 mW), the
+grid, drop, DRC and LVS; its bench and coverage checks were cut short by a
+stopped compile and were not judged there. Its DEF equals the release run's
+(run 21), where every check passed.
+
 Not checked
 -----------
 
 The mutant proofs, power, static IR drop, DRC and flat timing were not run
 on these layouts, and no cell areas were taken. The sign-off command ran only
 its ``slack``, ``sdc`` and ``clocks`` checks, and for run H only the slack is
-given here. These come with the release run. The top was not signed off.
+given here. These come with the release run (run 21).
