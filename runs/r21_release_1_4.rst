@@ -4,16 +4,17 @@ Run 21: release 1.4
 Run 21 is the release run of the 1.2 GHz grade, from a clean checkout of
 commit 3e7bf91. ``make signoff SIGNOFF_ARGS="--release --record"``
 with ``build/`` empty laid out both partitions side by side (8 and 4 threads)
-and then the top, with their views and GDS, in about 31 minutes. The sign-off
+and then the top, with their views and GDS, in about 20 minutes. The sign-off
 command then stopped each run at once, since it refuses to record figures and
 judge the release bars in one run (``SIGNOFF ERROR: CI and releases compare
 figures with the record; write it in a run of your own``), and the own
 checks that read the sign-off runs failed behind it. ``make signoff
 SIGNOFF_ARGS=--record`` on the same checkout and build folder found every
 stage up to date, signed off the partitions side by side and then the top,
-and ran the own checks and the hand-off. The release bars ran afterwards on
+and ran the own checks and the hand-off, with status 0 in about 76 minutes. The release bars ran afterwards on
 the same databases (``signoff run signoff/LEVEL.toml --release --out
-build/signoff_release/LEVEL``). The DEFs of every level (the partitions'
+build/signoff_release/LEVEL``), whose record checks compare every figure with
+the recorded runs and passed. The DEFs of every level (the partitions'
 ``final.def``, the top's ``eco.def``) are equal byte for byte to those of the
 layouts of commit b42adf5 in run 20's last layout (run H) and of the top laid
 out on them, so the flow repeats exactly at its pinned thread counts.
