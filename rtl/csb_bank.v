@@ -40,9 +40,9 @@ module csb_bank #(
     output wire [13:0] scan_out
 );
 
-    // reset and station number sampling
+    // core reset and station number sampling; the ring station takes the
+    // port's ring reset itself, so that it leaves reset with the port
     reg        core_reset_n;
-    reg        ring_reset_n;
     reg  [2:0] station;
 
     always @(posedge clk) begin
@@ -50,7 +50,6 @@ module csb_bank #(
     end
 
     always @(posedge ring_clk) begin
-        ring_reset_n <= ring_rst_n;
         station <= {1'b0, bank_id} + 3'd1;
     end
 
@@ -271,7 +270,7 @@ module csb_bank #(
 
     csb_ring_station u_ring_station (
         .ring_clk       (ring_clk),
-        .ring_rst_n     (ring_reset_n),
+        .ring_rst_n     (ring_rst_n),
         .station        (station),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),

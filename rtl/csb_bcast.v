@@ -33,16 +33,12 @@ module csb_bcast (
     output wire [7:0]   scan_out
 );
 
-    // reset pipeline flops
+    // core reset pipeline flop; the ring station takes the port's ring reset
+    // itself, so that it leaves reset with the port
     reg core_reset_n;
-    reg ring_reset_n;
 
     always @(posedge clk) begin
         core_reset_n <= rst_n;
-    end
-
-    always @(posedge ring_clk) begin
-        ring_reset_n <= ring_rst_n;
     end
 
     // change inputs and mirror ports
@@ -198,7 +194,7 @@ module csb_bcast (
 
     csb_ring_station u_station (
         .ring_clk       (ring_clk),
-        .ring_rst_n     (ring_reset_n),
+        .ring_rst_n     (ring_rst_n),
         .station        (3'd5),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),

@@ -194,12 +194,18 @@ module csb_ring_station (
     end
 
     // core side handshake
+    // a core reset leaves an acknowledged access waiting for its request to
+    // fall, so that its result stands until the ring side has taken it
+    wire acknowledged = core_state == CORE_ACK && request_sync;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            core_state <= CORE_IDLE;
             access_valid <= 1'b0;
-            acknowledge <= 1'b0;
             flush_acknowledge <= 1'b0;
+            if (!acknowledged) begin
+                core_state <= CORE_IDLE;
+                acknowledge <= 1'b0;
+            end
         end else begin
             case (core_state)
                 CORE_IDLE: begin
@@ -248,7 +254,7 @@ module csb_ring_station (
         end
     end
 
-    // result held until request falls
+    // result held from the acknowledge until request falls, core resets included
     always @(posedge clk) begin
         if (capture && !core_ready) begin
             result_error <= 1'b1;

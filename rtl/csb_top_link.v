@@ -60,14 +60,17 @@ module csb_top_link #(
         end
     end
 
-    // credit return, 8 grants after ready rises
+    // credit return, 8 grants after ready rises; an entry freed in this cycle
+    // is granted at once when nothing is pending, so that the loop is 5 cycles
+    wire grant = pending != 4'd0 || freed_count != 3'd0;
+
     always @(posedge clk) begin
         if (!ready_next) begin
             pending <= 4'd0;
         end else if (!ready) begin
             pending <= 4'd8;
         end else begin
-            pending <= pending - {3'b000, pending != 4'd0} + {1'b0, freed_count};
+            pending <= pending + {1'b0, freed_count} - {3'b000, grant};
         end
     end
 
@@ -75,7 +78,7 @@ module csb_top_link #(
         if (!ready_next) begin
             credit <= 1'b0;
         end else begin
-            credit <= ready && pending != 4'd0;
+            credit <= ready && grant;
         end
     end
 

@@ -63,7 +63,6 @@ module mallet_csb (
 );
 
     reg          core_reset_n;
-    reg          ring_reset_n;
     reg  [3:0]   settle;
     reg  [4:0]   partition_ready;
     reg          all_ready;
@@ -271,10 +270,6 @@ module mallet_csb (
     // reset registers
     always @(posedge clk) begin
         core_reset_n <= rst_n;
-    end
-
-    always @(posedge ring_clk) begin
-        ring_reset_n <= ring_rst_n;
     end
 
     // link ready
@@ -1089,7 +1084,7 @@ module mallet_csb (
     // ring station 0
     csb_ring_station u_station (
         .ring_clk       (ring_clk),
-        .ring_rst_n     (ring_reset_n),
+        .ring_rst_n     (ring_rst_n),
         .station        (3'd0),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
@@ -1124,9 +1119,9 @@ module mallet_csb (
         .drops_clear    (drops_clear)
     );
 
-    // ring return register
+    // ring return register, cleared by the port's ring reset as the stations are
     always @(posedge ring_clk) begin
-        if (!ring_reset_n) begin
+        if (!ring_rst_n) begin
             ring_out_valid <= 1'b0;
         end else begin
             ring_out_valid <= bcast_ring_out_valid;
