@@ -452,9 +452,10 @@ offset in the counters that nothing in the block can remove. The ring keeps
 running through a core reset.
 
 Each ingress pipe keeps its table of levels from the update and refresh records
-and checks the sequence number and CRC of every flit. Refresh records, sent in
-slots with nothing pending as ``REFRESH_GAP`` allows, restore an entry that a
-lost flit left wrong (see `Refresh and table writes`_).
+and checks the sequence number and CRC of every flit. At a core reset it sets
+every level of its table to 0. Refresh records, sent in slots with nothing
+pending as ``REFRESH_GAP`` allows, restore an entry that a lost flit left wrong
+(see `Refresh and table writes`_).
 
 Ring reset
 ^^^^^^^^^^

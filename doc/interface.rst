@@ -209,7 +209,8 @@ slot in each cycle. A slot carries an update record when a group of its bank
 holds level changes not yet sent, except that a group sent in the bank's
 previous slot waits one slot more. Otherwise it carries a refresh record of the
 bank's next group in order, which walks the 64 groups of the bank round and
-round, or no record.
+round, or no record. The walk skips a group that was sent in the bank's
+previous slot.
 
 Refresh is paced for each bank by ``REFRESH_GAP`` (G below). After a slot of
 bank b that carries a refresh record, the next G slots of bank b carry no
@@ -293,6 +294,9 @@ Status  Meaning
         this one
 ======= =========================================================
 
+A write stores the register's field and ignores the data bits above it,
+except at ``REFRESH_GAP``.
+
 The master sends a word with status 0. A word whose station field names
 another station, or whose status is not 0, passes through a station unchanged.
 
@@ -350,7 +354,8 @@ Address           Name                   Access Reset     Contents
 ================= ====================== ====== ========= ===============================================
 
 A read or write of ``QUEUE[q]`` passes through the lane of queue q like an
-event with a delta of 0, so it also computes the level again. The completed
+event with a delta of 0, so it also computes the level again. A write
+computes the level with the new profile. The completed
 word of a read gives the counter, level and profile after that step. A
 threshold or hysteresis address of a profile at or above ``PROFILES`` is
 unmapped.

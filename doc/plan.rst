@@ -515,9 +515,10 @@ credits as the loop has cycles.
      - 8
      - bank change register loaded (0), top register (1), broadcaster input
        register (2), mirror write and credit pulse register (3), top register
-       (4), bank credit register (5), bank change register loaded again (6)
-     - 6
-     - 2 cycles
+       (4), bank credit register (5), bank credit count (6), bank change
+       register loaded again (7)
+     - 7
+     - 1 cycle
 
 The event link loop assumes a sender that registers the credit input and the
 event output. The 3 spare credits cover up to 3 more register stages in the
