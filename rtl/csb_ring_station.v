@@ -233,7 +233,7 @@ module csb_ring_station (
                         core_state <= CORE_IDLE;
                     end
                 end
-                default: begin
+                CORE_FLUSH: begin
                     if (!flush_request_sync) begin
                         flush_acknowledge <= 1'b0;
                         core_state <= CORE_IDLE;

@@ -94,7 +94,7 @@ reason = "the bank number is tied at the top, and the ring side takes its statio
 [[coverage.exclude]]
 module = "csb_ring_station"
 text = ["default: begin"]
-reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that this recovery arm catches"
+reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that its recovery arm, the only default item of the module, catches"
 
 # Release 1.4 targets: power at the workload no higher than release 1.1's
 # (38.84 mW), and cell area without the spare cells (18 groups of 0.93312 um2) at most 5%

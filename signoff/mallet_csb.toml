@@ -154,7 +154,7 @@ reason = "the ring word and the result are held by their sender until the synchr
 [[coverage.exclude]]
 module = "csb_ring_station"
 text = ["default: begin"]
-reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that this recovery arm catches"
+reason = "ring_state leaves reset as RING_FLUSH_REQUEST and every arm assigns one of the six encoded states, so no input leads it to the codes 6 and 7 that its recovery arm, the only default item of the module, catches"
 
 [[allow]]
 what = "constant_output"
