@@ -446,8 +446,9 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=mallet_csb PICTURE_STAGE=eco picture || status=1; \
 	exit $$status
 
-# The RTL against release 1.3's with its patch, file by file, and its bad
-# case: a copy with REFRESH_GAP resetting to release 1.2's value.
+# The RTL against release 1.4's, file by file, with the files that release 1.5
+# changes named, and its bad case: a copy with REFRESH_GAP resetting to release
+# 1.2's value, in a file that release 1.5 leaves alone.
 release-rtl:
 	@mkdir -p $(MEASURE_DIR)/cases/release_rtl_bad
 	python3 scripts/release_rtl.py

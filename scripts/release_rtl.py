@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Compare the RTL with release 1.3's, file by file.
+"""Compare the RTL with the previous release's, file by file.
 
-tests/release_1_3_rtl.sha256 holds the digest of every file of release 1.3's
-RTL with its patch applied. --write makes it from a git commit and a patch
-(git and patch are needed then); the check needs neither, and fails on every
+tests/release_rtl.sha256 holds the digest of every RTL file of the previous
+release, and tests/release_rtl_changed.txt names the files that this release
+changes. --write makes the table from a git commit, with a patch applied where
+one is given (git and patch are needed then); the check needs neither. It
+fails on a named file that equals the previous release's and on every other
 file that was changed, added or removed.
 """
 import argparse
@@ -14,7 +16,8 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TABLE = ROOT / "tests" / "release_1_3_rtl.sha256"
+TABLE = ROOT / "tests" / "release_rtl.sha256"
+CHANGED = ROOT / "tests" / "release_rtl_changed.txt"
 
 
 def digests(folder):
@@ -25,21 +28,28 @@ def write(commit, patch_path):
     with tempfile.TemporaryDirectory() as work:
         archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "rtl"], check=True, capture_output=True)
         subprocess.run(["tar", "-x", "-C", work], input=archive.stdout, check=True)
-        patch = subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:{patch_path}"], check=True, capture_output=True)
-        subprocess.run(["patch", "-d", work, "-p1", "--no-backup-if-mismatch"], input=patch.stdout, check=True,
-                       capture_output=True)
+        if patch_path:
+            patch = subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:{patch_path}"], check=True,
+                                   capture_output=True)
+            subprocess.run(["patch", "-d", work, "-p1", "--no-backup-if-mismatch"], input=patch.stdout, check=True,
+                           capture_output=True)
         table = digests(Path(work) / "rtl")
-    lines = [f"# written by scripts/release_rtl.py --write from commit {commit} with {patch_path} applied"]
+    source = f"commit {commit} with {patch_path} applied" if patch_path else f"commit {commit}"
+    lines = [f"# written by scripts/release_rtl.py --write from {source}"]
     lines += [f"{digest}  {name}" for name, digest in table.items()]
     TABLE.write_text("\n".join(lines) + "\n")
     print(f"wrote {TABLE.relative_to(ROOT)} with {len(table)} files")
 
 
+def read_lines(path):
+    if not Path(path).is_file():
+        raise SystemExit(f"FAIL table: {path} is missing")
+    return [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+
+
 def read_table(path):
     table = {}
-    for line in Path(path).read_text().splitlines():
-        if not line or line.startswith("#"):
-            continue
+    for line in read_lines(path):
         fields = line.split()
         if len(fields) != 2:
             raise SystemExit(f"FAIL table: unreadable line in {path}: {line}")
@@ -49,17 +59,29 @@ def read_table(path):
     return table
 
 
+def read_changed(path, table):
+    changed = set()
+    for line in read_lines(path):
+        name = line.strip()
+        if name not in table:
+            raise SystemExit(f"FAIL changed: {path} names {name}, which the previous release does not have")
+        changed.add(name)
+    return changed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--write", metavar="COMMIT", help="make the table from this commit")
-    parser.add_argument("--patch", default="eco/rtl.patch", help="patch in that commit, eco/rtl.patch by default")
+    parser.add_argument("--patch", help="patch in that commit to apply first")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder to check, rtl/ by default")
     parser.add_argument("--table", type=Path, default=TABLE)
+    parser.add_argument("--changed", type=Path, default=CHANGED)
     arguments = parser.parse_args()
     if arguments.write:
         write(arguments.write, arguments.patch)
         return 0
     table = read_table(arguments.table)
+    changed = read_changed(arguments.changed, table)
     present = digests(arguments.rtl)
     failures = []
     for name in sorted(set(table) | set(present)):
@@ -67,13 +89,16 @@ def main():
             failures.append(f"FAIL {name}: removed")
         elif name not in table:
             failures.append(f"FAIL {name}: added")
-        elif present[name] != table[name]:
+        elif name in changed and present[name] == table[name]:
+            failures.append(f"FAIL {name}: listed as changed, but equals the previous release's")
+        elif name not in changed and present[name] != table[name]:
             failures.append(f"FAIL {name}: changed")
     for line in failures:
         print(line)
     if failures:
         return 1
-    print(f"release_rtl: every one of the {len(table)} RTL files equals release 1.3's with its patch")
+    same = len(table) - len(changed)
+    print(f"release_rtl: {same} RTL files equal the previous release's; changed: {', '.join(sorted(changed))}")
     return 0
 
 
