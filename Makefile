@@ -40,6 +40,7 @@ export SYNTH_DONT_USE = *_ASAP7_75t_R *_ASAP7_75t_SL
 export HOLD_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 include flow/spares.mk
+include flow/station.mk
 
 # design
 RTL_SHARED = rtl/csb_ring_station.v rtl/csb_sync.v rtl/csb_clock_gate.v
@@ -435,6 +436,7 @@ signoff:
 	$(LEVEL_MAKE) RESET_STAGE=final reset-check || status=1; \
 	$(LEVEL_MAKE) period-check || status=1; \
 	$(LEVEL_MAKE) release-rtl || status=1; \
+	$(LEVEL_MAKE) station-check || status=1; \
 	$(LEVEL_MAKE) top-pins || status=1; \
 	$(LEVEL_MAKE) floorplan-check || status=1; \
 	$(LEVEL_MAKE) measure || status=1; \

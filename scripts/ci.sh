@@ -65,8 +65,11 @@ bad=tests/cases/period_bad
 expect_failures period $bad python3 scripts/period.py --check --root $bad
 python3 scripts/period.py --check || failed=1
 
-# RTL against release 1.3's, with its bad case
+# RTL against release 1.4's, with its bad case
 make release-rtl || failed=1
+
+# a station's result across a short core reset, with its bad case
+make station-check || failed=1
 
 # floorplan targets
 bad=tests/cases/check_floorplan_bad
