@@ -16,6 +16,9 @@ module csb_tb;
     localparam int GEN_RANDOM = 1;
     localparam int GEN_STREAM = 2;
 
+    // a ring request sent to the first edge that samples ring_rst_n high, one edge ahead of TIMING_RING_RELEASE
+    localparam int TIMING_RING_FIRST = 3;
+
     // queue index of every group that is kept for the aimed change, in lane 0
     localparam int AIM_INDEX = 12;
 
@@ -124,6 +127,62 @@ module csb_tb;
         .scan_en        (scan_en),
         .scan_in        (scan_in),
         .scan_out       (scan_out)
+    );
+
+    // standalone bank
+    // Its ring input is driven from the bench, because inside dut a bank never sees a word in the first ring
+    // cycle after a ring reset. It shares both clocks and both resets with dut, so its macros are swept with dut's.
+    localparam int SINGLE_STATION = 2;
+
+    logic        single_ring_in_valid = 1'b0;
+    logic [63:0] single_ring_in_data = '0;
+    wire         single_ring_out_valid;
+    wire  [63:0] single_ring_out_data;
+    wire  [3:0]  single_credit [5];
+    wire         single_chg_valid;
+    wire  [9:0]  single_chg_queue;
+    wire  [2:0]  single_chg_level;
+    wire         single_ready;
+    wire  [13:0] single_scan_out;
+
+    csb_bank single_bank (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .bank_id        (2'(SINGLE_STATION - 1)),
+        .in0_valid      (1'b0),
+        .in0_queue      (10'd0),
+        .in0_delta      (12'd0),
+        .in0_credit     (single_credit[0]),
+        .in1_valid      (1'b0),
+        .in1_queue      (10'd0),
+        .in1_delta      (12'd0),
+        .in1_credit     (single_credit[1]),
+        .in2_valid      (1'b0),
+        .in2_queue      (10'd0),
+        .in2_delta      (12'd0),
+        .in2_credit     (single_credit[2]),
+        .in3_valid      (1'b0),
+        .in3_queue      (10'd0),
+        .in3_delta      (12'd0),
+        .in3_credit     (single_credit[3]),
+        .in4_valid      (1'b0),
+        .in4_queue      (10'd0),
+        .in4_delta      (12'd0),
+        .in4_credit     (single_credit[4]),
+        .chg_valid      (single_chg_valid),
+        .chg_queue      (single_chg_queue),
+        .chg_level      (single_chg_level),
+        .chg_credit     (1'b0),
+        .ready          (single_ready),
+        .ring_in_valid  (single_ring_in_valid),
+        .ring_in_data   (single_ring_in_data),
+        .ring_out_valid (single_ring_out_valid),
+        .ring_out_data  (single_ring_out_data),
+        .scan_en        (1'b0),
+        .scan_in        (14'd0),
+        .scan_out       (single_scan_out)
     );
 
     // run state
@@ -500,8 +559,9 @@ module csb_tb;
     function automatic void close_sweep_window();
         int missing;
         sweep_window = 1'b0;
-        if (csb_mem_pkg::macro_count != 20)
-            fail($sformatf("%0d macros registered, 20 expected", csb_mem_pkg::macro_count));
+        // dut's 20 and the standalone bank's 4
+        if (csb_mem_pkg::macro_count != 24)
+            fail($sformatf("%0d macros registered, 24 expected", csb_mem_pkg::macro_count));
         for (int id = 0; id < csb_mem_pkg::macro_count; id++) begin
             missing = 0;
             if (macro_words[id] != 64 && macro_words[id] != 128) begin
@@ -1662,9 +1722,11 @@ module csb_tb;
         ring_rst_n = !ring_reset_at(ring_cycle + 1);
 
         // words in flight are dropped once the reset has acted
+        // A word timed to the first edge after a one-cycle reset is already out here and must be kept.
         if (ring_cycle == ring_reset_from + 1) begin
             ring_generation++;
-            while (ring_outstanding.size() != 0) begin
+            while (ring_outstanding.size() != 0
+                   && requests[ring_outstanding[0]].sent_ring_cycle < ring_reset_from) begin
                 int index;
                 index = ring_outstanding.pop_front();
                 requests[index].state = RING_LOST;
@@ -1674,6 +1736,16 @@ module csb_tb;
         end
         if (ring_cycle == ring_reset_until)
             ring_tracking = 1'b1;
+
+        // word for the first edge after the reset
+        if (ring_cycle == ring_reset_until - 1) begin
+            foreach (requests[k]) begin
+                if (requests[k].state == RING_QUEUED && requests[k].timing == TIMING_RING_FIRST) begin
+                    ring_send(k);
+                    break;
+                end
+            end
+        end
         if (!ring_rst_n || ring_cycle < ring_reset_until)
             return;
 
@@ -1693,6 +1765,8 @@ module csb_tb;
                     fail("chained ring request missed its slot");
                 continue;
             end
+            if (r.timing == TIMING_RING_FIRST)
+                continue;
             if (r.timing == TIMING_RING_RELEASE) begin
                 if (ring_cycle == ring_reset_until) begin
                     chosen = k;
@@ -2443,6 +2517,7 @@ module csb_tb;
             load_profile(4'hF, 0, realistic_profile());
             wait_cycles(400);
             read_across_core_reset();
+            read_id_across_core_reset();
             fill_across_core_reset();
             finish_checks();
         endtask
@@ -2453,6 +2528,8 @@ module csb_tb;
             int after;
             int stalled;
             int threshold;
+            int stale;
+            int chained;
             load_profile(4'hF, 0, realistic_profile());
             wait_requantize(4'hF);
             traffic(4'hF, 0, 1024, 24);
@@ -2521,6 +2598,28 @@ module csb_tb;
             end
             ring_check(0, REG_ID, BLOCK_ID);
             ring_check(5, REG_CONTROL, 1, 1);
+
+            // one word at the first ring edge after one- and two-cycle ring resets
+            for (int low = 1; low <= 2; low++) begin
+                first_words(low, 0, REG_ID, BLOCK_ID, -1, ring_word(6, 1'b0, STATUS_REQUEST, 1, 'h300, 'h5A5A));
+                first_words(low, 2, 0, sent_sum['h400], 'h7FFFF, ring_word(0, 1'b0, STATUS_REQUEST, 2, REG_ID, 0));
+                first_words(low, 6, 'h300, 0, -1, ring_word(SINGLE_STATION, 1'b0, STATUS_REQUEST, 3, REG_BANK_STATUS, 0));
+            end
+            ring_check(0, REG_ID, BLOCK_ID);
+
+            // one-cycle ring reset while station 0 holds a completed read and every slot has been full
+            stale = ring_submit(0, 1'b0, REG_ID, 0);
+            chained = stale;
+            for (int n = 0; n < 16; n++)
+                chained = ring_submit(6, 1'b1, 'h200 + n, n, chained);
+            while (requests[chained].state == RING_QUEUED)
+                @(ring_tick);
+            ring_reset_from = ring_cycle + 2;
+            ring_reset_until = ring_reset_from + 1;
+            repeat (40) @(ring_tick);
+            if (requests[stale].state != RING_LOST)
+                fail("read of ID completed while every ring slot was full");
+            ring_check(0, REG_ID, BLOCK_ID);
 
             // refresh gap written in the first ring cycle after a ring reset
             ring_write(5, REG_REFRESH_GAP, 3);
@@ -3223,6 +3322,135 @@ module csb_tb;
                                        offset));
                     wait_cycles(16);
                 end
+            end
+        endtask
+
+        // station 0 reads of ID, each crossed by a one-cycle core reset one cycle later than the one before, at
+        // four phases of ring_clk against clk
+        // Station 0 takes the read at the second ring edge after it is sent. Counting clk edges from the first
+        // one after the take, request_sync is high after edge 2, the read is captured at edge 3, the register
+        // block answers at edge 4 and acknowledge rises at edge 5. The top's reset register adds one edge, so a
+        // reset sampled at edge 5 or later finds the access acknowledged and ID must come back. One sampled at
+        // edges 1 to 4 makes the station capture the read again while core_up is low, which ends in error, and
+        // an earlier one has ended before the capture.
+        task automatic read_id_across_core_reset();
+            int handle;
+            int period_ps;
+            int status;
+            int rdata;
+            longint take_ps;
+            longint first_edge;
+            bit error_expected;
+            period_ps = 2 * half_period_ps;
+            for (int delay = -2; delay <= 20; delay++) begin
+                for (int phase = 0; phase < 4; phase++) begin
+                    do
+                        @(ring_tick);
+                    while (int'($realtime * 1000.0) % period_ps * 4 / period_ps != phase);
+                    handle = ring_submit(0, 1'b0, REG_ID, 0);
+                    while (requests[handle].state == RING_QUEUED)
+                        @(tick);
+                    take_ps = 4000 * (requests[handle].sent_ring_cycle + 2) - 2000;
+                    first_edge = (take_ps + half_period_ps) / period_ps + 1;
+                    if (first_edge + delay < cycle + 2) begin
+                        fail($sformatf("core reset %0d cycles after the take of an ID read could not be scheduled",
+                                       delay));
+                        ring_wait(handle);
+                        continue;
+                    end
+                    reset_from = first_edge + delay;
+                    reset_until = reset_from + 1;
+                    core_release_ns = (2.0 * reset_until - 1.0) * half_period_ps / 1000.0;
+                    ring_wait(handle);
+                    wait_ready();
+                    status = requests[handle].status;
+                    rdata = requests[handle].rdata;
+                    error_expected = delay >= 0 && delay <= 3;
+                    if (requests[handle].state != RING_DONE)
+                        fail($sformatf("read of ID with a core reset sampled %0d cycles from its acknowledge did not complete",
+                                       delay - 4));
+                    else if (status != (error_expected ? STATUS_ERROR : STATUS_DONE)
+                             || rdata != (error_expected ? 0 : BLOCK_ID))
+                        fail($sformatf("read of ID with a core reset sampled %0d cycles from its acknowledge returned status %0d and %h, status %0d and %h expected",
+                                       delay - 4, status, rdata, error_expected ? STATUS_ERROR : STATUS_DONE,
+                                       error_expected ? 0 : BLOCK_ID));
+                    wait_cycles(16);
+                end
+            end
+        endtask
+
+        // a request that never came back is given up, so that later requests to its station can go
+        function automatic void drop_request(input int handle);
+            requests[handle].state = RING_LOST;
+            station_sent[requests[handle].station]--;
+            foreach (ring_outstanding[k]) begin
+                if (ring_outstanding[k] == handle) begin
+                    ring_outstanding.delete(k);
+                    break;
+                end
+            end
+            ring_on_lost(handle);
+        endfunction
+
+        // one read to dut and one word to the standalone bank, both at the first edge that samples ring_rst_n
+        // high after a ring reset
+        // Station 6 and 7 return the word unchanged. A real station may still be flushing and return status 2
+        // with the data sent (0), or else status 1 and the value.
+        task automatic first_words(input int low_cycles, input int station, input int address, input int value,
+                                   input int mask, input logic [63:0] single_word);
+            int handle;
+            logic [63:0] returned [$];
+            handle = ring_submit(station, 1'b0, address, 0, -1, TIMING_RING_FIRST);
+            @(ring_tick);
+            ring_reset_from = ring_cycle + 2;
+            ring_reset_until = ring_reset_from + low_cycles;
+            while (ring_cycle < ring_reset_until - 1)
+                @(ring_tick);
+            single_ring_in_valid = 1'b1;
+            single_ring_in_data = single_word;
+            @(ring_tick);
+            single_ring_in_valid = 1'b0;
+            single_ring_in_data = '0;
+
+            // collect
+            for (int n = 0; n < 60; n++) begin
+                if ($isunknown(single_ring_out_valid) || (single_ring_out_valid && $isunknown(single_ring_out_data)))
+                    fail($sformatf("standalone bank ring output %b %h holds unknown bits", single_ring_out_valid,
+                                   single_ring_out_data));
+                else if (single_ring_out_valid)
+                    returned.push_back(single_ring_out_data);
+                @(ring_tick);
+            end
+
+            // dut
+            if (requests[handle].state != RING_DONE) begin
+                fail($sformatf("%s sent at the first ring edge after a %0d-cycle ring reset did not come back",
+                               request_name(handle), low_cycles));
+                drop_request(handle);
+            end else if (station >= 6) begin
+                expect_status(handle, STATUS_REQUEST);
+            end else if (requests[handle].status == STATUS_ERROR) begin
+                if (requests[handle].rdata != 0)
+                    fail($sformatf("%s sent at the first ring edge after a %0d-cycle ring reset ended in error with data %h",
+                                   request_name(handle), low_cycles, requests[handle].rdata));
+            end else begin
+                expect_read(handle, value, mask);
+            end
+
+            // standalone bank
+            if (returned.size() != 1) begin
+                fail($sformatf("standalone bank returned %0d words for %h sent at the first ring edge after a %0d-cycle ring reset",
+                               returned.size(), single_word, low_cycles));
+            end else if (int'(single_word[63:61]) != SINGLE_STATION || single_word[59:58] != 2'(STATUS_REQUEST)) begin
+                if (returned[0] != single_word)
+                    fail($sformatf("standalone bank returned %h for %h sent at the first ring edge after a %0d-cycle ring reset",
+                                   returned[0], single_word, low_cycles));
+            end else if (returned[0][63:60] != single_word[63:60] || returned[0][57:32] != single_word[57:32]
+                         || !(returned[0][59:58] == 2'(STATUS_ERROR) && returned[0][31:0] == single_word[31:0]
+                              || returned[0][59:58] == 2'(STATUS_DONE)
+                                 && (returned[0][31:0] & 'h1F03) == (1 | (PROFILES << 8)))) begin
+                fail($sformatf("standalone bank returned %h for its own request %h sent at the first ring edge after a %0d-cycle ring reset",
+                               returned[0], single_word, low_cycles));
             end
         endtask
 
