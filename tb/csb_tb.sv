@@ -2145,6 +2145,7 @@ module csb_tb;
                     end
                     drain();
                 end
+            link_credit_loop();
             finish_checks();
             latency_all_min = 1000000;
             latency_all_max = 0;
@@ -3182,6 +3183,114 @@ module csb_tb;
         endtask
 
         // sequences run inside other runs
+
+        // event link credit loop
+
+        // events of a link test rotate over banks, lanes and words, so that no lane or word holds one back
+        function automatic int link_queue(input int link, input int number);
+            if (link < 4)
+                return (number % 4) * 1024 + 8 * (96 + number / 16 % 32) + number / 4 % 4;
+            return (link - 4) * 1024 + 8 * (96 + number / 4 % 32) + number % 4;
+        endfunction
+
+        function automatic bit link_credit(input int link);
+            return link < 4 ? enq_credit[link] : deq_credit[link - 4];
+        endfunction
+
+        task automatic link_idle(input int link);
+            int waited;
+            for (waited = 0; credits[link] != LINK_CREDITS && waited < 64; waited++)
+                @(tick);
+            if (credits[link] != LINK_CREDITS)
+                fail($sformatf("%s got back only %0d credits", link_name(link), credits[link]));
+            wait_cycles(8);
+        endtask
+
+        // The model sender registers its credit input and its event output, with the added stages between
+        // them, so a credit whose pulse is loaded at edge p is spent at edge p + 2 + stages. The pulse shows
+        // in the tick of cycle p, and an event queued in the tick of cycle c leaves the driver in the next
+        // tick and is sampled at edge c + 2.
+        task automatic link_loop(input int link, input int stages, input int window, inout int number,
+                                 output int carried);
+            longint pulses [$];
+            int held;
+            int warm;
+            warm = 40;
+            held = credits[link];
+            carried = 0;
+            for (int c = 0; c < warm + window; c++) begin
+                @(tick);
+                if (link_credit(link))
+                    pulses.push_back(cycle);
+                while (pulses.size() != 0 && pulses[0] + 1 + stages <= cycle) begin
+                    void'(pulses.pop_front());
+                    held++;
+                end
+                if (held == 0)
+                    continue;
+                send(link, link_queue(link, number), link < 4 ? 1 : -1, cycle + 1);
+                number++;
+                held--;
+                if (c >= warm)
+                    carried++;
+            end
+            link_idle(link);
+        endtask
+
+        task automatic link_credit_loop();
+            int number;
+            int carried;
+            int window;
+            longint sampled;
+            longint pulse;
+            window = 180;
+
+            // depth for the dequeues of deq0
+            for (int n = 0; n < 128; n++)
+                send(n % 4, link_queue(4, n), 16, cycle + 2 + n / 4);
+            drain();
+
+            for (int link = 0; link < LINKS; link += 4) begin
+                number = 0;
+                link_idle(link);
+
+                // one event alone
+                @(tick);
+                send(link, link_queue(link, number), link < 4 ? 1 : -1, cycle + 1);
+                number++;
+                sampled = cycle + 2;
+                pulse = 0;
+                for (int c = 0; c < 12; c++) begin
+                    @(tick);
+                    if (link_credit(link)) begin
+                        if (pulse == 0)
+                            pulse = cycle;
+                        else
+                            fail($sformatf("%s returned a second credit pulse at edge t+%0d for one event",
+                                           link_name(link), cycle - sampled));
+                    end
+                end
+                if (pulse == 0)
+                    fail($sformatf("%s returned no credit for an event sampled at edge t", link_name(link)));
+                else if (pulse != sampled + 2)
+                    fail($sformatf("%s credit pulse at edge t+%0d for an event sampled at edge t, t+2 expected",
+                                   link_name(link), pulse - sampled));
+                $display("%s credit pulse at edge t+%0d for an event sampled at edge t", link_name(link),
+                         pulse - sampled);
+                link_idle(link);
+
+                // senders with added register stages
+                for (int stages = 0; stages <= 4; stages++) begin
+                    link_loop(link, stages, window, number, carried);
+                    $display("%s with %0d added stages in its credit loop carried %.3f events per cycle",
+                             link_name(link), stages, real'(carried) / real'(window));
+                    if (stages <= 3 && carried != window)
+                        fail($sformatf("%s carried %.3f events per cycle with %0d added stages, 1.000 expected",
+                                       link_name(link), real'(carried) / real'(window), stages));
+                end
+            end
+            drain();
+        endtask
 
         // station 5 reads, each crossed by a core reset one cycle later than the one before, at four phases of
         // ring_clk against clk
