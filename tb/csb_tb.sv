@@ -3292,6 +3292,185 @@ module csb_tb;
             drain();
         endtask
 
+        // full event load
+
+        // events on their way, by queue, and level changes not yet seen at the update outputs
+        int     load_delta [QUEUES][$];
+        longint load_accept [QUEUES][$];
+        int     load_depth [QUEUES];
+        int     load_history [QUEUES];
+        int     load_queue [$];
+        int     load_index [$];
+        longint load_from [$];
+        int     load_staleness = 0;
+        longint load_unmatched = 0;
+        bit     load_ring = 1'b0;
+        int     load_requests [$];
+
+        function automatic void load_start();
+            for (int q = 0; q < QUEUES; q++) begin
+                load_delta[q].delete();
+                load_accept[q].delete();
+                load_depth[q] = depth_model[q];
+                load_history[q] = history_level[q].size();
+            end
+            load_queue.delete();
+            load_index.delete();
+            load_from.delete();
+            load_staleness = 0;
+            load_unmatched = 0;
+            staleness_max = 0;
+        endfunction
+
+        // A counter write is paired with the oldest event of its queue that has its step, so links that
+        // reach one queue out of the order of their sampling are followed. A level change without a step
+        // comes from a ring write and is left out.
+        function automatic void load_follow();
+            for (int q = 0; q < QUEUES; q++) begin
+                longint from;
+                from = -1;
+                if (depth_model[q] != load_depth[q]) begin
+                    int pick;
+                    pick = 0;
+                    for (int k = 0; k < load_delta[q].size(); k++)
+                        if (load_delta[q][k] == depth_model[q] - load_depth[q]) begin
+                            pick = k;
+                            break;
+                        end
+                    if (load_delta[q].size() == 0) begin
+                        load_unmatched++;
+                    end else begin
+                        from = load_accept[q][pick];
+                        load_delta[q].delete(pick);
+                        load_accept[q].delete(pick);
+                    end
+                    load_depth[q] = depth_model[q];
+                end
+                for (; load_history[q] < history_level[q].size(); load_history[q]++)
+                    if (from >= 0) begin
+                        load_queue.push_back(q);
+                        load_index.push_back(load_history[q]);
+                        load_from.push_back(from);
+                    end
+            end
+
+            // flits of this edge
+            for (int k = load_queue.size() - 1; k >= 0; k--)
+                if (stale_index[load_queue[k]] >= load_index[k]) begin
+                    if (cycle - load_from[k] > load_staleness)
+                        load_staleness = int'(cycle - load_from[k]);
+                    load_queue.delete(k);
+                    load_index.delete(k);
+                    load_from.delete(k);
+                end
+
+            // events put out in this tick, sampled at the next edge
+            for (int l = 0; l < LINKS; l++) begin
+                int queue;
+                if (!ready_seen[l] || (l < 4 ? !enq_valid[l] : !deq_valid[l - 4]))
+                    continue;
+                queue = l < 4 ? int'(enq_queue[l]) : (l - 4) * 1024 + int'(deq_queue[l - 4]);
+                load_delta[queue].push_back(l < 4 ? int'($signed(enq_delta[l])) : int'($signed(deq_delta[l - 4])));
+                load_accept[queue].push_back(cycle + 1);
+            end
+        endfunction
+
+        // profile writes to random queues and reads of the status registers, four at a time
+        function automatic void load_ring_step();
+            int open;
+            int bank;
+            open = 0;
+            foreach (load_requests[k])
+                if (requests[load_requests[k]].state == RING_QUEUED || requests[load_requests[k]].state == RING_SENT)
+                    open++;
+            if (open >= 4)
+                return;
+            bank = $urandom_range(3, 0);
+            case ($urandom_range(3, 0))
+                0: load_requests.push_back(ring_submit(5, 1'b0, REG_CHANGES, 0));
+                1: load_requests.push_back(ring_submit(1 + bank, 1'b0, REG_BANK_STATUS, 0));
+                default: load_requests.push_back(ring_submit(1 + bank, 1'b1, 8 + $urandom_range(1015, 0),
+                                                             $urandom_range(PROFILES - 1, 0)));
+            endcase
+        endfunction
+
+        task automatic load_cycles(input int count);
+            repeat (count) begin
+                @(tick);
+                load_follow();
+                if (load_ring)
+                    load_ring_step();
+            end
+        endtask
+
+        task automatic load_run(input string name, input int window);
+            int waited;
+            longint changes;
+            load_cycles(500);
+            window_events = 0;
+            window_changes = '{default: 0};
+            window_open = 1'b1;
+            load_cycles(window);
+            window_open = 1'b0;
+            load_ring = 1'b0;
+            traffic_off();
+            for (waited = 0; (pending_required != 0 || load_queue.size() != 0) && waited < 20000; waited++) begin
+                @(tick);
+                load_follow();
+            end
+            if (load_queue.size() != 0)
+                fail($sformatf("%0d level changes of load %s never reached the update outputs", load_queue.size(), name));
+            if (load_unmatched != 0)
+                fail($sformatf("%0d counter writes of load %s had no event to pair with", load_unmatched, name));
+            finish_checks();
+            foreach (load_requests[k])
+                expect_status(load_requests[k], STATUS_DONE);
+            changes = 0;
+            for (int b = 0; b < BANKS; b++)
+                changes += window_changes[b];
+            $display("FULL_LOAD load=%s events_per_cycle=%.2f changes_per_cycle=%.2f staleness_max=%0d write_staleness_max=%0d ring_accesses=%0d",
+                     name, real'(window_events) / real'(window), real'(changes) / real'(window), load_staleness,
+                     staleness_max, load_requests.size());
+            load_requests.delete();
+        endtask
+
+        task automatic run_full_load();
+            int window;
+            window = 3000;
+            staleness_check = 1'b0;
+
+            // every event changes a level
+            load_profile(4'hF, 0, tight_profile());
+            wait_requantize(4'hF);
+            load_start();
+            traffic(4'hF, 8, 1016, 1, 7);
+            load_run("all_changing", window);
+
+            // random thresholds, with profiles moved over the ring under the load
+            core_reset(4);
+            wait_ready();
+            for (int p = 0; p < PROFILES; p++) begin
+                int step;
+                step = $urandom_range(48, 16);
+                load_profile(4'hF, p, make_profile(step, 2 * step, 4 * step, 6 * step, 9 * step, 13 * step, 18 * step,
+                                                   $urandom_range(step / 2, 0)));
+            end
+            wait_requantize(4'hF);
+            load_start();
+            traffic(4'hF, 8, 1016, 24);
+            load_ring = 1'b1;
+            load_run("random_profiles", window);
+
+            // uniform load
+            core_reset(4);
+            wait_ready();
+            load_profile(4'hF, 0, make_profile(22, 44, 88, 176, 352, 704, 1408, 10));
+            wait_requantize(4'hF);
+            load_start();
+            traffic(4'hF, 8, 1016, 24);
+            load_run("uniform", window);
+        endtask
+
         // station 5 reads, each crossed by a core reset one cycle later than the one before, at four phases of
         // ring_clk against clk
         // A reset that starts within 58 cycles of the send reaches the station before its ring side takes the
@@ -3390,6 +3569,7 @@ module csb_tb;
             "scanner": seq.run_scanner();
             "requantize": seq.run_requantize();
             "staleness": seq.run_staleness();
+            "full_load": seq.run_full_load();
             default: fail($sformatf("unknown test '%s'", test_name));
         endcase
         $display("%0d events, %0d counter writes, %0d level changes, %0d update and %0d refresh flits checked",
