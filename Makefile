@@ -41,6 +41,7 @@ export HOLD_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 include flow/spares.mk
 include flow/station.mk
+include flow/full_load.mk
 
 # design
 RTL_SHARED = rtl/csb_ring_station.v rtl/csb_sync.v rtl/csb_clock_gate.v
