@@ -438,6 +438,7 @@ signoff:
 	$(LEVEL_MAKE) period-check || status=1; \
 	$(LEVEL_MAKE) release-rtl || status=1; \
 	$(LEVEL_MAKE) station-check || status=1; \
+	$(LEVEL_MAKE) full-load || status=1; \
 	$(LEVEL_MAKE) top-pins || status=1; \
 	$(LEVEL_MAKE) floorplan-check || status=1; \
 	$(LEVEL_MAKE) measure || status=1; \

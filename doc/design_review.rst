@@ -12,7 +12,8 @@ rows. The change reviews of release 1.3 and of the 1.2 GHz grade have tables
 of their own below, and the rows S1 to S3 of the 1.2 GHz grade are not those
 of the second reading. Each finding led to the fix shown, which *Mallet-CSB
 design plan* now states as a rule of the design, and the testbench run or
-check named with it covers it. Smaller findings went into the plan directly: the threshold select
+check named with it covers it. R4 is fixed only within the change-rate
+ceiling, and above it the requirement stays missed. Smaller findings went into the plan directly: the threshold select
 moved to the add stage, the first utilization estimates were corrected to 52%
 and 54%, and the round-robin pick spans the 64 groups of one mirror macro.
 
@@ -64,8 +65,13 @@ and 54%, and the round-robin pick spans the 64 groups of one mirror macro.
      - medium
      - Each mirror macro has a fixed slot every fourth cycle, so changes
        sustain 0.75 per cycle per bank. The bank has 16 change queue entries
-       and the budget is 301 cycles.
-     - ``workload`` (``staleness_max_cycles``), ``ceiling``
+       and the budget is 301 cycles. This holds only within the ceiling. Once
+       more than three events in eight change a level, the block takes fewer
+       events than the pipes send and changes arrive later than 320 cycles
+       after their events, so the staleness and event-rate requirements are
+       missed above the ceiling (pending item ``full_load_staleness``).
+     - ``workload`` (``staleness_max_cycles``), ``ceiling``, ``make
+       full-load``
    * - R5
      - Credits cannot be withdrawn after a core reset alone
      - A pipe holds all 8 credits when the core reset is asserted. The block

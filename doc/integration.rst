@@ -418,7 +418,12 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous, each to its own
 clock, so the chip must assert and release each one synchronously to that
-clock. Either can be asserted alone, for at least one cycle of its clock.
+clock. Either can be asserted alone, for at least one cycle of its clock. At
+power-up both must be asserted, and ``rst_n`` must still be sampled low at
+least three ``clk`` cycles after the first ``ring_clk`` edge that samples
+``ring_rst_n`` low. A station's core side leaves an acknowledged access only
+once the ring side's request has fallen, so a core reset that ends earlier can
+leave a station waiting on a request of the power-up state.
 
 Core reset
 ^^^^^^^^^^
@@ -449,7 +454,9 @@ Core reset
 
 A pipe that keeps counting its old queue contents across a core reset leaves an
 offset in the counters that nothing in the block can remove. The ring keeps
-running through a core reset.
+running through a core reset. A ring access that a station's core side had
+executed and acknowledged before a core reset completes with its result, so a
+read may return a value from before the reset.
 
 Each ingress pipe keeps its table of levels from the update and refresh records
 and checks the sequence number and CRC of every flit. At a core reset it sets
@@ -465,7 +472,9 @@ counting unchanged. An access that a station had taken is either completed in
 the core domain or dropped, and its word is not returned. Each station then
 confirms with its core side, by a flush handshake, that no access is left, and
 returns status 2 to every request for itself until the flush has finished. This
-takes a few ring cycles.
+takes a few ring cycles. The master may send in the first ``ring_clk`` cycle
+after the reset, since every station takes the word that arrives at the first
+edge that samples ``ring_rst_n`` high.
 
 Refresh and table writes
 ------------------------

@@ -62,7 +62,12 @@ An event is transferred in every cycle in which ``valid`` is sampled high while
 each link has 8 credits, and the sender may present one event for each credit
 that it holds. A credit is returned by a one-cycle pulse on ``credit``. The
 block returns at most one credit per cycle, so a returned credit may be delayed
-when several buffer entries of a link are freed in one cycle.
+when several buffer entries of a link are freed in one cycle. Without such a
+delay, the pulse for an event that leaves the link's buffer at once comes at
+the second ``clk`` edge after the edge at which the port register sampled the
+event. A sender that registers its credit input and its event output then
+sees a loop of 5 cycles, and the 8 credits carry one event per cycle with up
+to 3 more register stages in the chip's wiring of the link.
 
 ``ready`` is a level. It falls at the first ``clk`` edge at which ``rst_n`` is
 sampled low and stays low until the core reset has ended and every bank and the
@@ -195,9 +200,13 @@ Staleness
 
 A level change reaches all four update outputs within 320 cycles of the counter
 write that made it, while the bank's change rate stays within the broadcaster's
-ceiling of 0.75 changes per cycle. Above the ceiling the bank's lanes stall and
-the event links stall through their credits, and no change is lost. The bound
-holds for every value of ``CONTROL`` and ``REFRESH_GAP``.
+ceiling of 0.75 changes per cycle. The bound holds for every value of
+``CONTROL`` and ``REFRESH_GAP``. Above the ceiling the bank's lanes stall and
+the event links stall through their credits, and no change is lost, but the
+block then accepts fewer events than the pipes offer and a change waits in the
+bank before its counter write. The requirement that every level change reaches
+all four update outputs within 320 cycles under sustained full event load is
+therefore missed once more than three events in eight change a level.
 
 Refresh
 ^^^^^^^
@@ -400,7 +409,8 @@ have finished, and the first update flit follows the broadcaster's sweep.
 
 The ring keeps running during a core reset. A ring access to a station whose
 core side is in reset or still sweeping completes with status 2 once the core
-reset has ended. Words for other stations pass.
+reset has ended. Words for other stations pass. An access that the core side
+had executed and acknowledged before the reset completes with its result.
 
 Ring reset
 ^^^^^^^^^^
@@ -410,15 +420,20 @@ the core domain, every counter and all counting unchanged. An access that a
 station had taken is either completed in the core domain or dropped, and its
 word is not returned. After a ring reset each station first confirms with its
 core side that no access is left, and until then it passes requests for itself
-with status 2. This takes a few ring cycles.
+with status 2. This takes a few ring cycles. Every station leaves the reset at
+the first ``ring_clk`` edge that samples ``ring_rst_n`` high, and takes the
+word that ``ring_in`` presents at that edge.
 
 Partition ports
 ---------------
 
 Between the top and each partition every signal is registered at both ends,
-so no combinational path crosses a partition boundary. The scan ports are the
-exception: they join the chains of the partitions to the top's ports directly. Each partition samples
-``rst_n`` and ``ring_rst_n`` in a register before using them.
+so no combinational path crosses a partition boundary. The scan ports and the
+two resets are the exceptions, which run from the top's ports to the
+partitions directly. Each partition samples ``rst_n`` in a register before
+using it. Its ring station and the top's take ``ring_rst_n`` as it arrives, so
+that every station leaves a ring reset at the edge that samples the port
+high.
 
 ``csb_bank``
 ^^^^^^^^^^^^

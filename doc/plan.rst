@@ -559,7 +559,10 @@ arrives at the station.
 A station executes one access at a time. While it holds an access, it returns
 further requests for itself with status busy, unexecuted, and the master
 repeats it. The core side captures a request only when its core is out of reset
-and its sweep has finished, and otherwise completes it with status error.
+and its sweep has finished, and otherwise completes it with status error. A
+core reset leaves an acknowledged access standing until its request falls, so
+the result does not change while the ring side may sample it, and the core
+side does not capture the same request a second time.
 
 Ring reset
 ^^^^^^^^^^
@@ -571,6 +574,13 @@ access, each station first confirms with its core side that no access is left,
 by a separate request and acknowledge pair (flush). The core side answers the
 flush only when it is idle. Until the flush handshake has finished, the station
 returns requests for itself with status error. This takes a few ring cycles.
+
+Every station takes ``ring_rst_n`` as it arrives at its level's port, and the
+top's ring return register does too. A station's valid registers and ring-side
+state are therefore cleared at each edge that samples the port low, a reset of
+one ring cycle included, and the station takes the word that arrives at the
+first edge that samples the port high. A registered copy of the reset would
+hold the station one cycle longer and drop that word.
 
 Clocks and modes
 ----------------
