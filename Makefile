@@ -72,7 +72,7 @@ export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 export SDC_FILE = constraints/$(LEVEL).func.sdc
-SDC = $(SDC_FILE) constraints/csb_clocks.tcl
+SDC = $(SDC_FILE) constraints/csb_clocks.tcl constraints/csb_period.tcl
 
 # A level's own make runs with none of the calling level's settings in its
 # environment. The make files export their settings, and a partition built

@@ -42,7 +42,8 @@ set_input_delay {*}$core -max $partition_core_outside [get_ports chg_credit]
 set_input_delay {*}$core_min -min 0 [get_ports chg_credit]
 
 # core reset and bank number
-set_input_delay {*}$core -max $partition_core_outside [get_ports {rst_n bank_id[*]}]
+set_input_delay {*}$core -max $partition_reset_outside [get_ports rst_n]
+set_input_delay {*}$core -max $partition_core_outside [get_ports {bank_id[*]}]
 set_input_delay {*}$core_min -min 0 [get_ports {rst_n bank_id[*]}]
 
 # The bank number is tied in the top and never changes. The ring side takes

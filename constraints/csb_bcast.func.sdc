@@ -40,7 +40,7 @@ set_output_delay {*}$core -max $partition_core_outside $outputs
 set_output_delay {*}$core_min -min 0 $outputs
 
 # core reset
-set_input_delay {*}$core -max $partition_core_outside [get_ports rst_n]
+set_input_delay {*}$core -max $partition_reset_outside [get_ports rst_n]
 set_input_delay {*}$core_min -min 0 [get_ports rst_n]
 
 # register ring

@@ -13,6 +13,14 @@ set func_ring_period 4000
 # wiring between two partitions the rest (333 ps). The ring keeps a quarter of
 # its own period at each end.
 set partition_core_outside [expr {$func_clk_period - round(0.30 * $func_clk_period)}]
+
+# rst_n is the one core input that reaches the partitions from a port of the
+# top without a register, so its outside holds the chip's 470 ps as well as
+# the top's wire from the port at the foot of the spine to the partition's pin
+# (up to 240 um). Each partition keeps a quarter of the period (208 ps) to its
+# reset register, which leaves the top's wire 155 ps. Less inside leaves the
+# register too little room between setup and hold at its pin.
+set partition_reset_outside [expr {$func_clk_period - round(0.25 * $func_clk_period)}]
 set partition_ring_outside [expr {$func_ring_period - round($func_ring_period / 4.0)}]
 
 # In mode func the scan ports carry only the chains' ends, which nothing

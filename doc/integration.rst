@@ -264,17 +264,24 @@ arrival, so each end keeps 30% of the period (250 ps at 833 ps, against
 235 ps in release 1.3) for its register and the logic next to it. The top's
 wiring between two partitions gets the rest (333 ps). Seen from inside a
 partition, 70% of the period lies outside, so its budgets are 583 ps against
-``clk`` (706 ps at 941 ps in release 1.3). The ring ports keep a quarter of
-``ring_clk`` (1,000 ps) at each end, which leaves 3,000 ps outside. The
-scan ports of the core chains have 208 ps outside, as at the top.
+``clk`` (706 ps at 941 ps in release 1.3). ``rst_n`` is the exception,
+because it reaches each partition from the top's port without a register, so
+its outside holds the chip's 470 ps and the top's wire of up to 240 um from
+the foot of the spine. The partition keeps a quarter of the period (208 ps)
+to its reset register, which leaves the top's wire 155 ps (625 ps outside the
+partition). The ring ports keep a quarter of ``ring_clk`` (1,000 ps) at each
+end, which leaves 3,000 ps outside. The scan ports of the core chains have
+208 ps outside, as at the top.
 
 ============== ========================================================== ============ =========
 Level          Ports, mode ``func``                                       Clock        Budget
 ============== ========================================================== ============ =========
-``csb_bank``   ``in<s>_*``, ``chg_*``, ``ready``, ``rst_n``, ``bank_id``   ``clk``      583 ps
+``csb_bank``   ``in<s>_*``, ``chg_*``, ``ready``, ``bank_id``              ``clk``      583 ps
+``csb_bank``   ``rst_n``                                                  ``clk``      625 ps
 ``csb_bank``   scan bits 0 to 12                                          ``clk``      208 ps
 ``csb_bank``   ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, scan bit 13 ``ring_clk`` 3,000 ps
-``csb_bcast``  ``chg<b>_*``, ``flit_*``, ``ready``, ``rst_n``             ``clk``      583 ps
+``csb_bcast``  ``chg<b>_*``, ``flit_*``, ``ready``                         ``clk``      583 ps
+``csb_bcast``  ``rst_n``                                                  ``clk``      625 ps
 ``csb_bcast``  scan bits 0 to 6                                           ``clk``      208 ps
 ``csb_bcast``  ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, scan bit 7  ``ring_clk`` 3,000 ps
 ============== ========================================================== ============ =========

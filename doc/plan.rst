@@ -637,9 +637,13 @@ port registers stand up to 35 ps from the mean clock arrival. Each end
 therefore keeps 30% of the period, 250 ps at 833 ps against 235 ps at 941 ps,
 and the top's wiring between two partitions gets the rest, 333 ps. Seen from
 a partition, the outside takes 70% of the period, so the partition
-constraints set input and output delays of 583 ps against ``clk``. The ring
-ports keep a quarter of ``ring_clk`` at each end, which leaves 3,000 ps
-outside. Both shares are computed from the period where it is set
+constraints set input and output delays of 583 ps against ``clk``. ``rst_n``
+reaches the partitions from the top's port without a register, so its
+outside holds the chip's 470 ps and the top's wire from the foot of the spine
+(up to 240 um). Each partition keeps a quarter of the period (208 ps) from
+that pin to its reset register, and the top's wire gets 155 ps, with 625 ps
+outside the partition. The ring ports keep a quarter
+of ``ring_clk`` at each end, which leaves 3,000 ps outside. Both shares are computed from the period where it is set
 (``constraints/csb_period.tcl``), so they follow any change of it. A quarter
 of the period at each end (625 ps outside) was tried first, in the layouts of
 run 20, and left the bank's input ports too little time for both their setup

@@ -29,6 +29,17 @@ output_pct = [0.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# rst_n comes from the top's port without a register between, so the outside
+# holds the chip's budget and the top's wire, and the partition keeps a
+# quarter of the period to its reset register, as the constraints derive it
+# from the period (constraints/csb_period.tcl).
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Every port is registered at both ends: the logic at each end keeps 30% of
 # the period and the outside takes 70%, as the constraints derive them from
 # the period (constraints/csb_period.tcl). The ring keeps a quarter of its own.

@@ -136,6 +136,8 @@ module csb_tb;
 
     logic        single_ring_in_valid = 1'b0;
     logic [63:0] single_ring_in_data = '0;
+    logic        single_send_valid = 1'b0;
+    logic [63:0] single_send_data = '0;
     wire         single_ring_out_valid;
     wire  [63:0] single_ring_out_data;
     wire  [3:0]  single_credit [5];
@@ -1798,10 +1800,14 @@ module csb_tb;
         end
     endfunction
 
+    // The standalone bank's ring input is driven here and not from the sequences, since an input that a
+    // suspended task writes may not reach a model whose input logic is continuous assignments.
     always @(negedge ring_clk) begin
         ring_cycle = ring_cycle + 1;
         ring_observe();
         ring_drive();
+        single_ring_in_valid = single_send_valid;
+        single_ring_in_data = single_send_data;
         -> ring_tick;
     end
 
@@ -3692,13 +3698,14 @@ module csb_tb;
             @(ring_tick);
             ring_reset_from = ring_cycle + 2;
             ring_reset_until = ring_reset_from + low_cycles;
-            while (ring_cycle < ring_reset_until - 1)
+            while (ring_cycle < ring_reset_until - 2)
                 @(ring_tick);
-            single_ring_in_valid = 1'b1;
-            single_ring_in_data = single_word;
+            single_send_valid = 1'b1;
+            single_send_data = single_word;
             @(ring_tick);
-            single_ring_in_valid = 1'b0;
-            single_ring_in_data = '0;
+            single_send_valid = 1'b0;
+            single_send_data = '0;
+            @(ring_tick);
 
             // collect
             for (int n = 0; n < 60; n++) begin
