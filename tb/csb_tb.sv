@@ -2518,7 +2518,9 @@ module csb_tb;
             load_profile(4'hF, 0, realistic_profile());
             wait_cycles(400);
             read_across_core_reset();
-            read_id_across_core_reset();
+            read_across_acknowledge(0, REG_ID, BLOCK_ID, 1'b0, 5, -6, 16, -4);
+            read_across_acknowledge(3, REG_BANK_STATUS, 1 | (PROFILES << 8), 1'b0, 6, -3, 6, -3);
+            read_across_acknowledge(5, REG_REFRESH_GAP, 9, 1'b1, 5, -3, 6, -3);
             fill_across_core_reset();
             finish_checks();
         endtask
@@ -3613,15 +3615,21 @@ module csb_tb;
             end
         endtask
 
-        // station 0 reads of ID, each crossed by a one-cycle core reset one cycle later than the one before, at
-        // four phases of ring_clk against clk
-        // Station 0 takes the read at the second ring edge after it is sent. Counting clk edges from the first
-        // one after the take, request_sync is high after edge 2, the read is captured at edge 3, the register
-        // block answers at edge 4 and acknowledge rises at edge 5. The top's reset register adds one edge, so a
-        // reset sampled at edge 5 or later finds the access acknowledged and ID must come back. One sampled at
-        // edges 1 to 4 makes the station capture the read again while core_up is low, which ends in error, and
-        // an earlier one has ended before the capture.
-        task automatic read_id_across_core_reset();
+        // reads crossed by a one-cycle core reset, one cycle later each time, at four phases of ring_clk against clk
+        // Station s takes a read 2 + 2 * s ring edges after it is sent, because every station registers the ring at its
+        // input and output. Counting clk edges from the first one after the take, request_sync is high after edge 2 and
+        // the read is captured at edge 3. The top's and the broadcaster's register blocks answer at edge 4 and
+        // acknowledge rises at edge 5. The bank's block decodes at edge 4 and answers at edge 5, which puts its
+        // acknowledge at edge 6. Each level registers rst_n once before its station. A reset sampled at the acknowledge
+        // edge or later therefore finds the access acknowledged, and the value read before the reset must come back. An
+        // earlier one makes the station capture the read again while core_ready is low, which ends in status 2 with
+        // data 0. At the top core_up is low for one cycle only, and a reset sampled before edge 1 has ended before the
+        // capture. The broadcaster's running and the bank's sweep_done stay low for over 60 cycles, which turns every
+        // earlier reset of the sweep into an error.
+        task automatic read_across_acknowledge(input int station, input int address, input int value,
+                                               input bit write_first, input int acknowledge_edge,
+                                               input int first_offset, input int last_offset,
+                                               input int first_error);
             int handle;
             int period_ps;
             int status;
@@ -3630,38 +3638,45 @@ module csb_tb;
             longint first_edge;
             bit error_expected;
             period_ps = 2 * half_period_ps;
-            for (int delay = -2; delay <= 20; delay++) begin
+            for (int offset = first_offset; offset <= last_offset; offset++) begin
                 for (int phase = 0; phase < 4; phase++) begin
+
+                    // written again because every reset restores it
+                    if (write_first)
+                        ring_write(station, address, value);
+
                     do
                         @(ring_tick);
                     while (int'($realtime * 1000.0) % period_ps * 4 / period_ps != phase);
-                    handle = ring_submit(0, 1'b0, REG_ID, 0);
+                    handle = ring_submit(station, 1'b0, address, 0);
                     while (requests[handle].state == RING_QUEUED)
                         @(tick);
-                    take_ps = 4000 * (requests[handle].sent_ring_cycle + 2) - 2000;
+                    take_ps = 4000 * (requests[handle].sent_ring_cycle + 2 + 2 * station) - 2000;
                     first_edge = (take_ps + half_period_ps) / period_ps + 1;
-                    if (first_edge + delay < cycle + 2) begin
-                        fail($sformatf("core reset %0d cycles after the take of an ID read could not be scheduled",
-                                       delay));
+                    if (first_edge + acknowledge_edge - 1 + offset < cycle + 2) begin
+                        fail($sformatf("core reset %0d cycles from the acknowledge of a %s could not be scheduled",
+                                       offset, request_name(handle)));
                         ring_wait(handle);
                         continue;
                     end
-                    reset_from = first_edge + delay;
+                    reset_from = first_edge + acknowledge_edge - 1 + offset;
                     reset_until = reset_from + 1;
                     core_release_ns = (2.0 * reset_until - 1.0) * half_period_ps / 1000.0;
                     ring_wait(handle);
                     wait_ready();
+
+                    // check
                     status = requests[handle].status;
                     rdata = requests[handle].rdata;
-                    error_expected = delay >= 0 && delay <= 3;
+                    error_expected = offset < 0 && offset >= first_error;
                     if (requests[handle].state != RING_DONE)
-                        fail($sformatf("read of ID with a core reset sampled %0d cycles from its acknowledge did not complete",
-                                       delay - 4));
+                        fail($sformatf("%s with a core reset sampled %0d cycles from its acknowledge did not complete",
+                                       request_name(handle), offset));
                     else if (status != (error_expected ? STATUS_ERROR : STATUS_DONE)
-                             || rdata != (error_expected ? 0 : BLOCK_ID))
-                        fail($sformatf("read of ID with a core reset sampled %0d cycles from its acknowledge returned status %0d and %h, status %0d and %h expected",
-                                       delay - 4, status, rdata, error_expected ? STATUS_ERROR : STATUS_DONE,
-                                       error_expected ? 0 : BLOCK_ID));
+                             || rdata != (error_expected ? 0 : value))
+                        fail($sformatf("%s with a core reset sampled %0d cycles from its acknowledge returned status %0d and %h, status %0d and %h expected",
+                                       request_name(handle), offset, status, rdata,
+                                       error_expected ? STATUS_ERROR : STATUS_DONE, error_expected ? 0 : value));
                     wait_cycles(16);
                 end
             end
