@@ -1129,7 +1129,9 @@ Every run checks:
        and staleness figures, activity for power
    * - ``latency``
      - single uncontended events on each link to each bank and lane, the
-       latency of each bank and the two latency figures
+       latency of each bank and the two latency figures, the credit pulse of
+       one event at the second edge after its port register and one event per
+       cycle on ``enq0`` and ``deq0`` with 0 to 3 added sender stages
    * - ``word_pairs``
      - events to both queues of one counter word spaced 0 to 5 cycles apart,
        back-to-back events to one queue
@@ -1147,13 +1149,19 @@ Every run checks:
        accesses during the reset, a profile write in the first ring cycle
        after the reset (status error) read back after the sweep, a refresh gap
        set back to its reset value by the reset and written in the first ring
-       cycle after a one-cycle reset (status error)
+       cycle after a one-cycle reset (status error), reads at stations 0, 3
+       and 5 crossed by a one-cycle core reset before and after the
+       acknowledge at four phases of ``ring_clk`` (status error with 0 before,
+       the value read before the reset after)
    * - ``ring_reset``
      - a ring reset in mid-traffic with counting unchanged and an access in
        the first ring cycle after it, a ring reset while a profile write waits
        for a stalled lane followed by a threshold write to that bank, a refresh
        gap kept through a ring reset and written in the first ring cycle after
-       it
+       it, reads of stations 0 and 2 and a word for station 6 at the first
+       edge that samples ``ring_rst_n`` high after resets of one and two
+       cycles, the same words at a standalone ``csb_bank``'s own ring input,
+       and a completed word held at station 0 dropped by a one-cycle reset
    * - ``registers``
      - each register of each station, unmapped addresses, a profile at or
        above ``PROFILES``, station 6, two writes to one station in consecutive
