@@ -438,13 +438,16 @@ the check, whose own proof does not settle them.
        tree, with 4 or 5 rising edges of ``clk`` between two of ``ring_clk``,
        as 833 ps and 4.0 ns give, and 941 ps before them.
 
-Surviving mutants of release 1.4
+Surviving mutants of release 1.5
 --------------------------------
 
-The testbench is locked for release 1.4 too, and the RTL equals release 1.3's,
-so the mutants check draws the same mutants. At 833 ps the ring's accesses
-fall on other core cycles, and one mutant that the testbench caught at 941 ps
-survives. The survivors of the sign-off runs of release 1.4 are these.
+The testbench of release 1.5 adds the checks of the three port faults, among
+them reads at stations 0, 3 and 5 crossed by a one-cycle core reset before and
+after the acknowledge. With a station's capture inverted, such a reset after
+the acknowledge lowers ``core_ready`` and the inverted capture writes status
+error into the held result, so the ``core_reset`` run catches the broadcaster's
+mutant that survived release 1.4 (its mutant 101, drawn as 100 in release 1.5).
+The survivors of run 22 are these.
 
 .. list-table::
    :header-rows: 1
@@ -452,20 +455,21 @@ survives. The survivors of the sign-off runs of release 1.4 are these.
 
    * - Mutant
      - Change
-     - Release 1.4
-   * - csb_bcast 101
-     - ``capture`` of the broadcaster's ring station is inverted.
-     - Not equivalent, and not caught. Caught at 941 ps by the
-       ``core_reset`` run. Its proof (``capture_inverted`` in
-       ``tests/surviving_mutants_equivalent.py``) fails at 4 or 5 rising
-       edges of ``clk`` between two of ``ring_clk``, so some order of ring
-       and core edges shows it, and the locked testbench no longer produces
-       one. Listed as a weakness in the integration notes.
-   * - mallet_csb 7, mallet_csb 103, csb_bank 100
+     - Release 1.5
+   * - csb_bank 100
+     - The request synchronizer of the bank's ring station is stuck at 1 in
+       the capture condition.
+     - Proved equivalent by ``tests/surviving_mutants_equivalent.py`` on the
+       RTL of release 1.5, with 4 or 5 rising edges of ``clk`` between two of
+       ``ring_clk``, as in release 1.3.
+   * - mallet_csb 7, mallet_csb 103
      - As in release 1.3.
-     - Proved equivalent as in release 1.3. The station and register proofs
-       were run again at the clock ratio of 833 ps and 4.0 ns (4.8), which
-       the proof script takes from the period file.
+     - Proved equivalent as in release 1.3. The proofs read files that
+       release 1.5 leaves unchanged, apart from the station, whose proof was
+       run again.
+
+The broadcaster has no survivor. ``capture_inverted`` and
+``lane_waiting_entry0_reads_entry2`` still fail their proofs, as they must.
 
 Metal-only change of release 1.3
 --------------------------------

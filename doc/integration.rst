@@ -727,7 +727,7 @@ releases apart:
 Release         ``ID``
 =============== ===============
 1.0, 1.1, 1.2   0x43534201
-1.3, 1.4        0x43534202
+1.3, 1.4, 1.5   0x43534202
 =============== ===============
 
 The masks that differ from release 1.2 are M1 to M6 and V1 to V5, at the
@@ -808,6 +808,45 @@ Both grades read ``ID`` as 0x43534202, so software can't tell them apart by
 grade. Release 1.3's views time release 1.3's cells at 941 ps, and release
 1.4's views describe other cells at 833 ps, so a mixed set gives timing that
 matches neither layout.
+
+Port changes of release 1.5
+---------------------------
+
+Release 1.5 is release 1.4 with three faults at the ring and link ports
+mended, on the same floorplans, outlines, pins and pin order, and at the same
+periods. Every level is laid out anew. The chip takes its files in place of
+release 1.4's, and its ports differ from release 1.4's (and 1.3's) in these
+cycles only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port behaviour
+     - Releases 1.3 and 1.4
+     - Release 1.5
+   * - credit pulse of an event that leaves the link's buffer at once
+     - third ``clk`` edge after the port register sampled the event (a loop
+       of 6 cycles, full rate with up to 2 added sender stages)
+     - second edge (a loop of 5 cycles, full rate with up to 3 added stages)
+   * - word at ``ring_in`` in the first ``ring_clk`` cycle after a ring reset
+     - dropped, at the top's ring input and at each partition's
+     - taken: a request returns with status 2 or 1, any other word passes
+   * - ring access acknowledged by a station's core side shortly before a
+       core reset
+     - could be captured again after the reset, and the completed word could
+       carry a mix of the old result and of status 2 with zeros
+     - completes with its result
+   * - words leaving ``ring_out`` during a ring reset
+     - the word in the top's return register left once more after the first
+       edge that sampled ``ring_rst_n`` low
+     - none
+
+A pipe's sender that counts credits is unaffected, since it takes each pulse
+when it comes. The partitions' ``rst_n`` budget is 625 ps outside in place of
+583 ps (`Port budgets`_), and each partition takes ``ring_rst_n`` into its
+station without a register. ``ID`` still reads 0x43534202, so software can't
+tell release 1.5 from release 1.3 or 1.4 by ``ID``.
 
 Hand-off views
 --------------
@@ -1086,30 +1125,31 @@ release 1.3's floorplans (`1.2 GHz grade (release 1.4)`_). Run 19 times
 release 1.3's layouts at 833 ps, and run 20 records the layout attempts of
 this grade.
 
+Release 1.5
+^^^^^^^^^^^
+
+Commit d581790, release run 22 from the same commit. Release 1.5 mends three
+faults of release 1.4 at the ring and link ports (`Port changes of release
+1.5`_) and lays
+every level out anew on release 1.4's floorplans. The RTL differs from release
+1.4's in ``csb_ring_station``, ``csb_top_link``, ``mallet_csb``, ``csb_bank``
+and ``csb_bcast`` (``make release-rtl``).
+
 Known limitations
 -----------------
 
-* The last global route of every level ends 1 track over its derated
-  capacity, on one gcell edge whose other layers have free tracks, and
-  detailed routing resolves it with no violation (pending item
-  ``route_overflow``). Release 1.4 requires no overflow, so this target is
-  missed. The bank's edge lies on M6 at the west edge of lane 1's register
-  file, where M6 is the only horizontal layer over the macros. The router
-  ends its rounds once every edge left over has free tracks, and eight
-  attempts (M6 without derating, every layer at 0.20, 0.22 and 0.15 on the
-  last route, a last route without timing, room made around the cells at each
-  edge over, placement aimed at 0.9 of routing capacity, a lower placement
-  density, the broadcaster's flit pins off its register files) each left 1 or
-  2 tracks at edges that moved from run to run (run 20). No check of the
-  sign-off command judges global-route overflow.
-* The locked testbench of release 1.4 does not catch the broadcaster's
-  mutant 101 (``capture`` of its ring station inverted), which the same
-  testbench caught at 941 ps in its ``core_reset`` run (run 18). The mutant
-  is not equivalent: its proof in ``tests/surviving_mutants_equivalent.py``
-  (``capture_inverted``) fails at the clock ratio of 4 or 5, so some
-  sequence of ring and core edges shows it. At 833 ps the testbench's ring
-  accesses no longer land on such a sequence, and the testbench may not
-  change in this release. The control mutants check still passes at 95%.
+* The last global route ends 1 track over its derated capacity at the bank
+  and at the top and 6 at the broadcaster, on gcell edges whose other layers
+  have free tracks, and detailed routing resolves them with no violation
+  (pending item ``route_overflow``). The requirement of no overflow is missed.
+  The router ends its rounds once every edge left over has free tracks. Eight
+  attempts on release 1.4's layouts (M6 without derating, every layer at
+  0.20, 0.22 and 0.15 on the last route, a last route without timing, room
+  made around the cells at each edge over, placement aimed at 0.9 of routing
+  capacity, a lower placement density, the broadcaster's flit pins off its
+  register files) each left 1 or 2 tracks at edges that moved from run to run
+  (run 20), and small changes of the netlist move the count as well. No check
+  of the sign-off command judges global-route overflow.
 * The figure runs write a gap of 0 at their start without waiting, and the
   first refresh records are paced at gap 3 until the write lands (96 fewer
   refresh flits at the workload than in release 1.2). This put the
@@ -1178,8 +1218,8 @@ Known limitations
 * The two register-file wrappers repeat their clock gate instances, since
   each is a module of its own size, and the hold mend and the buffer recovery
   of the flow each have a small slack procedure of their own.
-* Release 1.3 and 1.4 read the same ``ID``, so only the files that the chip
-  was built with tell which grade it carries.
+* Releases 1.3, 1.4 and 1.5 read the same ``ID``, so only the files that
+  the chip was built with tell which release it carries.
 * The top's port budgets stay 470 ps in ns, which leaves 363 ps inside the
   block at 833 ps, and the core chains' scan ports in mode ``func`` have a
   budget of their own, 208 ps (a quarter of the period), since the scan

@@ -642,3 +642,33 @@ column.
      - 1
      - 0
      - 44,841
+   * - :doc:`r22_release_1_5`
+     - d581790
+     - csb_bank
+     - release sign-off
+     - +17.9
+     - 0
+     - +9.1
+     - 1
+     - 0
+     - 4,652
+   * - :doc:`r22_release_1_5`
+     - d581790
+     - csb_bcast
+     - release sign-off
+     - +24.3
+     - 0
+     - +8.8
+     - 6
+     - 0
+     - 2,574
+   * - :doc:`r22_release_1_5`
+     - d581790
+     - mallet_csb
+     - release sign-off
+     - +30.0
+     - 0
+     - +5.9
+     - 1
+     - 0
+     - 44,820
